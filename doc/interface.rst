@@ -1,0 +1,249 @@
+Palmira-RAST interface
+======================
+
+This note describes what is seen at the ports and registers of
+``palmira_rast``, fully enough to verify the block from outside. The
+arithmetic, the record rules and the register map are those of the
+specification (sections *Record format*, *Geometry and arithmetic* and
+*Register map*); they are not repeated here.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - compute clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - compute reset, active low
+   * - ``rec_valid``, ``rec_data``
+     - in
+     - 1, 64
+     - ``clk``
+     - west
+     - record stream
+   * - ``rec_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - record accepted when ``rec_valid`` and ``rec_ready`` are 1 at an edge
+   * - ``bmp_valid``, ``bmp_last``, ``bmp_data``
+     - out
+     - 1, 1, 128
+     - ``clk``
+     - east
+     - bitmap stream; ``bmp_data`` bits 32k+31:32k beside macro pair k
+   * - ``bmp_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - bitmap word taken when ``bmp_valid`` and ``bmp_ready`` are 1
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - north
+     - register clock, 50 MHz, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - register reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - in
+     - 1, 1, 1, 12, 32
+     - ``apb_clk``
+     - north
+     - APB requester signals
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - ``apb_clk``
+     - north
+     - APB completer signals
+   * - ``apb_irq``
+     - out
+     - 1
+     - ``apb_clk``
+     - north
+     - interrupt, level, from a register
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - north
+     - 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 33, 33
+     - per chain
+     - north
+     - chains 0 to 31 on ``clk``, chain 32 on ``apb_clk``
+
+Streams
+-------
+
+Both streams follow the usual valid and ready rules. A source holds its data
+and valid until the transfer, and ready may change in any cycle. Neither port
+accepts or offers a transfer while the logic behind it is in reset.
+
+Records
+~~~~~~~
+
+``rec_ready`` is 1 only while ``CTRL.ENABLE`` is 1 (as seen in ``clk``), the
+compute side is out of reset, the buffer clear after reset has finished and
+the queue has a free slot. After each accepted record ``rec_ready`` is 0 for at
+least one cycle, so at most one record is accepted every two cycles. With the
+queue full, ``rec_ready`` stays 0 until a record has been read out. Records
+are processed strictly in the order of acceptance. ``RECORD_COUNT`` counts
+every accepted record, including unknown and malformed ones.
+
+Bitmap
+~~~~~~
+
+Every ``STRIPE_END`` record produces exactly 256 bitmap words, in buffer
+address order: word w holds row w / 4, pixels 16 (w mod 4) to
+16 (w mod 4) + 15, pixel 16 (w mod 4) + i in bits 8i+7:8i. ``bmp_last`` is 1
+on word 255 only. Stripe tiles leave in the order of their ``STRIPE_END``
+records. A pixel's value is the maximum over all doses written into it since
+the start of its stripe tile, and 0 where nothing was written. A stripe tile
+with no trapezoid gives 256 zero words.
+
+``bmp_ready`` may be held at 0 for any time. The drain then stops, the other
+bank fills and closes, the feeder waits for a free bank, the queue fills and
+``rec_ready`` falls. No data is lost, and the stream continues when
+``bmp_ready`` rises.
+
+APB
+---
+
+The register block is an APB completer with wait states and error response.
+A register access completes in its first access cycle (``apb_pready`` 1 with
+``apb_penable``). An access to ``DOSE[i]`` waits for the compute side and
+completes with ``apb_pready`` when the entry has been written or read in every
+tile. ``apb_prdata`` is valid in the completing cycle of a read. An access to
+an address outside the map completes at once with ``apb_pslverr`` and reads 0;
+a write to it changes nothing.
+
+While ``apb_rst_n`` is low, and until its synchronizer releases the register
+block (two ``apb_clk`` cycles after it rises), ``apb_pready`` is 0 and no
+access completes. An access started in that window waits and then completes
+normally.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two segment commands on one buffer word in consecutive cycles, or up
+       to three cycles apart
+     - Both take effect. The word holds the byte-wise maximum of both doses
+       and its earlier value. The merge slice forwards its own pending
+       writes, so results never depend on the spacing.
+   * - A read and a write of one SRAM word at one edge
+     - Never occurs. The merge slice drops the read and uses the forwarded
+       value; the queue and the drain cannot produce it.
+   * - A stripe tile reuses a bank drained earlier
+     - The bank starts at zero; no value from an earlier stripe tile is
+       forwarded or kept.
+   * - Two or more trapezoids of one shape in one pixel row (continuation)
+     - Their unrounded areas are added before rounding, for any number of
+       parts, and the pixel ends with the code of the total. The result
+       does not depend on when the continuation record arrives.
+   * - Overlapping trapezoids of different shapes
+     - The pixel keeps the maximum dose, never a sum.
+   * - ``DOSE[i]`` write while trapezoids are in flight
+     - The write takes effect between two trapezoids. Rows of trapezoids
+       decoded from records accepted after the write completed use the new
+       entry. For trapezoids already queued when the write was issued, the
+       order is free: each whole trapezoid uses either the old or the new
+       entry, and every trapezoid after one that used the new entry also
+       uses it.
+   * - ``DOSE[i]`` read while trapezoids are in flight
+     - Returns the entry as it stands at the point in the stream where the
+       read was inserted; completes after the current trapezoid.
+   * - Table access while ``STATUS.READY`` is 0 (compute reset, buffer clear,
+       orphaned access)
+     - Completes at once with ``apb_pslverr``; a write changes nothing, a
+       read returns 0.
+   * - ``rst_n`` asserted while a table access waits
+     - The access completes with ``apb_pslverr`` once ``READY`` is seen low.
+   * - ``apb_rst_n`` asserted while a table access is in flight
+     - The compute side completes the access with its own index and data
+       (a write updates the table) or does not start it; no other entry is
+       changed. Its result is discarded. ``READY`` stays 0 until it has
+       completed, and table accesses until then end with ``apb_pslverr``.
+       The next access then returns its own entry.
+   * - ``apb_rst_n`` alone in mid-traffic
+     - ``CTRL.ENABLE`` returns to 0, ``rec_ready`` falls, accepted records
+       finish and their stripe tiles drain. The dose table is unchanged.
+   * - ``rst_n`` alone in mid-traffic
+     - All queued records, trapezoids and buffer contents are lost, the
+       dose table returns to 0x80 in every entry, the counts return to 0,
+       and no partial stripe tile is output after the reset. The APB
+       registers keep their values, and records are accepted again when the
+       clear has finished, if ``CTRL.ENABLE`` is 1.
+   * - A bitmap word offered when ``rst_n`` is asserted
+     - ``bmp_valid`` falls with the reset; the word is not repeated.
+
+Resets and their lengths
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Back in service
+   * - ``rst_n``
+     - 80 ns (4 ``apb_clk`` cycles)
+     - ``rec_ready`` can rise 2 + 256 + 2 ``clk`` cycles after ``rst_n``
+       rises; ``STATUS.READY`` is 1 a few ``apb_clk`` cycles later
+   * - ``apb_rst_n``
+     - 80 ns (4 ``apb_clk`` cycles)
+     - the first access completes 2 ``apb_clk`` cycles after ``apb_rst_n``
+       rises; registers read their reset values
+
+Either reset may be asserted at any time, in any cycle of a transfer between
+the clocks, and together with the other. Both clocks must run during a reset.
+The state after each is described in the specification (section *Clocks,
+resets and modes*).
+
+Status and events
+-----------------
+
+``STATUS`` and the counts are copies taken by a continuous handshake and can
+be a few microseconds old. An event bit in ``EVENTS`` is set when its count
+changes to a nonzero value, and is cleared by writing 1 to it. ``apb_irq`` is
+1 while any enabled event bit is set. After a compute reset the counts read 0
+and no event is set by that change.
+
+Throughput
+----------
+
+With records at full rate and ``bmp_ready`` at 1, the tiles take one segment
+command per cycle, apart from one stall of up to 7 cycles per stripe tile
+when both banks are busy. The specification (section *Throughput*) defines
+the figure and its window.

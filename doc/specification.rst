@@ -1,0 +1,823 @@
+Palmira-RAST specification
+==========================
+
+Palmira-RAST is the trapezoid rasterizer of one stripe channel of a multi-beam
+mask writer, built as a hard macro in IHP SG13G2 at 140 MHz. Shape records
+arrive on the west edge, are queued in an SRAM and expanded into trapezoids.
+Each trapezoid is cut into pixel rows, and each row into 16-pixel segments.
+Four identical raster tiles compute the exact covered area of the sixteen
+pixels of one segment per cycle, scale it by a dose factor, and hand the doses
+to a merge unit. The merge unit folds them into a ping-pong buffer of
+64 x 64 pixel stripe tiles by read-modify-write, keeping the maximum, and a
+drain engine streams every finished stripe tile out of the east edge as
+128-bit words.
+
+This document is the specification. Where it gives a width, a rounding or an
+order, the RTL, the reference model and the testbench follow it exactly. What
+is visible at the ports and registers is restated for verification in the
+interface description (``doc/interface.rst``).
+
+Levels and units
+----------------
+
+We harden two levels. The raster tile is hardened once and placed four times
+with no parameter override. Everything else is the top's own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+   * - Top
+     - ``palmira_rast``
+     - 1
+     - 14,000 of its own (28,000 in the sign-off limits)
+   * - Raster tile
+     - ``raster_tile``
+     - ``u_tile0`` to ``u_tile3``
+     - 16,000 each (32,000 in the sign-off limits)
+
+The planned cell counts are corrected from the first synthesis (see
+*Floorplan*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Record queue
+     - ``record_queue``
+     - 128 records in the ninth SRAM, one record every two cycles
+   * - Decompressor
+     - ``record_decoder``
+     - decodes records, expands deltas and arrays, flags bad records
+   * - Reciprocal unit
+     - ``slope_reciprocal``
+     - inverse of each edge slope, one slope per cycle, pipelined
+   * - Trapezoid FIFO
+     - ``trapezoid_fifo``
+     - four trapezoids between the reciprocal unit and the feeder
+   * - Row feeder
+     - ``row_feeder``
+     - rows, segments, intercepts, partial-sum flags, table accesses
+   * - Raster tile
+     - ``raster_tile``
+     - area, coverage, dose; 4 lanes, 14 register stages
+   * - Merge slice
+     - ``merge_slice`` (4)
+     - read-modify-write with maximum into the two banks of one tile
+   * - Drain engine
+     - ``drain_engine``
+     - reads, clears and streams a closed bank
+   * - Register block
+     - ``apb_regs``
+     - APB registers, status, events, interrupt, table window
+   * - Compute-side bridge
+     - ``apb_bridge``
+     - the ``clk`` half of the register crossings
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
+wrappers ``sram_2p_256x32``, ``clock_gate``, ``sync_bit`` and ``reset_sync``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func`` period
+     - ``shift`` period
+     - Contents
+   * - ``clk``
+     - ``clk``
+     - 7.142 ns (140 MHz)
+     - 40 ns
+     - data path, tiles, SRAMs
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - ``apb_regs`` only
+
+The clocks are asynchronous. Setup uncertainty is 0.2 ns and hold uncertainty
+50 ps in every mode. In ``func`` the inputs ``scan_en`` and ``test_mode`` are
+0. In ``shift`` both clocks run at 25 MHz, ``scan_en`` and ``test_mode`` are 1,
+and every chain shifts within one clock domain.
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``apb_rst_n`` for ``apb_clk``. A reset is asserted asynchronously and released
+through a two-stage reset synchronizer in its own domain. Each raster tile
+synchronizes ``rst_n`` again at its own edge, so that reset removal is timed
+locally. With ``test_mode`` at 1 every reset synchronizer is bypassed and the
+reset follows its port, so that scan controls it.
+
+Reset of ``clk`` alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears the record queue, the decoder, the reciprocal unit, the
+trapezoid FIFO, the feeder, every pipeline valid bit, the held partial sums,
+the merge slices, the drain and its FIFO, the compute-side counters and the
+compute half of every crossing. It sets every dose-table entry to 0x80 (a
+factor of 1.0). It leaves every APB register as it was, including ``CTRL``.
+
+After the internal reset is released, the merge slices write zero to every
+word of both banks (256 cycles, both banks at once on port B). During the
+reset and this clear ``rec_ready`` is 0, ``bmp_valid`` is 0 and ``STATUS.READY``
+reads 0. A table access that arrives at ``apb_regs`` while ``STATUS.READY``
+is 0 ends at once with ``apb_pslverr``. A table access that is waiting for the
+compute side when ``rst_n`` is asserted ends with ``apb_pslverr`` once the
+register block sees ``READY`` fall. When the clear has finished, the enable is
+taken again from ``CTRL.ENABLE`` and records are accepted.
+
+Reset of ``apb_clk`` alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``apb_rst_n`` returns every APB register to its reset value. ``CTRL.ENABLE``
+becomes 0, so ``rec_ready`` falls within four ``clk`` cycles, and the work
+already accepted (queued records, trapezoids in flight, closed banks) finishes
+and drains. The dose table is left alone. While ``apb_regs`` is in reset
+``apb_pready`` is 0, and an access that starts in the first cycle after
+``apb_rst_n`` rises waits (``apb_pready`` low) until the internal reset has
+been released, then completes normally.
+
+The table command (write flag, index and data) is held in registers that
+``apb_rst_n`` does not clear, so a command that the compute side is sampling
+when ``apb_rst_n`` falls is stable: the access takes place with its own index
+and data, or not at all. The compute side sees the request fall only through
+its synchronizer.
+
+A table access that the compute side has taken when ``apb_rst_n`` is asserted
+becomes an orphan. It completes in the compute domain (a write updates the
+table), and its result is discarded. The compute side keeps an
+outstanding-access flag that only ``rst_n`` clears, and ``STATUS.READY`` reads
+0 until the orphan has completed. Until then every table access ends at once
+with ``apb_pslverr``. The first table access after that is answered normally.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must cover the synchronizers of the other domain, so both are
+counted in ``apb_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it must cover
+   * - ``rst_n``
+     - 4 ``apb_clk`` cycles (80 ns, 12 ``clk`` cycles)
+     - 2 ``clk`` cycles of the reset synchronizer; the two-stage status
+       synchronizer in ``apb_clk``, so that a waiting table access sees
+       ``READY`` fall
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles (80 ns)
+     - 2 ``apb_clk`` cycles of the reset synchronizer; the request
+       synchronizer in ``clk`` (2 cycles) and the fall of its acknowledge
+
+Both clocks must run during a reset. The two resets may overlap in any way.
+
+Record format
+-------------
+
+A record is 64 bits wide. Bits 63 to 60 give its kind. Coordinates are signed
+Q8.8 in pixels (16 bits, 8 fractional bits), relative to the origin of the
+current stripe tile, whose pixel (x, y) covers [x, x+1) x [y, y+1). The y axis
+points down the stripe tile, in the order in which rows are issued. Slopes are
+dx/dy, signed 2.14 (16 bits). Bits marked reserved are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Bits
+   * - 0x1
+     - ``TRAP_TOP``
+     - [59] continuation, [58:53] tag, [52:48] reserved, [47:32] y_top,
+       [31:16] y_bottom, [15:0] x_left (at y_top)
+   * - 0x2
+     - ``TRAP_BOTTOM``
+     - [59:48] reserved, [47:32] x_right (at y_top), [31:16] slope_left,
+       [15:0] slope_right
+   * - 0x3
+     - ``TRAP_DELTA``
+     - [59] continuation, [58:48] height (unsigned Q3.8), [47:36] dx_left,
+       [35:24] dx_right (signed Q4.8), [23:12] dslope_left, [11:0]
+       dslope_right (signed, units of 2^-14)
+   * - 0x4
+     - ``ARRAY``
+     - [59:54] nx - 1, [53:48] ny - 1, [47:32] pitch_x, [31:16] pitch_y
+       (signed Q8.8), [15:0] reserved
+   * - 0x5
+     - ``STRIPE_END``
+     - [59:0] reserved
+   * - others
+     - unknown
+     - dropped, counted as unknown
+
+An absolute trapezoid is a ``TRAP_TOP`` followed directly by a
+``TRAP_BOTTOM``. Its left edge is x_L(y) = x_left + slope_left (y - y_top), its
+right edge x_R(y) = x_right + slope_right (y - y_top), and it covers
+y_top <= y < y_bottom. The decoder keeps the last trapezoid that it accepted
+from a ``TRAP_TOP`` or ``TRAP_DELTA`` as the base.
+
+A ``TRAP_DELTA`` builds a trapezoid from the base: y_top is the base's
+y_bottom, y_bottom is y_top + height, x_left and x_right are the base's plus
+dx_left and dx_right, the slopes are the base's plus the slope deltas, and the
+tag is the base's. All of this is 16-bit two's-complement arithmetic that
+wraps. The new trapezoid becomes the base.
+
+An ``ARRAY`` emits copies of the base at offsets (i pitch_x, j pitch_y) for
+j = 0 to ny - 1 (outer) and i = 0 to nx - 1 (inner), leaving out (0, 0), which
+is the base itself. Coordinates of a copy wrap in 16 bits, and a copy whose
+y_bottom is not above its y_top (signed compare) is skipped without a flag.
+Copies have no continuation, and the base does not change.
+
+``STRIPE_END`` closes the current stripe tile, whose bank is then drained. It
+also clears the base.
+
+A record is malformed, dropped and counted when:
+
+- a ``TRAP_BOTTOM`` does not follow a ``TRAP_TOP``;
+- a ``TRAP_TOP`` is followed by any record other than ``TRAP_BOTTOM`` (the
+  ``TRAP_TOP`` is dropped and the following record is decoded normally);
+- a trapezoid's y_bottom is not greater than its y_top (signed compare); it
+  does not become the base;
+- a ``TRAP_DELTA`` or ``ARRAY`` arrives with no base.
+
+Continuation
+~~~~~~~~~~~~
+
+Several trapezoids of one shape can meet inside a pixel row, because y carries
+8 fractional bits. Their areas in that row must be added, not folded by the
+maximum. The continuation bit marks a trapezoid that continues the trapezoid
+processed just before it (the last one sent to the feeder, which can be an
+array copy) below a shared horizontal edge.
+
+The feeder treats a trapezoid as a continuation of the previous one when its
+continuation bit is 1, its y_top equals the previous trapezoid's y_bottom, the
+fraction of y_top is not zero, and no ``STRIPE_END`` lies between them.
+Otherwise the bit has no effect.
+
+Every part writes its running sum at once, so the result never depends on
+whether or when a continuation arrives:
+
+- On the last row of every trapezoid whose y_bottom has a nonzero fraction,
+  each segment command carries ``hold``. The tile keeps the unrounded,
+  clamped coverage sum of that segment for each lane.
+- On the first row of a continuation, each segment command whose segment is
+  held for that row carries ``add``. The tile adds the held sum to the new
+  coverage before rounding.
+- A command with both flags (a one-row continuation that ends inside the row)
+  holds the new running sum, so any number of parts can meet in one row.
+
+The tile keeps one held sum per lane for each of the four segments of the
+row. The feeder keeps a four-bit mask of the segments held for the row: a hold
+row that is not an add row sets the mask to its own segments, and an add row
+that also holds adds its segments to it. ``add`` is sent only for segments in
+the mask. Each part writes its rounded running sum, and the maximum keeps the
+largest, which is the total of all parts.
+
+Geometry and arithmetic
+-----------------------
+
+Rows and segments
+~~~~~~~~~~~~~~~~~
+
+A trapezoid covers rows r = max(0, floor(y_top)) to min(63, ceil(y_bottom) - 1).
+For row r, the covered part runs from yt = max(y_top, r) to
+yb = min(y_bottom, r + 1), with height h = yb - yt in units of 1/256
+(1 to 256, 9 bits).
+
+The edge intercepts at yt are exact: x_E(yt) = x_E + slope_E (yt - y_top),
+with 22 fractional bits. The feeder computes them without rounding, by one
+multiply on the first row and by adding the slope on every later row.
+
+The row touches pixels floor(x_min) to ceil(x_max) - 1, clipped to 0 to 63,
+where x_min is the smaller of x_L(yt) and x_L(yt) + slope_L h, and x_max the
+larger of x_R(yt) and x_R(yt) + slope_R h. The row issues one segment command
+for each 16-pixel segment s = pixel / 16 that this range touches, in
+ascending order. A row whose range is empty issues nothing.
+
+For segment s, tile k receives the intercepts relative to its first pixel,
+f_E = x_E(yt) - (16 s + 4 k), clamped to [-4, 8], as signed Q5.22 (27 bits).
+The clamp changes no coverage, because an edge that lies entirely beyond it
+covers its four pixels fully or not at all.
+
+Per-pixel area
+~~~~~~~~~~~~~~
+
+Tile k computes lanes j = 0 to 3, pixels 16 s + 4 k + j. Areas are integers in
+units of 2^-24 square pixel. For each edge E, with f = f_E, slope s_E and
+height h:
+
+1. ``sh = s_E * h`` (exact, 22 fractional bits) and ``fb = f + sh``, the
+   relative intercept at yb.
+2. For each of the five boundaries b = 0 to 4, ``dt = b - f`` and
+   ``db = b - fb``. The boundary is *left of the edge* if dt <= 0 and
+   db <= 0, *right of the edge* if dt >= 0 and db >= 0 (the first rule wins
+   when both hold), and *crossed* otherwise. An edge crosses at most two of
+   the five boundaries in one row.
+3. G(b), the area between the edge and the boundary on the boundary's left,
+   is:
+
+   - 0 where the boundary is left of the edge;
+   - b h - HF, where the boundary is right of the edge, with
+     HF = floor(h * fmid / 2^7), fmid = 2 f + sh in units of 2^-23, so that
+     G is rounded up;
+   - the triangle T(d) where the boundary is crossed, with d = max(dt, db).
+
+4. The triangle uses the inverse slope from the reciprocal unit, a mantissa
+   ``m`` and a shift ``z`` (below). With d_int = d * 2^22:
+
+   - ``t = min(h * 2^16, ceil(((d_int << z) * m) / 2^21))``, the covered
+     height of the triangle in units of 2^-24, rounded up and clamped to the
+     row;
+   - ``T = ceil(d_int * t / 2^23)``.
+
+5. For lane j, ``P_E(j) = G(j + 1) - G(j)``, and the part's coverage is
+   ``C(j) = P_L(j) - P_R(j) + 20``.
+
+The offset of 20 units is explained under *Known deviation*.
+
+Inverse slope
+~~~~~~~~~~~~~
+
+For a slope s with magnitude a = |s| * 2^14 (1 to 32768, 16 bits), let z be
+the number of leading zeros of a in 16 bits (0 to 15) and a_n = a << z, so
+that 2^15 <= a_n < 2^16. Then ``m = ceil(2^37 / a_n)``, with 2^21 < m <= 2^22
+(23 bits). A zero slope gives m = 0 and z = 0, which are never used, because
+an edge with zero slope crosses no boundary. The unit is skipped for a slope
+that is zero or equal to the previous trapezoid's slope of the same edge.
+
+Coverage, rounding and dose
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each lane the coverage sum is ``S = C(j) + (add ? H[seg][j] : 0)``, clamped
+to [0, 2^24]. With ``hold``, H[seg][j] takes S.
+
+The coverage code is ``code = min(255, (S + 2^15) >> 16)``: S in units of
+1/256 pixel, rounded half up to 8 bits and saturated at 255.
+
+The dose factor F is unsigned 1.7, from entry ``tag`` of the 64-entry dose
+table. The dose is ``min(255, (code * F + 64) >> 7)``: rounded half up and
+saturated at 255.
+
+The merge unit writes max(old, dose) for each pixel.
+
+Known deviation
+~~~~~~~~~~~~~~~
+
+Where an edge crosses a pixel boundary inside a row, the area needs the
+inverse slope, which has no finite binary form for most slopes. Every G(b) is
+rounded up, so its error e lies in [0, 10) units:
+
+- the trapezoid case rounds HF down, so e < 1;
+- in the triangle case, m exceeds 2^37 / a_n by less than 1, and
+  (d_int << z) < 2^24 because d < |s| h, so t exceeds the exact height by
+  less than 2^24 / 2^21 + 1 = 9 units, and T exceeds the exact area by less
+  than (d / 2) 9 + 1 <= 10 units, since d < 2.
+
+A lane's coverage C(j) combines four G values with two signs, so its error
+before the offset lies in (-20, 20) units, and the offset of 20 makes it lie
+in [0, 40). The coverage of a pixel is therefore never below its exact area.
+An exact area on a rounding threshold rounds as it should, and an exact area
+below a threshold can round one code high only if it lies less than 40 units
+per part below it. The clamps at 0 and one pixel keep this bound.
+
+Stated as the arithmetic's known deviation: for a pixel covered by n parts
+(n = 1 without continuation), let A be the exact covered area in square
+pixels and the exactly rounded code min(255, floor(256 A + 1/2)). The computed
+code equals it, or is one higher, and the second case occurs only when
+256 A + 1/2 lies within n * 40 / 65536 below an integer. The reference model
+checks every pixel of every run against this rule.
+
+Raster tile
+-----------
+
+The tile takes one command per cycle on its ``row_*`` inputs and gives the
+result 14 register stages later on its ``dose_*`` outputs. A command sampled
+at clock edge n is in the output register after edge n + 13, and the merge
+slice samples it at edge n + 14. The latency never depends on data, kind or
+stall, because the tile never stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - input register (lane-group copies of the edge fields)
+   * - 2
+     - s h for both edges, fb
+   * - 3
+     - dt and db at five boundaries, classification, selection of the two
+       crossed boundaries, d << z, fmid
+   * - 4 to 5
+     - first multiplies: (d << z) m, and h fmid
+   * - 6 to 7
+     - second multiply: d t
+   * - 8
+     - G at five boundaries, per-lane differences and C(j)
+   * - 9
+     - coverage sum with the held sum, clamp, hold update
+   * - 10
+     - code, dose-factor lookup, table write
+   * - 11 to 12
+     - dose multiply
+   * - 13
+     - dose rounding and saturation
+   * - 14
+     - output register
+
+A table write changes the entry at stage 10, so a segment command issued after
+it uses the new factor and one issued before it the old. A table read returns
+the entry as it stands after every earlier command.
+
+Each stage's data registers are clock-gated by the valid of the command that
+enters it. Each dose-table entry is clock-gated by its write.
+
+Tile ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``row_valid``
+     - 1
+     - a command is present
+   * - ``row_kind``
+     - 2
+     - 0 segment, 1 stripe end, 2 table write, 3 table read
+   * - ``row_bank``, ``row_addr``
+     - 1, 8
+     - buffer bank and word (4 row + segment)
+   * - ``row_tag``
+     - 6
+     - dose-table index (also for table accesses)
+   * - ``row_hold``, ``row_add``
+     - 1, 1
+     - partial-sum flags
+   * - ``row_height``
+     - 9
+     - h, 1 to 256
+   * - ``row_left_offset``, ``row_right_offset``
+     - 27, 27
+     - f_L, f_R, signed Q5.22
+   * - ``row_left_slope``, ``row_right_slope``
+     - 16, 16
+     - signed 2.14
+   * - ``row_left_inverse``, ``row_right_inverse``
+     - 23, 23
+     - m
+   * - ``row_left_shift``, ``row_right_shift``
+     - 4, 4
+     - z
+   * - ``row_table_data``
+     - 8
+     - data of a table write
+   * - ``dose_valid``
+     - 1
+     - a result is present
+   * - ``dose_kind``, ``dose_bank``, ``dose_addr``
+     - 2, 1, 8
+     - copied from the command
+   * - ``dose_data``
+     - 8 LANES
+     - lane j in bits 8j+7:8j; for a table read, the entry in bits 7:0
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - clock and the top's synchronized reset
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - scan enable; reset-synchronizer bypass
+   * - ``scan_in``, ``scan_out``
+     - 8, 8
+     - scan chains 0 to 7 of the tile
+
+Every input is registered in stage 1 and every output comes from the stage 14
+register. Outside the tile, each port path is budgeted at 60% of the period
+(4.285 ns), which leaves 2.857 ns less setup, clock-to-output and uncertainty
+inside.
+
+The RTL keeps ``LANES`` as a parameter (default 4) for trial synthesis. The
+top instantiates it with no override.
+
+Top data path
+-------------
+
+Record queue
+~~~~~~~~~~~~
+
+The queue holds up to 128 records in the ninth macro, each as two 32-bit
+words (low word at 2i, high word at 2i + 1). Port A writes and port B reads.
+A record taken on ``rec_valid`` and ``rec_ready`` lands in an input register
+and is written in the next two cycles, so the queue accepts at most one record
+every two cycles. ``rec_ready`` comes from a register, and is 1 only when the
+enable is on, the buffer clear has finished and a slot is free. The read side
+delivers at most one record every two cycles to the decoder. A word is read
+only after the edge at which it was written, and a slot is written again only
+after its last read, so the macro never sees a read and a write of one word
+at one edge.
+
+Decoder, reciprocal unit and trapezoid FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder applies the record rules above and passes each trapezoid, array
+copy, stripe end and table access (see below) in order. The reciprocal unit
+takes one slope per cycle, so a trapezoid with two new slopes takes two cycles
+and one with unchanged or zero slopes one cycle. Its pipeline holds when the
+trapezoid FIFO (four entries) is full, so its latency never costs throughput.
+
+Row feeder
+~~~~~~~~~~
+
+The feeder takes trapezoids from the FIFO with no bubble between them, and
+issues one command per cycle to all four tiles. Each tile has its own copy of
+the output register, with intercepts relative to that tile's first pixel.
+For each trapezoid it computes the rows, heights, intercepts and segments as
+above, with ``hold`` and ``add`` as given under *Continuation*. It inserts a
+pending table access between two trapezoids, and a stripe end after the last
+trapezoid of its stripe tile.
+
+A stripe tile is written into one bank. The feeder starts a stripe tile
+(issues its first command) only in a bank that the drain has reported free,
+and marks the bank busy itself when it starts, so that the delay of the free
+signal can only stall it. Banks alternate: 0, 1, 0, and so on after reset.
+
+Merge slice
+~~~~~~~~~~~
+
+Slice k sits between tile k and its two macros. Word 4 row + segment of bank
+macro k holds pixels 16 segment + 4 k to 16 segment + 4 k + 3 of that row,
+lowest pixel in the lowest byte.
+
+1. Cycle 1: the slice registers the tile output and drives the read of the
+   word on port A of the command's bank.
+2. Cycle 2: the macro's read data are registered.
+3. Cycle 3: the address and bank are compared with a history of the last
+   three cycles, the newest matching write is forwarded in place of the read
+   data, and the byte-wise maximum with the doses is taken.
+4. The result register drives port B, and the write lands on the following
+   edge.
+
+The history shifts every cycle, and each stage is valid only if its cycle
+wrote. A read whose word is written on port B at the same edge is dropped
+(``A_MEN`` low), and the forwarded value is used. A table read result passes
+to ``apb_bridge``. A stripe end is passed to the drain once the last write
+before it has landed.
+
+Drain engine
+~~~~~~~~~~~~
+
+When a stripe end has passed the merge slices, the drain reads that bank in
+address order on port A, one word per cycle while its FIFO has room, and
+writes zero back to each word on port B one cycle after reading it. The four
+macros' words form one 128-bit word: ``bmp_data`` bits 32k+31:32k come from
+macro k, so byte i holds pixel 16 s + i of the row. The 256 words of a stripe
+tile leave in address order (row 0 segments 0 to 3, then row 1, and so on),
+and ``bmp_last`` marks word 255.
+
+Each slice keeps a 12-word FIFO of 32 bits between its macro and the bitmap
+port, under the drain's common pointers. The drain reports the bank free when
+at most 10 reads of it remain and the FIFO has room for all of them, so those
+reads can no longer wait on ``bmp_ready``. The first command of the next
+stripe tile in that bank reaches the merge slice at least 16 cycles after the
+feeder sees the bank free, which is after the drain's last clear of it. The
+feeder therefore never touches a bank while its drain runs.
+
+Table accesses
+~~~~~~~~~~~~~~
+
+The dose table is compute-domain state, held in every tile (64 entries of 8
+bits each). A write from APB is inserted by the feeder between two
+trapezoids, travels to all four tiles, and updates every copy at stage 10. A
+read travels the same way, and the entry returns from tile 0 through merge
+slice 0. Segment commands issued before the access use the old entry, and
+those issued after it the new one.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``CTRL.ENABLE``
+     - ``apb_clk`` to ``clk``
+     - level, two-stage synchronizer
+   * - table request
+     - ``apb_clk`` to ``clk``
+     - four-phase request and acknowledge, two-stage synchronizers; command
+       held in registers that only a new request loads
+   * - table result and acknowledge
+     - ``clk`` to ``apb_clk``
+     - result held while the acknowledge is high
+   * - ``READY`` (compute ready)
+     - ``clk`` to ``apb_clk``
+     - level, two-stage synchronizer
+   * - status snapshot
+     - ``clk`` to ``apb_clk``
+     - four-phase handshake, repeated continuously; snapshot held while its
+       acknowledge is high
+
+Every path from a crossing's source register to its first destination
+register is bounded by one ``clk`` period (7.142 ns). The held command and the
+held results are captured at least one destination cycle after they settle,
+because their request or acknowledge passes two synchronizer stages.
+
+After a compute reset, the compute side takes a new table request only after
+it has seen the request low. After an APB reset, the register block issues a
+new request only when the acknowledge is low and ``READY`` is high.
+
+Register map
+------------
+
+The registers are 32 bits wide at byte addresses on ``apb_paddr``. Writes to
+read-only bits are ignored. An address outside the map reads 0 and ends with
+``apb_pslverr``. Accesses to registers complete without wait states; accesses
+to the table window wait for the compute side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``CTRL``
+     - [0] ENABLE
+     - RW
+     - 0
+     - records are accepted while 1
+   * - 0x004
+     - ``STATUS``
+     - [0] READY, [1] ACTIVE
+     - RO
+     - 0
+     - READY: compute side out of reset, clear done, no orphan; ACTIVE:
+       records, trapezoids or banks in flight
+   * - 0x008
+     - ``EVENTS``
+     - [0] UNKNOWN, [1] MALFORMED, [2] STRIPE_DONE
+     - W1C
+     - 0
+     - sticky, set when the matching count changes to a nonzero value
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - [2:0]
+     - RW
+     - 0
+     - ``apb_irq`` = OR of (EVENTS and IRQ_ENABLE)
+   * - 0x010
+     - ``RECORD_COUNT``
+     - [31:0]
+     - RO
+     - 0
+     - records accepted on the record port, wraps
+   * - 0x014
+     - ``STRIPE_COUNT``
+     - [31:0]
+     - RO
+     - 0
+     - stripe tiles fully drained, wraps
+   * - 0x018
+     - ``ERROR_COUNT``
+     - [7:0] unknown, [15:8] malformed
+     - RO
+     - 0
+     - records dropped, each saturating at 255
+   * - 0x01C
+     - ``ID``
+     - [31:0]
+     - RO
+     - 0x52415354
+     - block identifier
+   * - 0x100 to 0x1FC
+     - ``DOSE[i]``
+     - [7:0]
+     - RW
+     - 0x80 (by ``rst_n``)
+     - dose-table entry i = (address - 0x100) / 4
+
+The counts are compute-side values, copied into the register block by the
+status snapshot, and are at most a few microseconds old. A compute reset
+clears them. ``apb_irq`` comes from a register.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Scan flops are swapped after the floorplan and
+stitched by location after the first global placement, at both levels. Each
+tile has eight chains (``scan_in[7:0]`` on its west edge, ``scan_out[7:0]`` on
+its east edge). At the top, chains 0 to 31 are in the ``clk`` domain and chain
+8 k + i passes through chain i of tile k, and chain 32 holds the ``apb_clk``
+domain. No chain mixes domains or ends on a synchronizer's first stage.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
+``scan_en`` on the test enable. The tile's pipeline stages are gated by their
+valids, each dose-table entry by its write, and the top's trapezoid, merge and
+drain registers by their enables.
+
+Throughput
+----------
+
+The sustained rate is one segment command taken by the tiles per cycle. The
+workload run of the testbench prints ``FIGURE segments_per_cycle``: the segment
+commands taken by the tiles, divided by the cycles from the cycle in which the
+first segment command of its main section enters the tiles to the cycle in
+which the last one enters, inclusive. In the main section records arrive at
+full rate and ``bmp_ready`` is 1, and every stripe tile is covered once, so no
+overlap inflates the figure. The limit is 0.98.
+
+A stripe tile of 256 segments takes 257 cycles of the feeder. Its bank is
+closed 18 cycles after the stripe end is issued and its drain then takes 256
+cycles, and the free report comes 2 cycles after the condition. With the
+report at 10 remaining reads, the feeder waits 7 cycles for a bank every
+514 cycles, so full stripe tiles run at 514 / 521 = 0.987. Without the early
+report the figure would be 514 / 531 = 0.968.
+
+The record rate is one record per two cycles, so an absolute trapezoid (two
+records) must give at least four segments, and a delta trapezoid two, to keep
+the tiles busy. The workload also has a section of small curved shapes, sent
+as four-row delta trapezoids of one or two segments per row, whose rate is
+printed as ``FIGURE curved_segments_per_cycle``.
+
+Floorplan
+---------
+
+The top is a rectangle about 3.1 x 1.6 mm. Records enter on the west edge,
+the bitmap leaves on the east edge and APB sits on the north edge.
+
+- West region, about 780 um wide: the record-queue macro beside the record
+  pins, the decoder, reciprocal unit and feeder below it, and the register
+  block in the north-west corner under the APB pins.
+- Tile column: four tiles stacked south to north (``u_tile0`` at the bottom),
+  25 um apart. Each tile takes its commands on its west edge and delivers its
+  doses on its east edge.
+- East column, about 760 um wide: one macro pair for each tile row, bank 1 on
+  top with orientation N and bank 0 below it with orientation FS, so that
+  both pin edges face the merge channel between them, which holds merge slice
+  k and its FIFO. The pair pitch sets the tile height. The drain control sits
+  at the middle of the east column, and ``bmp_data`` bits 32k+31:32k leave
+  beside pair k.
+- Layers: the tiles route signals on Metal1 to Metal4 and build their grid on
+  Metal4 and Metal5, with supply pins on Metal5. The top routes signals up to
+  Metal5 and builds its grid on TopMetal1 and TopMetal2. The SRAMs' Metal4
+  supply pins are crossed by Metal5 stripes joined up to TopMetal1.
+- Static IR drop: 1.5% of the supply at each level, so that the two levels
+  add to the 3% allowed per rail.
+
+The tile width is derived from synthesis as
+W = (cell area + 14.5 um2 for each flop that becomes a scan flop) /
+(0.58 x tile height), and the top width as W plus the two side columns. The
+tile height is the macro pair pitch, 2 x 136.97 um plus the merge channel.
+The outline is fixed at RTL freeze and stated here then.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Basis
+   * - Logic per cycle, slow corner
+     - about 5.9 ns
+     - 7.142 ns less 0.2 ns uncertainty, 5% derate, scan mux, clock-to-output
+       and setup
+   * - SRAM read to register
+     - 5.5 ns plus wire
+     - nothing but a register follows ``*_DOUT``
+   * - Record input to first register
+     - about 3.3 ns
+     - 7.142 ns less 3.2 ns, uncertainty and setup
+   * - Register to bitmap output
+     - about 2.8 ns
+     - 7.142 ns less 3.6 ns, uncertainty and clock-to-output
+   * - Tile port, inside the tile
+     - 2.857 ns
+     - 40% of the period; 60% is budgeted outside
+   * - APB input and output
+     - 8 ns of 20 ns
+     - the APB budget
+   * - Macro input hold
+     - up to 1.0 ns, slow corner
+     - about 100 hold cells a macro, fixed by the flow
+
+The SRAM timing figures rest on the kit's SRAM Liberty views.
