@@ -737,12 +737,16 @@ Throughput
 ----------
 
 The sustained rate is one segment command taken by the tiles per cycle. The
-workload run of the testbench prints ``FIGURE segments_per_cycle``: the segment
-commands taken by the tiles, divided by the cycles from the cycle in which the
-first segment command of its main section enters the tiles to the cycle in
-which the last one enters, inclusive. In the main section records arrive at
-full rate and ``bmp_ready`` is 1, and every stripe tile is covered once, so no
-overlap inflates the figure. The limit is 0.98.
+workload run of the testbench prints ``FIGURE segments_per_cycle``, measured
+at the ports over its main section. The window runs from the cycle in which
+the last bitmap word of the section's first stripe tile leaves to the cycle in
+which the last word of its last stripe tile leaves. The figure is the number
+of segment commands of the stripe tiles after the first, as counted by the
+reference model under the rules above, divided by the cycles of the window.
+With ``bmp_ready`` at 1 the drain keeps pace, so the last words leave at the
+spacing at which the feeder finishes its stripe tiles. In the main section
+records arrive at full rate and ``bmp_ready`` is 1, and every stripe tile is
+covered once, so no overlap inflates the figure. The limit is 0.98.
 
 A stripe tile of 256 segments takes 257 cycles of the feeder. Its bank is
 closed 18 cycles after the stripe end is issued and its drain then takes 256

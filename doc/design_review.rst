@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and saw only the requirements and the plan. Each finding below was shown
+with a concrete failing case. A second set of cases, found by reading the plan
+and the requirements, was worked into the specification before the RTL. The
+table keeps the outcome of both and the test or run that covers each finding.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A triangle with its base at y = 10.5 (x 1 to 31) and a rectangle of
+       the same shape below it. Each part covers half of pixels 2 to 29 in
+       row 10, and the maximum keeps 128 where the shape covers the pixel
+       fully.
+     - Serious
+     - Continuation bit on trapezoid records. The shared row is issued per
+       part with ``hold`` and ``add`` flags, and the tile adds the unrounded
+       coverages before rounding (specification, *Continuation*).
+     - Model test of the seam row (255); bench case ``continuation``
+   * - R2
+     - Slope 0.75, left edge at x = 0.90625 at the top of a full row. The
+       exact area in pixel 0 is 1.5 codes and must round to 2; a reciprocal
+       rounded down gives 1.
+     - Serious
+     - Every boundary area is rounded up and the coverage carries an offset
+       of 20 units, so the computed area is never below the exact area. The
+       bound of the remaining deviation is derived in the specification
+       (*Known deviation*).
+     - Model test (expects 2); bench case ``rounding``; the model's
+       per-case count of differing pixels, all inside the bound
+   * - R3
+     - A circle sent as four-row delta trapezoids of one or two segments per
+       row, with new slopes in every record. Two 16-cycle divisions per
+       trapezoid cap the rate at 0.25 to 0.5.
+     - Serious
+     - Pipelined reciprocal unit, one slope per cycle, with a trapezoid
+       FIFO to the feeder.
+     - Workload run, ``FIGURE curved_segments_per_cycle``
+   * - R4
+     - With 5 lanes a tile word is 40 bits; with 3 lanes a row needs six
+       words, 384 per bank against 256.
+     - Moderate
+     - Four lanes, fixed by the macros. ``LANES`` stays a parameter for the
+       trial synthesis.
+     - Trial synthesis record of the tile at 3, 4 and 5 lanes
+   * - R5
+     - Trapezoid B with the same slopes as A starts on A's last row one
+       cycle later, and port A reads word 41 at the edge where port B
+       writes it.
+     - Serious
+     - The merge slice drops the read and uses the forwarded value.
+     - Assertion in the SRAM wrapper at every macro; bench case
+       ``same_word``
+   * - R6
+     - A table read waits behind a 256-segment trapezoid, ``apb_rst_n``
+       pulses, and the next read returns the old read's entry.
+     - Serious
+     - Outstanding-access flag on the compute side that only ``rst_n``
+       clears; the orphan's result is discarded and ``READY`` stays low
+       until it completes.
+     - Bench run ``test=table_hazards``
+   * - R7
+     - The dose table lives in the tiles but was planned in the register
+       block; an enable sent by handshake is lost at a compute reset.
+     - Serious
+     - The table is compute-domain state set to 0x80 by ``rst_n``; the
+       enable crosses as a synchronized level.
+     - Bench runs ``test=reset_compute``, ``test=reset_apb`` and
+       ``test=table_hazards``
+   * - R8
+     - Stripe tile A ends with dose 200 in words 41 to 43 of bank 0, B is
+       empty, and C hits word 43 of bank 0 with 50; a history that counts
+       results forwards 200.
+     - Serious
+     - The history shifts every cycle, each stage valid only if its cycle
+       wrote.
+     - Bench case ``stale_history`` (expects 50)
+   * - R9
+     - 16,000 cells of 20 um2 in 1,900 x 334 um is 50%, not 58%, and the top
+       was 2.44:1.
+     - Serious
+     - The tile width is derived from the synthesized area plus scan growth
+       at 58%; the top is about 3.1 x 1.6 mm.
+     - Floorplan script; placed-design check of the tile's utilization
+   * - R10
+     - A 60 um merge channel holds 66 to 76% once the slice and about 100
+       hold cells a macro are counted.
+     - Moderate
+     - A 90 um channel, and the hold cells counted in the top's estimate.
+     - Top placement record (channel utilization); hold at the macro pins
+       in the first full pass
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A wide shape in three parts meets inside row 10 (A ends at 10.25,
+       B covers 10.25 to 10.50, C starts at 10.50). Pairwise sums give 128
+       and 192, and the maximum keeps 192 instead of 255.
+     - Serious
+     - The tile holds one unrounded sum per lane for each of the four
+       segments of the row, each part adds to it and writes the running
+       sum, and the feeder tracks which segments are held.
+     - Model test (255); bench case ``continuation``
+   * - S2
+     - Trapezoid T1 ends at y = 10.5 and no further record has arrived. A
+       feeder that waits for the next record to decide about the partial
+       sum stalls a table access, and software that waits for the access
+       never sends the next shape.
+     - Serious
+     - Every part writes its running sum at once and keeps it for a
+       possible continuation, so the feeder never needs the next
+       trapezoid.
+     - Bench case ``continuation`` (late continuation with a pause and a
+       table write between the parts)
+   * - S3
+     - ``apb_rst_n`` falls just before the ``clk`` edge at which the compute
+       side captures a table write, and the captured index and data are
+       cleared or changing.
+     - Serious
+     - The table command is held in registers that ``apb_rst_n`` does not
+       clear, and the compute side sees the request fall only through its
+       synchronizer.
+     - Bench run ``test=table_hazards`` (reset at every cycle of a write,
+       then every entry read back)
+   * - S4
+     - A right edge of slope 0.75 enters a full row at x = 10.90625, the
+       exact coverage of pixel 10 is 254.5 codes, and a one-sided rounding
+       of the inverse slope subtracts too much and gives 254.
+     - Serious
+     - The error of each lane's coverage, with both signs, is bounded and
+       cancelled by the offset, and the bound is derived again with it.
+     - Model test (255); bench case ``rounding``
+   * - S5
+     - Once-covered stripe tiles of 256 segments: the bank is reusable only
+       after about 533 cycles, in which the two banks take 512 segments,
+       so the rate is 0.96.
+     - Serious
+     - The drain reports a bank free when at most 10 reads remain and its
+       12-word FIFO has room for them, so the rate is 0.987.
+     - Workload run with once-covered stripe tiles,
+       ``FIGURE segments_per_cycle``
