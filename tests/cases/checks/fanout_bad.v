@@ -1,0 +1,24 @@
+module raster_tile (clk, d, y);
+  input clk;
+  input d;
+  output [16:0] y;
+  wire q;
+  sg13g2_dfrbpq_1 \stage_valid[1]$_DFF_P_  (.CLK(clk), .D(d), .RESET_B(1'b1), .Q(q));
+  sg13g2_inv_1 load_0 (.A(q), .Y(y[0]));
+  sg13g2_inv_1 load_1 (.A(q), .Y(y[1]));
+  sg13g2_inv_1 load_2 (.A(q), .Y(y[2]));
+  sg13g2_inv_1 load_3 (.A(q), .Y(y[3]));
+  sg13g2_inv_1 load_4 (.A(q), .Y(y[4]));
+  sg13g2_inv_1 load_5 (.A(q), .Y(y[5]));
+  sg13g2_inv_1 load_6 (.A(q), .Y(y[6]));
+  sg13g2_inv_1 load_7 (.A(q), .Y(y[7]));
+  sg13g2_inv_1 load_8 (.A(q), .Y(y[8]));
+  sg13g2_inv_1 load_9 (.A(q), .Y(y[9]));
+  sg13g2_inv_1 load_10 (.A(q), .Y(y[10]));
+  sg13g2_inv_1 load_11 (.A(q), .Y(y[11]));
+  sg13g2_inv_1 load_12 (.A(q), .Y(y[12]));
+  sg13g2_inv_1 load_13 (.A(q), .Y(y[13]));
+  sg13g2_inv_1 load_14 (.A(q), .Y(y[14]));
+  sg13g2_inv_1 load_15 (.A(q), .Y(y[15]));
+  sg13g2_inv_1 load_16 (.A(q), .Y(y[16]));
+endmodule
