@@ -1,0 +1,72 @@
+source flow/common.tcl
+
+read_libraries
+read_verilog $build/1_synth.v
+link_design $design
+read_constraints
+
+# OUTLINE
+# The tile is as tall as one SRAM pair with its merge channel. Its width
+# gives 58 % utilization once every flop has become a scan flop, which adds
+# 14.5 um2 to each.
+set sram_height   136.97
+set merge_channel 90.0
+set height        [expr {2 * $sram_height + $merge_channel}]
+set utilization   0.58
+set scan_growth   14.5
+
+set flops 0
+foreach inst [[block] getInsts] {
+  if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
+    incr flops
+  }
+}
+set area  [std_cell_area]
+set width [expr {($area + $scan_growth * $flops) / ($utilization * $height)}]
+set width [expr {ceil($width / 0.48) * 0.48}]
+puts [format "tile outline: cell area %.0f um2, %d flops, %.2f x %.2f um" $area $flops $width $height]
+
+# The core starts on the track grid, one row up from the bottom edge, and
+# takes as many rows as fit below the top edge.
+set margin_x 0.96
+set margin_y 3.78
+set rows     [expr {int(($height - $margin_y - 0.5) / 3.78)}]
+initialize_floorplan -site CoreSite \
+  -die_area  [list 0 0 $width $height] \
+  -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$margin_y + 3.78 * $rows}]]
+source flow/floorplan/tracks.tcl
+set_routing_layers -signal $signal_layers
+
+# PINS
+# Scan chain i enters and leaves at the middle of its eighth of the height,
+# so that chains stitched by location run straight across.
+set pitch 0.42
+for {set chain 0} {$chain < 8} {incr chain} {
+  set y [expr {round(($chain + 0.5) * $height / 8 / $pitch) * $pitch}]
+  place_pin -pin_name scan_in\[$chain\]  -layer Metal3 -location [list 0 $y] \
+    -pin_size {0.72 0.2} -force_to_die_boundary
+  place_pin -pin_name scan_out\[$chain\] -layer Metal3 -location [list $width $y] \
+    -pin_size {0.72 0.2} -force_to_die_boundary
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_name $port]
+  }
+  return $names
+}
+
+# Commands come in on the west edge. The doses leave on the east edge beside
+# the merge channel that sits between the tile's two SRAMs at the top.
+set west_pins [port_names {row_* clk rst_n scan_en test_mode}]
+set east_pins [port_names {dose_*}]
+set channel_low  [expr {$sram_height + 4}]
+set channel_high [expr {$sram_height + $merge_channel - 4}]
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $east_pins -region right:$channel_low-$channel_high
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 2 \
+  -min_distance 2 -min_distance_in_tracks
+
+report_stage
+save_stage

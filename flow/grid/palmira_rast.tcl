@@ -1,0 +1,42 @@
+source flow/common.tcl
+
+open_stage 3_scan_swap
+
+# SUPPLY NETS
+# The SRAMs' array supply joins VDD.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# TopMetal2 carries the supply pins. The rails reach TopMetal1 by stacks
+# between the macros.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -offset 15.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 15.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAMS
+# The SRAM supply pins run upright on Metal4. Metal5 stripes cross them and
+# are joined up to TopMetal1.
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist \
+  -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 12.0 -offset 3.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# TILES
+# A tile's supply pins are its Metal5 stripes, fed from TopMetal1 above.
+define_pdn_grid -name tile -macro -cells raster_tile -voltage_domains CORE
+add_pdn_connect -grid tile -layers {Metal5 TopMetal1}
+
+pdngen
+
+report_stage
+save_stage
