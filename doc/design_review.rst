@@ -92,13 +92,14 @@ First review
        was 2.44:1.
      - Serious
      - The tile width is derived from the synthesized area plus scan growth
-       at 58%; the top is about 3.1 x 1.6 mm.
+       at 58%, and the top is about twice as wide as it is tall (see C1).
      - Floorplan script; placed-design check of the tile's utilization
    * - R10
      - A 60 um merge channel holds 66 to 76% once the slice and about 100
        hold cells a macro are counted.
      - Moderate
-     - A 90 um channel, and the hold cells counted in the top's estimate.
+     - A wider channel (90 um in the plan, 166 um after C1), and the hold
+       cells counted in the top's estimate.
      - Top placement record (channel utilization); hold at the macro pins
        in the first full pass
 
@@ -157,7 +158,35 @@ Second review
        after about 533 cycles, in which the two banks take 512 segments,
        so the rate is 0.96.
      - Serious
-     - The drain reports a bank free when at most 10 reads remain and its
-       12-word FIFO has room for them, so the rate is 0.987.
+     - The drain reports a bank free when at most 12 reads remain and its
+       15-word FIFO has room for them, so the rate is about 0.986.
      - Workload run with once-covered stripe tiles,
        ``FIGURE segments_per_cycle``
+
+Changes after the first synthesis
+---------------------------------
+
+The first synthesis changed the plan's sizes, so the change below was
+reviewed in the same way before the floorplan was rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The tile synthesizes to 35,911 cells, not 16,000. At the plan's
+       364 um height the derived tile is 2,487 um wide, the top 4.1 x 1.6 mm
+       (2.6:1), and the 90 um merge channel holds about 50,000 um2 of rows
+       against the 60,000 um2 of a slice with scan flops.
+     - Serious
+     - The tile height becomes 440 um, so the merge channel is 166 um, the
+       derived tile about 2,060 um wide and the top about 2:1. Lane count
+       and arithmetic widths stay, because the buffer map and the known
+       deviation depend on them.
+     - Floorplan check (outline, utilization, channels); top placement
+       record

@@ -33,14 +33,22 @@ with no parameter override. Everything else is the top's own logic.
    * - Top
      - ``palmira_rast``
      - 1
-     - 14,000 of its own (28,000 in the sign-off limits)
+     - 27,000 of its own at the first synthesis (planned 14,000; 28,000 in
+       the sign-off limits)
    * - Raster tile
      - ``raster_tile``
      - ``u_tile0`` to ``u_tile3``
-     - 16,000 each (32,000 in the sign-off limits)
+     - 36,000 each at the first synthesis (planned 16,000; 32,000 in the
+       sign-off limits)
 
-The planned cell counts are corrected from the first synthesis (see
-*Floorplan*).
+The first synthesis counted 35,911 cells for the tile at 4 lanes (34,013 at
+3 and 37,665 at 5) and 26,943 for the top's own logic (runs/ record of the
+cell counts). The lane count moves the tile by only about 1,800 cells a lane.
+Most of the tile is the exact area arithmetic: sixteen half multipliers of
+about 24 x 12 bits (155,000 um2) and 3,400 pipeline flops (167,000 um2). We
+keep 4 lanes, because the buffer map needs them, and keep the arithmetic's
+widths, because they set the known deviation. The planned sizes are
+corrected to these counts, and the floorplan below is derived from them.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +270,9 @@ array copy) below a shared horizontal edge.
 
 The feeder treats a trapezoid as a continuation of the previous one when its
 continuation bit is 1, its y_top equals the previous trapezoid's y_bottom, the
-fraction of y_top is not zero, and no ``STRIPE_END`` lies between them.
-Otherwise the bit has no effect.
+fraction of y_top is not zero, the shared row floor(y_top) lies in the stripe
+tile (0 to 63), and no ``STRIPE_END`` lies between them. Otherwise the bit has
+no effect.
 
 Every part writes its running sum at once, so the result never depends on
 whether or when a continuation arrives:
@@ -296,8 +305,9 @@ yb = min(y_bottom, r + 1), with height h = yb - yt in units of 1/256
 (1 to 256, 9 bits).
 
 The edge intercepts at yt are exact: x_E(yt) = x_E + slope_E (yt - y_top),
-with 22 fractional bits. The feeder computes them without rounding, by one
-multiply on the first row and by adding the slope on every later row.
+with 22 fractional bits. The feeder computes them without rounding, by
+multiplies once per trapezoid (the step to the first row and the height of
+the last row) and by adding the slope on every later row.
 
 The row touches pixels floor(x_min) to ceil(x_max) - 1, clipped to 0 to 63,
 where x_min is the smaller of x_L(yt) and x_L(yt) + slope_L h, and x_max the
@@ -328,7 +338,7 @@ height h:
    is:
 
    - 0 where the boundary is left of the edge;
-   - b h - HF, where the boundary is right of the edge, with
+   - b h 2^16 - HF, where the boundary is right of the edge, with
      HF = floor(h * fmid / 2^7), fmid = 2 f + sh in units of 2^-23, so that
      G is rounded up;
    - the triangle T(d) where the boundary is crossed, with d = max(dt, db).
@@ -413,24 +423,30 @@ stall, because the tile never stalls.
    * - Stage
      - Work
    * - 1
-     - input register (lane-group copies of the edge fields)
+     - input register; the height and edge fields are registered three times
+       (left edge, right edge, lanes) to keep the fanout of each register low
    * - 2
-     - s h for both edges, fb
+     - s h and fb for both edges
    * - 3
-     - dt and db at five boundaries, classification, selection of the two
-       crossed boundaries, d << z, fmid
-   * - 4 to 5
-     - first multiplies: (d << z) m, and h fmid
-   * - 6 to 7
-     - second multiply: d t
+     - classification at the five boundaries; a crossed boundary is always
+       floor(min(f, fb)) + 1 (near unit) or + 2 (far unit), so each edge has
+       two triangle units; d << z and fmid
+   * - 4
+     - first multiplies, (d << z) m in two halves, and h fmid with HF
+   * - 5
+     - sum of the halves, t
+   * - 6
+     - second multiply, d t in two halves
+   * - 7
+     - sum of the halves, T
    * - 8
-     - G at five boundaries, per-lane differences and C(j)
+     - G at the five boundaries, per-lane differences and C(j)
    * - 9
-     - coverage sum with the held sum, clamp, hold update
+     - coverage sum with the held sum, clamp, held-sum write
    * - 10
      - code, dose-factor lookup, table write
    * - 11 to 12
-     - dose multiply
+     - dose multiply in two halves, then their sum
    * - 13
      - dose rounding and saturation
    * - 14
@@ -438,7 +454,10 @@ stall, because the tile never stalls.
 
 A table write changes the entry at stage 10, so a segment command issued after
 it uses the new factor and one issued before it the old. A table read returns
-the entry as it stands after every earlier command.
+the entry as it stands after every earlier command, and a table write comes
+out with the written entry, so that its completion is seen. Both put the entry
+in ``dose_data[7:0]`` and 0 in the other lanes; a stripe end has 0 in every
+lane.
 
 Each stage's data registers are clock-gated by the valid of the command that
 enters it. Each dose-table entry is clock-gated by its write.
@@ -533,7 +552,8 @@ Decoder, reciprocal unit and trapezoid FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The decoder applies the record rules above and passes each trapezoid, array
-copy, stripe end and table access (see below) in order. The reciprocal unit
+copy and stripe end in order. Table accesses do not pass through it: the
+register bridge hands them straight to the feeder. The reciprocal unit
 takes one slope per cycle, so a trapezoid with two new slopes takes two cycles
 and one with unchanged or zero slopes one cycle. Its pipeline holds when the
 trapezoid FIFO (four entries) is full, so its latency never costs throughput.
@@ -587,9 +607,9 @@ macro k, so byte i holds pixel 16 s + i of the row. The 256 words of a stripe
 tile leave in address order (row 0 segments 0 to 3, then row 1, and so on),
 and ``bmp_last`` marks word 255.
 
-Each slice keeps a 12-word FIFO of 32 bits between its macro and the bitmap
+Each slice keeps a 15-word FIFO of 32 bits between its macro and the bitmap
 port, under the drain's common pointers. The drain reports the bank free when
-at most 10 reads of it remain and the FIFO has room for all of them, so those
+at most 12 reads of it remain and the FIFO has room for all of them, so those
 reads can no longer wait on ``bmp_ready``. The first command of the next
 stripe tile in that bank reaches the merge slice at least 16 cycles after the
 feeder sees the bank free, which is after the drain's last clear of it. The
@@ -748,12 +768,14 @@ spacing at which the feeder finishes its stripe tiles. In the main section
 records arrive at full rate and ``bmp_ready`` is 1, and every stripe tile is
 covered once, so no overlap inflates the figure. The limit is 0.98.
 
-A stripe tile of 256 segments takes 257 cycles of the feeder. Its bank is
-closed 18 cycles after the stripe end is issued and its drain then takes 256
-cycles, and the free report comes 2 cycles after the condition. With the
-report at 10 remaining reads, the feeder waits 7 cycles for a bank every
-514 cycles, so full stripe tiles run at 514 / 521 = 0.987. Without the early
-report the figure would be 514 / 531 = 0.968.
+A stripe tile of 256 segments takes 257 cycles of the feeder (256 segments
+and the stripe end). The merge slices report the stripe end to the drain 17
+cycles after the feeder issues it, the drain then takes 256 cycles, and the
+feeder reacts to the free report 2 cycles after it. Without an early report
+the feeder would wait about 17 cycles for a bank every second stripe tile,
+which gives 512 / 531 = 0.964 for full stripe tiles. With the report at 12
+remaining reads the wait is about 5 to 7 cycles, so full stripe tiles run at
+about 512 / 519 = 0.986.
 
 The record rate is one record per two cycles, so an absolute trapezoid (two
 records) must give at least four segments, and a delta trapezoid two, to keep
@@ -764,21 +786,21 @@ printed as ``FIGURE curved_segments_per_cycle``.
 Floorplan
 ---------
 
-The top is a rectangle about 3.1 x 1.6 mm. Records enter on the west edge,
+The top is a rectangle about twice as wide as it is tall. Records enter on the west edge,
 the bitmap leaves on the east edge and APB sits on the north edge.
 
 - West region, about 780 um wide: the record-queue macro beside the record
   pins, the decoder, reciprocal unit and feeder below it, and the register
   block in the north-west corner under the APB pins.
 - Tile column: four tiles stacked south to north (``u_tile0`` at the bottom),
-  25 um apart. Each tile takes its commands on its west edge and delivers its
-  doses on its east edge.
-- East column, about 760 um wide: one macro pair for each tile row, bank 1 on
-  top with orientation N and bank 0 below it with orientation FS, so that
-  both pin edges face the merge channel between them, which holds merge slice
-  k and its FIFO. The pair pitch sets the tile height. The drain control sits
-  at the middle of the east column, and ``bmp_data`` bits 32k+31:32k leave
-  beside pair k.
+  each 440 um tall, 25 um apart. Each tile takes its commands on its west
+  edge and delivers its doses on its east edge.
+- East column: one macro pair for each tile row, level with its tile, bank 1
+  on top with orientation N and bank 0 below it with orientation FS, so that
+  both pin edges face the merge channel between them. The channel is
+  440 - 2 x 136.97 = 166 um tall and holds merge slice k and its drain FIFO.
+  The drain control sits at the middle of the east column, and ``bmp_data``
+  bits 32k+31:32k leave beside pair k.
 - Layers: the tiles route signals on Metal1 to Metal4 and build their grid on
   Metal4 and Metal5, with supply pins on Metal5. The top routes signals up to
   Metal5 and builds its grid on TopMetal1 and TopMetal2. The SRAMs' Metal4
@@ -786,11 +808,17 @@ the bitmap leaves on the east edge and APB sits on the north edge.
 - Static IR drop: 1.5% of the supply at each level, so that the two levels
   add to the 3% allowed per rail.
 
+The tile height is the macro pair's height with its merge channel. At the
+plan's 90 um channel (364 um) the tile of the first synthesis would be
+2,487 um wide and the top 2.6:1, and the channel would hold only about
+50,000 um2 of rows against the 60,000 um2 that a slice with its scan flops
+needs. We therefore raise the tile height to 440 um, which gives a 166 um
+merge channel and a top of about 2:1.
+
 The tile width is derived from synthesis as
 W = (cell area + 14.5 um2 for each flop that becomes a scan flop) /
-(0.58 x tile height), and the top width as W plus the two side columns. The
-tile height is the macro pair pitch, 2 x 136.97 um plus the merge channel.
-The outline is fixed at RTL freeze and stated here then.
+(0.58 x 440 um), and the top width as W plus the two side columns. The
+outline is fixed at RTL freeze and stated here then.
 
 Budgets
 -------
