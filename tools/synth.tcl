@@ -69,7 +69,9 @@ if {[llength $clock_gates] > 0} {
 }
 
 # SYNTHESIS
-synthesize
+# The inner stages guide the equivalence checker and leave the netlist as
+# it is.
+synthesize -stages $out_dir/stages
 
 # REPORTS
 report_results > $out_dir/reports/synth_results.txt
