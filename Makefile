@@ -15,7 +15,8 @@ export STDCELL_LIB_TYP  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20
 export STDCELL_LIB_FAST := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export THREADS
 
-SRAM_LEF := $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef
+export SRAM_MASTER := $(SRAM)
+export SRAM_LEF    := $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef
 SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 
 # LEVELS
@@ -28,8 +29,8 @@ WRAPPERS := rtl/clock_gate.sv rtl/reset_sync.sv rtl/sync_bit.sv
 TILE_RTL ?= rtl/raster_tile.sv $(wildcard rtl/tile_*.sv) $(WRAPPERS)
 TOP_RTL  ?= $(wildcard rtl/*.sv)
 # The drain and the merge slices are kept as modules, so that every one of
-# their cells carries the instance name and global placement can be guided
-# by unit.
+# their cells carries the instance name and global placement can hold them
+# east of the tiles.
 TOP_KEEP_MODULES := drain_engine merge_slice
 
 TILE_SDC ?= constraints/$(TILE).func.sdc
@@ -99,14 +100,16 @@ build/flow/lanes%/1_synth.v: $(call stamp,$(TILE_RTL) $(TILE_SDCS) $(SYNTH_COMMO
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with
 # a DEF beside it.
-STAGES := 2_floorplan 3_scan_swap 4_grid 5_place_global 6_scan_stitch 7_place_detail
+STAGES := 2_floorplan 3_scan_swap 4_grid 5_place_global 6_scan_stitch 7_place_detail 8_row_clones
+PLACED := 8_row_clones
 
-script_2_floorplan     = flow/floorplan/$(1).tcl
+script_2_floorplan     = flow/floorplan/$(1).tcl flow/settings/$(1)/floorplan.tcl
 script_3_scan_swap     = flow/scan/swap.tcl
 script_4_grid          = flow/grid/$(1).tcl
 script_5_place_global  = flow/place/global.tcl flow/settings/$(1)/place_global.tcl
 script_6_scan_stitch   = flow/scan/stitch.tcl flow/settings/$(1)/scan.tcl
 script_7_place_detail  = flow/place/detail.tcl flow/settings/$(1)/place_detail.tcl
+script_8_row_clones    = flow/place/clone.tcl flow/settings/$(1)/clone.tcl
 
 input_2_floorplan      = 1_synth.v
 input_3_scan_swap      = 2_floorplan.odb
@@ -114,12 +117,13 @@ input_4_grid           = 3_scan_swap.odb
 input_5_place_global   = 4_grid.odb
 input_6_scan_stitch    = 5_place_global.odb
 input_7_place_detail   = 6_scan_stitch.odb
+input_8_row_clones     = 7_place_detail.odb
 
-TILE_ENV = DESIGN=$(TILE) BUILD_DIR=$(TILE_DIR) SDC_FILE=$(TILE_SDC)
+TILE_ENV = DESIGN=$(TILE) BUILD_DIR=$(TILE_DIR) SDC_FILE=$(TILE_SDC) PLACED=$(PLACED)
 TOP_ENV  = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) \
            MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" MACRO_LIBS="$(SRAM_LIB) $(firstword $(TILE_LIBS))"
 
-stage_inputs = $(call stamp,$(2)/$(input_$(1)) $(call script_$(1),$(3)) flow/common.tcl $(4))
+stage_inputs = $(call stamp,$(2)/$(input_$(1)) $(call script_$(1),$(3)) flow/common.tcl $(LAYOUT_HOOK_FILES) $(4))
 
 $(foreach s,$(STAGES),$(TILE_DIR)/$(s).odb): $(TILE_DIR)/%.odb: \
     $$(call stage_inputs,$$*,$(TILE_DIR),$(TILE),$(TILE_SDCS))
@@ -136,28 +140,35 @@ $(foreach s,$(STAGES),$(TOP_DIR)/$(s).odb): $(TOP_DIR)/%.odb: \
 # TILE ABSTRACT
 # Each corner's timing view is written in a session of its own, so that no
 # corner takes on another's clock-to-output delays.
-$(TILE_LEF): $(call stamp,$(TILE_DIR)/7_place_detail.odb flow/abstract/write.tcl flow/common.tcl $(TILE_SDCS))
+$(TILE_LEF): $(call stamp,$(TILE_DIR)/$(PLACED).odb flow/abstract/write.tcl flow/common.tcl $(TILE_SDCS))
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	$(TILE_ENV) VIEW=lef $(PLACE_ROUTE) flow/abstract/write.tcl > $(TILE_DIR)/logs/abstract_lef.log 2>&1
 
-$(ABSTRACT)/$(TILE)_%.lib: $(call stamp,$(TILE_DIR)/7_place_detail.odb flow/abstract/write.tcl flow/common.tcl $(TILE_SDCS))
+$(ABSTRACT)/$(TILE)_%.lib: $(call stamp,$(TILE_DIR)/$(PLACED).odb flow/abstract/write.tcl flow/common.tcl $(TILE_SDCS))
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	$(TILE_ENV) VIEW=$* $(PLACE_ROUTE) flow/abstract/write.tcl > $(TILE_DIR)/logs/abstract_$*.log 2>&1
 
 # PICTURES
-# OpenROAD draws them, since the place-and-route tool writes no image.
+# OpenROAD draws them, since the place-and-route tool writes no image. The
+# copies in doc/images are refreshed by make images.
 DRAW := openroad -no_init -no_splash -exit
 
-%/placed.png: $$(call stamp,$$*/7_place_detail.def flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen BUILD_DIR=$* MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" \
-	  $(DRAW) flow/picture.tcl > $*/logs/picture.log 2>&1
+%/placed.png: $$(call stamp,$$*/$(PLACED).def flow/picture.tcl flow/settings/$$(notdir $$*)/picture.tcl)
+	QT_QPA_PLATFORM=offscreen DESIGN=$(notdir $*) BUILD_DIR=$* STAGE=$(PLACED) IMAGE=$(abspath $@) \
+	  MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" $(DRAW) flow/picture.tcl > $*/logs/picture.log 2>&1
+
+IMAGES := doc/images/$(TILE)_placed.png doc/images/$(TOP)_placed.png
+
+doc/images/%_placed.png: build/%/placed.png
+	@mkdir -p $(@D)
+	cp $< $@
 
 # DEF files come with their databases.
-%/7_place_detail.def: %/7_place_detail.odb ;
+%/$(PLACED).def: %/$(PLACED).odb ;
 
 # TARGETS
 .PHONY: synth-tile floorplan-tile place-tile abstract-tile picture-tile
-.PHONY: synth-top floorplan-top place-top picture-top tile top all lanes model ci versions
+.PHONY: synth-top floorplan-top place-top picture-top tile top all lanes model ci versions images
 .PHONY: $(addprefix tile-,$(STAGES)) $(addprefix top-,$(STAGES))
 
 # One stage of one level, as make tile-5_place_global or top-7_place_detail.
@@ -166,25 +177,118 @@ $(addprefix top-,$(STAGES)): top-%: $(TOP_DIR)/%.odb
 
 synth-tile:     $(TILE_DIR)/1_synth.v
 floorplan-tile: $(TILE_DIR)/2_floorplan.odb
-place-tile:     $(TILE_DIR)/7_place_detail.odb
+place-tile:     $(TILE_DIR)/$(PLACED).odb
 abstract-tile:  $(TILE_LEF) $(TILE_LIBS)
 picture-tile:   $(TILE_DIR)/placed.png
 tile:           place-tile abstract-tile picture-tile
 
 synth-top:      $(TOP_DIR)/1_synth.v
 floorplan-top:  $(TOP_DIR)/2_floorplan.odb
-place-top:      $(TOP_DIR)/7_place_detail.odb
+place-top:      $(TOP_DIR)/$(PLACED).odb
 picture-top:    $(TOP_DIR)/placed.png
 top:            place-top picture-top
 
 all: tile top
 
+images: $(IMAGES)
+
 model:
 	python3 model/gen_cases.py
 
+# CONTINUOUS INTEGRATION
+# Every step stops the run when it fails, and each sign-off run writes to a
+# folder of its own. The top's testbench does not build in the simulator of
+# the sign-off command yet, so the top's mutants wait until it does. The
+# top's floorplan is built too, because only the top holds macros for the
+# floorplan checks to judge. The top's early run reads its synthesized
+# netlist, since the sign-off command's technology LEF lacks the TopMetal
+# via rules that the placed DEF names.
+SIGNOFF := signoff run
+CI_OUT  := build/signoff
+
 ci:
-	@echo "ci: the integration run is not defined yet" >&2
-	@false
+	$(SIGNOFF) signoff/$(TILE).toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_$(TILE) -j $(THREADS)
+	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench --out $(CI_OUT)/ci_$(TOP) -j $(THREADS)
+	$(MAKE) place-tile
+	$(MAKE) equiv-tile
+	python3 scripts/check_floorplan.py $(TILE) $(TILE_DIR)/$(PLACED).def flow/common.tcl
+	python3 scripts/check_fanout.py $(TILE_DIR)/$(PLACED).def
+	$(SIGNOFF) signoff/$(TILE).toml --early $(TILE_DIR)/$(PLACED).def --out $(CI_OUT)/ci_$(TILE).early -j $(THREADS)
+	$(MAKE) abstract-tile floorplan-top
+	$(SIGNOFF) signoff/$(TOP).toml --early $(TOP_DIR)/1_synth.v --out $(CI_OUT)/ci_$(TOP).early -j $(THREADS)
 
 versions:
 	@$(TOOL_VERSIONS)
+
+include tools/equiv.mk
+
+# SCAN AND X CHECKS
+# The scan check shifts a random sequence through every chain of the
+# stitched netlist of each level, with the tile's own netlist inside the
+# top, and compares each measured length with the stitch report. The X check
+# runs the top from an unknown state through both resets, idle time and the
+# basic case, on the RTL and on the synthesized netlists, and fails on any
+# unknown control output. Logs are kept in build/dft.
+DFT_DIR    := build/dft
+SCAN_STAGE ?= 6_scan_stitch
+KIT_MODELS := tb/kit_models.f
+X_CASE     ?= tests/cases/basic
+
+SCAN_TILE_NETLIST := $(DFT_DIR)/$(TILE)/$(SCAN_STAGE).v
+SCAN_TOP_NETLIST  := $(DFT_DIR)/$(TOP)/$(SCAN_STAGE).v
+TILE_CHAINS       := $(TILE_DIR)/reports/$(SCAN_STAGE)_chains.txt
+TOP_CHAINS        := $(TOP_DIR)/reports/$(SCAN_STAGE)_chains.txt
+
+$(DFT_DIR)/%/$(SCAN_STAGE).v: build/%/$(SCAN_STAGE).odb flow/netlist.tcl
+	@mkdir -p $(@D)
+	DESIGN=$* BUILD_DIR=build/$* STAGE=$(SCAN_STAGE) NETLIST=$@ \
+	  $(PLACE_ROUTE) flow/netlist.tcl > $(@D)/netlist.log 2>&1
+
+# $(call scan_run,LEVEL,NETLISTS,CHAIN ARGUMENTS,LOG)
+scan_run = $(call simulate,scan_shift_tb,$(call sim_files,$(KIT_MODELS)) $(SIM_NETLIST) \
+             $(call sim_parameter,TOP=$(1)) $(2) tb/scan_shift_tb.sv $(3)) > $(4) 2>&1 \
+           || { tail -n 40 $(4); exit 1; }; tail -n 36 $(4)
+
+# $(call x_run,FILES,LOG)
+x_run = $(call simulate,xcheck_tb,$(call sim_files,$(KIT_MODELS)) $(1) tb/xcheck_tb.sv +cases=$(X_CASE)) \
+          > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }; tail -n 12 $(2)
+
+.PHONY: scan-check scan-check-tile scan-check-top xcheck xcheck-rtl xcheck-netlist dft-checks
+.PHONY: scan-check-bad xcheck-bad
+
+scan-check-tile: $(SCAN_TILE_NETLIST) $(TILE_DIR)/$(SCAN_STAGE).odb
+	$(call scan_run,0,$(SCAN_TILE_NETLIST),+chains=$(TILE_CHAINS),$(DFT_DIR)/$(TILE)/scan_shift.log)
+
+scan-check-top: $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(TOP_DIR)/$(SCAN_STAGE).odb
+	$(call scan_run,1,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST),+chains=$(TOP_CHAINS) +tile_chains=$(TILE_CHAINS),$(DFT_DIR)/$(TOP)/scan_shift.log)
+
+scan-check: scan-check-tile scan-check-top
+
+xcheck-rtl:
+	@mkdir -p $(DFT_DIR)/xcheck
+	$(call x_run,$(TOP_RTL),$(DFT_DIR)/xcheck/rtl.log)
+
+xcheck-netlist: $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
+	@mkdir -p $(DFT_DIR)/xcheck
+	$(call x_run,$(SIM_NETLIST) $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v,$(DFT_DIR)/xcheck/netlist.log)
+
+xcheck: xcheck-rtl xcheck-netlist
+
+dft-checks: scan-check xcheck
+
+# Bad inputs, on which both checks must fail: a tile netlist with the scan
+# input of one flop tied low, and the RTL with the reset of apb_pready taken
+# out.
+$(DFT_DIR)/bad/$(TILE).v: $(SCAN_TILE_NETLIST) tests/cases/checks/break_chain.py
+	@mkdir -p $(@D)
+	python3 tests/cases/checks/break_chain.py $< $@
+
+$(DFT_DIR)/bad/apb_regs.sv: rtl/apb_regs.sv tests/cases/checks/drop_reset.py
+	@mkdir -p $(@D)
+	python3 tests/cases/checks/drop_reset.py $< $@ apb_pready
+
+scan-check-bad: $(DFT_DIR)/bad/$(TILE).v
+	$(call scan_run,0,$<,+chains=$(TILE_CHAINS),$(DFT_DIR)/bad/scan_shift.log)
+
+xcheck-bad: $(DFT_DIR)/bad/apb_regs.sv
+	$(call x_run,$(filter-out rtl/apb_regs.sv,$(TOP_RTL)) $<,$(DFT_DIR)/bad/xcheck.log)

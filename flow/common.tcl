@@ -26,8 +26,17 @@ proc read_libraries {{corner slow}} {
 # The tile keeps Metal5 for its grid, and the top routes over nothing higher.
 set signal_layers [dict get {raster_tile Metal2-Metal4 palmira_rast Metal2-Metal5} $design]
 
+# A constraint whose object list matches nothing is only a warning of the
+# timer, so the warnings are read back and stop the stage.
 proc read_constraints {} {
-  read_sdc $::env(SDC_FILE)
+  with_output_to_variable messages {
+    read_sdc $::env(SDC_FILE)
+  }
+  puts -nonewline $messages
+  set unmatched [regexp -all -line -inline {^.*(?:not found|does nothing).*$} $messages]
+  if {[llength $unmatched] > 0} {
+    error "constraints: [llength $unmatched] warnings of objects that match nothing"
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
@@ -42,9 +51,20 @@ proc open_stage {name} {
 proc save_stage {} {
   if {[llength [[block] getGlobalConnects]] > 0} {
     global_connect
+    check_supply_pins
   }
   write_db $::build/$::stage.odb
   write_def $::build/$::stage.def
+  write_verilog $::build/$::stage.v
+}
+
+# HOOKS
+# A hook holds what only one place-and-route tool offers, such as a report
+# of its own. The stage runs on without it where no such file exists.
+proc hook {name} {
+  if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(LAYOUT_HOOKS)/$name.tcl]
+  }
 }
 
 # QUERIES
@@ -82,6 +102,33 @@ proc row_area {} {
     set area [expr {$area + [microns [$box dx]] * [microns [$box dy]]}]
   }
   return $area
+}
+
+# Standard-cell area whose centres lie in a box, and the row area in it, in
+# um2. The box is in database units.
+proc box_usage {x0 y0 x1 y1} {
+  set cells 0.0
+  foreach inst [[block] getInsts] {
+    if {[is_macro $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set cells [expr {$cells + [microns [$box dx]] * [microns [$box dy]]}]
+    }
+  }
+  set rows 0.0
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+    set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+    if {$dx > 0 && $dy > 0} {
+      set rows [expr {$rows + [microns $dx] * [microns $dy]}]
+    }
+  }
+  return [list $cells $rows]
 }
 
 # REPORTS
@@ -144,3 +191,78 @@ proc report_ir_drop {net file} {
     [expr {1000.0 * $worst}]]
   close $out
 }
+
+# CHECKS
+# Unconstrained endpoints, unclocked registers, loops and clocks without a
+# master stop the stage.
+proc check_constraints {} {
+  with_output_to_variable report {
+    set clean [check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock -verbose]
+  }
+  puts -nonewline $report
+  if {!$clean || [string match *Warning* $report]} {
+    error "constraints: check_setup found gaps"
+  }
+  puts "constraints: every endpoint is constrained and every register clocked"
+}
+
+# Every macro must be placed and fixed, lie inside the core and overlap no
+# other macro.
+proc check_macros {} {
+  set core [[block] getCoreArea]
+  set placed {}
+  set faults {}
+  foreach inst [[block] getInsts] {
+    if {![is_macro $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is [string tolower [$inst getPlacementStatus]], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name reaches out of the core"
+    }
+    foreach {other other_box} $placed {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend placed $name $box
+  }
+  if {[llength $faults] > 0} {
+    error "macros: [join $faults {; }]"
+  }
+  puts "macros: [expr {[llength $placed] / 2}] placed inside the core without overlap"
+}
+
+# Every supply pin of every instance must sit on a net once the grid has
+# set up its connections.
+proc check_supply_pins {} {
+  set open {}
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "supply: [llength $open] supply pins on no net, such as [lrange $open 0 4]"
+  }
+}
+
+# The grid of each supply net must be one piece. Before the cells are
+# legal only the grid itself is judged.
+proc check_grid {{floorplan 0}} {
+  foreach net {VDD VSS} {
+    set options [expr {$floorplan ? "-floorplanning" : ""}]
+    if {![check_power_grid -net $net {*}$options]} {
+      error "supply: the $net grid is not in one piece"
+    }
+  }
+}
+

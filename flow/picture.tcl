@@ -1,6 +1,8 @@
-set build $::env(BUILD_DIR)
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_place_detail"}]
-set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "$build/placed.png"}]
+set build   $::env(BUILD_DIR)
+set design  $::env(DESIGN)
+set stage   [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_place_detail"}]
+set image   $::env(IMAGE)
+source flow/settings/$design/picture.tcl
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(STDCELL_LEF)
@@ -11,7 +13,22 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $build/$stage.def
 
-# PICTURE
-# Cells, macros and pins, without the supply straps that would hide them.
-save_image -resolution 2.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $image
+# PLACEMENT VIEW
+# Cells and macros without the supply grid and the rows, with the registers
+# of each unit in a colour of their own. Highlights need the viewer, which
+# runs here without a window.
+proc draw {} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Misc/Highlight selected" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  foreach {pattern colour} $::picture_groups {
+    select -type Inst -name $pattern -highlight $colour
+  }
+  save_image -resolution $::picture_resolution $::image
+}
+gui::show draw false

@@ -1,8 +1,8 @@
 Layout runs
 ===========
 
-These are the runs of the flow in ``flow/`` up to detailed placement, on
-the RTL and constraints as they stood at each run. Timing is at the slow
+These are the runs of the flow in ``flow/`` up to detailed placement and
+the row clones, on the RTL and constraints as they stood at each run. Timing is at the slow
 corner (``sg13g2_stdcell_slow_1p08V_125C``) in the ``func`` mode of the
 constraints, with scan flops and clock gates in the netlist, 5 % derates,
 0.2 ns setup uncertainty and ideal clocks. Hold before the clock tree is
@@ -82,6 +82,39 @@ Runs
      - 38,683
      - 549,553
      - 61.6 %
+   * - tile-e
+     - detailed placement
+     - +0.674
+     - 0
+     - +0.281
+     - 0.099
+     - 0
+     - 0
+     - 38,708
+     - 547,468
+     - 61.3 %
+   * - tile-f
+     - row clones
+     - +0.693
+     - 0
+     - +0.280
+     - 0.099
+     - 0
+     - 0
+     - 38,566
+     - 547,531
+     - 60.5 %
+   * - tile-g
+     - row clones (trial)
+     - +0.652
+     - 0
+     - +0.280
+     - 0.099
+     - 0
+     - 0
+     - 38,588
+     - 548,047
+     - 60.5 %
    * - top-a
      - detailed placement
      - -7.770
@@ -203,48 +236,165 @@ Runs
      - 32,950
      - 713,529
      - 46.6 %
+   * - top-l
+     - detailed placement
+     - +0.163
+     - 0
+     - -0.494
+     - 0.029
+     - 0
+     - 110
+     - 34,332
+     - 747,491
+     - 40.1 %
+   * - top-m
+     - detailed placement
+     - +0.555
+     - 0
+     - -0.469
+     - 0.030
+     - 0
+     - 48
+     - 34,619
+     - 754,186
+     - 40.5 %
+   * - top-n
+     - detailed placement
+     - +0.320
+     - 0
+     - -0.473
+     - 0.030
+     - 0
+     - 0
+     - 38,658
+     - 801,994
+     - 39.0 %
+   * - top-o
+     - detailed placement
+     - -2.695
+     - -669.3
+     - -0.381
+     - 0.039
+     - 0
+     - 0
+     - 47,204
+     - 926,193
+     - 45.1 %
+   * - top-p
+     - detailed placement
+     - +0.639
+     - 0
+     - -0.442
+     - 0.029
+     - 0
+     - 0
+     - 38,331
+     - 799,951
+     - 39.0 %
+   * - top-q
+     - detailed placement
+     - -4.260
+     - -750.6
+     - -0.448
+     - 0.029
+     - 0
+     - 0
+     - 37,281
+     - 790,545
+     - 38.5 %
+   * - top-r
+     - detailed placement
+     - +0.601
+     - 0
+     - -0.457
+     - 0.029
+     - 0
+     - 0
+     - 38,466
+     - 800,132
+     - 39.0 %
+   * - top-s
+     - row clones
+     - +0.646
+     - 0
+     - -0.473
+     - 0.029
+     - 0
+     - 0
+     - 38,486
+     - 800,597
+     - 38.9 %
+   * - top-t
+     - detailed placement
+     - +0.452
+     - 0
+     - -0.499
+     - 0.029
+     - 0
+     - 0
+     - 38,436
+     - 800,825
+     - 39.0 %
 
-The tile's die was 2,498.40 x 363.94 um in tile-a and 2,487.36 x 363.94 um
-from tile-b on, as the RTL changed. The top's die was 4,038.24 x 1,571.22 um
-in top-a and 4,147.20 x 1,571.22 um from top-b on.
+The tile's die was 2,498.40 x 363.94 um in tile-a, 2,487.36 x 363.94 um
+in tile-b to tile-d, 2,057.28 x 440.00 um in tile-e and 2,084.16 x
+440.00 um from tile-f on. The top's die was 4,038.24 x 1,571.22 um in
+top-a, 4,147.20 x 1,571.22 um in top-b to top-k, 3,624.96 x 1,875.30 um in
+top-l to top-r and 3,651.84 x 1,875.30 um from top-s on. Run tile-g is a
+trial of the row clone stage at a clone threshold of 0.80 ns in a scratch
+folder, made to see the stage clone. Its figures are not those of the
+flow's settings.
 
 Final state
 -----------
 
-The last runs, tile-d and top-k, were made from an empty build folder with
-``make all`` in 36 s of wall time at 8 threads. Synthesis took 7.5 s of CPU
-for the tile and 5.3 s for the top. Global placement took 4 s (tile) and
-2 s (top), detailed placement with its repairs 3 s and 6 s.
+The last runs, tile-f and top-s, were made from an empty build folder with
+``make all`` in 49 s of wall time at 8 threads, pictures included.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - tile-d
-     - top-k
+     - tile-f
+     - top-s
    * - Die
-     - 2,487.36 x 363.94 um
-     - 4,147.20 x 1,571.22 um
+     - 2,084.16 x 440.00 um (0.92 mm2)
+     - 3,651.84 x 1,875.30 um (6.85 mm2), 1.95:1
    * - Cells after synthesis
      - 35,911 (3,402 flops)
-     - 26,943 own (7,560 flops)
+     - 27,881 own (7,944 flops), of which 1,178 synthesis buffers are
+       removed at the floorplan
+   * - Utilization
+     - 58.0 % after the scan swap, 60.5 % placed
+     - 38.9 % placed, merge channels 74.5 % to 74.8 %
    * - Cells after placement
-     - 38,683
-     - 32,950 own
+     - 38,566
+     - 38,486 own
+   * - Row clones
+     - none of 194 candidates
+     - none of 704 candidates
+   * - Routing estimate
+     - routable, tightest place 115 %
+     - routable, tightest place 136 %, beside the queue SRAM
    * - Static IR drop, VDD and VSS
-     - 0.79 %, 0.90 %
-     - 0.75 %, 0.94 %
+     - 0.87 %, 0.86 %
+     - 0.84 %, 0.67 %
    * - Scan chains
      - 8 of 425 or 426 flops
-     - 32 of 231 or 232 top flops, each through one tile chain, and 1
+     - 32 of 243 or 244 top flops, each through one tile chain, and 1
        of 150 apb_clk flops
 
 The IR figures come from ``analyze_power_grid`` on the power that the
 placement tool estimates with its default activity, fed from the top
-supply straps of each level. The tile draws 120 mW in tile-d. At the top
+supply straps of each level. The tile draws 141 mW in tile-f. At the top
 each tile instance is given that figure, because its timing view carries
-no power, and the top draws 588 mW in all. The sign-off workload will
+no power, and the top draws 655 mW in all. The sign-off workload will
 give other figures.
+
+The pictures of both levels are ``doc/images/raster_tile_placed.png`` and
+``doc/images/palmira_rast_placed.png`` (``make images`` copies them from
+the build). Each unit's registers have a colour of their own, the
+repairs' buffers are magenta at the top, and the supply grid is hidden.
 
 Records
 -------
@@ -258,3 +408,17 @@ Records
 - ``top-placement-guides.rst``: how merge slices and the drain were kept in
   the east column (top-e to top-j).
 - ``top-scan-order.rst``: the order of the top's chains (top-k).
+- ``tile-outline.rst``: the 440 um tile and its width at 58 % of the core
+  (tile-e, tile-f).
+- ``top-outline.rst``: the top at the 465 um pitch, the east column and
+  the merge channels (top-s, top-t).
+- ``top-west-region.rst``: fences for the west units, the synthesis
+  buffers and a fault of the scan stitch (top-l to top-r).
+- ``top-crossing-nets.rst``: repeater rows across the die and the scan
+  outputs over the east column (top-m, top-n).
+- ``row-clones.rst``: the row clone stage and its trial (tile-f, tile-g,
+  top-s).
+- ``flow-checks.rst``: the checks of the layout stages and the integration
+  run.
+- ``raster_tile-row-clones.rst``, ``palmira_rast-row-clones.rst``: the
+  clone records that the row clone stage writes.

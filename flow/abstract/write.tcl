@@ -7,14 +7,14 @@ file mkdir $out
 if {$view eq "lef"} {
   # LEF
   read_libraries
-  read_db $build/7_place_detail.odb
+  read_db $build/$::env(PLACED).odb
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 } else {
   # TIMING VIEW
   # One corner a session. The parent drives the ports, so the SDC's
   # set_driving_cell lines, which name the slow library, are left out.
   read_libraries $view
-  read_db $build/7_place_detail.odb
+  read_db $build/$::env(PLACED).odb
 
   rename set_driving_cell set_driving_cell_of_sdc
   proc set_driving_cell {args} {}

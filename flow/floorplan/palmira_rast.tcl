@@ -4,6 +4,12 @@ read_libraries
 read_verilog $build/1_synth.v
 link_design $design
 read_constraints
+check_constraints
+
+# Synthesis buffered nets by fanout alone, before anything had a place, and
+# some of those buffers join units on both sides of the tile column. They
+# are taken out, so that every remaining cell belongs to one unit.
+remove_buffers
 
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
@@ -12,29 +18,23 @@ proc snap {value step} {
 # OUTLINE
 # Records enter a west region, the four tiles stand in one column, and an
 # east column holds one SRAM pair for each tile. The outline follows from the
-# tile's abstract and the widths of the two side columns.
+# tile's abstract, the SRAM and the widths of the west region and the strip.
+source flow/settings/$design/floorplan.tcl
 set db [ord::get_db]
 set tile_master [$db findMaster raster_tile]
-set sram_master [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
+set sram_master [$db findMaster $::env(SRAM_MASTER)]
 set tile_width   [microns [$tile_master getWidth]]
 set tile_height  [microns [$tile_master getHeight]]
 set sram_width   [microns [$sram_master getWidth]]
 set sram_height  [microns [$sram_master getHeight]]
 
-# The east column is wider than its SRAMs need, because a merge slice with
-# its FIFO takes about 60,000 um2 of cells and the 90 um channel between its
-# SRAMs holds only about 50,000 um2 of rows. The strip east of the SRAMs
-# takes the rest, beside the bitmap pins, and the drain control at its
-# middle.
-set west_width   780.0
-set east_width   880.0
-set tile_gap     25.0
-set edge_margin  20.16   ;# die edge to the tile column, a whole number of Metal3 tracks
-
+# The SRAMs stand against the tile column with only the two halos between.
+set east_width [expr {2 * $macro_halo + $sram_width + $macro_halo + $strip_width + 0.96}]
 set die_width  [snap [expr {$west_width + $tile_width + $east_width}] 0.48]
 set die_height [snap [expr {2 * $edge_margin + 4 * $tile_height + 3 * $tile_gap}] 0.42]
-puts [format "top outline: tile %.2f x %.2f um, die %.2f x %.2f um" \
-  $tile_width $tile_height $die_width $die_height]
+puts [format "top outline: tile %.2f x %.2f um, pitch %.2f um, east column %.2f um, die %.2f x %.2f um (%.2f:1)" \
+  $tile_width $tile_height [expr {$tile_height + $tile_gap}] $east_width $die_width $die_height \
+  [expr {$die_width / $die_height}]]
 
 set margin 3.78
 set rows [expr {int(($die_height - 2 * $margin) / 3.78)}]
@@ -50,7 +50,7 @@ set_routing_layers -signal $signal_layers
 # merge channel between them, level with the tile's dose pins. The SRAMs
 # stand close to the tiles, with only their halos between.
 set tile_x [snap $west_width 0.48]
-set sram_x [snap [expr {$tile_x + $tile_width + 16.32}] 0.48]
+set sram_x [snap [expr {$tile_x + $tile_width + 2 * $macro_halo}] 0.48]
 set tile_rows {}
 
 proc tile_row_y {index} {
@@ -76,7 +76,6 @@ foreach inst [[block] getInsts] {
 
 # The record queue's SRAM stands in the west region below the register
 # block, its pins facing the decoder and feeder under it.
-set register_block_depth 160.0
 set queue_x 20.16
 set queue_y [snap [expr {$die_height - $register_block_depth - $sram_height}] 0.42]
 foreach inst [[block] getInsts] {
@@ -97,21 +96,55 @@ foreach inst [[block] getInsts] {
 if {[llength $unplaced] > 0} {
   error "macros without a place: $unplaced"
 }
+check_macros
 
 # HALOS
-# No rows within 8 um of a macro, which leaves 19 rows in each merge
-# channel and keeps cells off the tiles' edges.
-cut_rows -halo_width_x 8.0 -halo_width_y 8.0
+# No rows near a macro, which keeps cells off the tiles' edges and leaves
+# whole rows in each merge channel.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# REPEATER ROWS
+# A net that crosses the tile column needs a repeater on its way, because
+# 2 mm of wire alone takes its slew past the limit. Rows therefore run across
+# the whole die in the channels between the tile rows and along the die edges
+# above and below them, closer to the macros than the halo.
+set core [[block] getCoreArea]
+set bands [list [list [microns [$core yMin]] [expr {[tile_row_y 0] - $row_clearance}]]]
+for {set index 0} {$index < 3} {incr index} {
+  lappend bands [list [expr {[tile_row_y $index] + $tile_height + $row_clearance}] \
+    [expr {[tile_row_y [expr {$index + 1}]] - $row_clearance}]]
+}
+lappend bands [list [expr {[tile_row_y 3] + $tile_height + $row_clearance}] [microns [$core yMax]]]
+
+set band_rows {}
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  foreach band $bands {
+    lassign $band low high
+    if {[microns [$box yMin]] >= $low - 0.001 && [microns [$box yMax]] <= $high + 0.001} {
+      dict set band_rows [$box yMin] [list [$row getSite] [$row getOrient]]
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+dict for {y row} $band_rows {
+  lassign $row site orient
+  odb::dbRow_create [block] channel_row_$y $site [$core xMin] $y $orient HORIZONTAL \
+    [expr {[$core dx] / [$site getWidth]}] [$site getWidth]
+}
+puts "repeater rows: [dict size $band_rows] across the die"
 
 # PLACEMENT GUIDES
-# Few nets cross the tile column, so the placer can settle a merge slice's
-# control on the west side of it, next to the register bridge that reads
-# its status. Each merge slice is held to its channel and to the strip
-# east of its SRAMs, and the drain control to the middle of that strip,
-# next to the bitmap handshake pins, because bmp_ready reaches its credit
-# counter within one cycle. The regions act as fences and hold only these
-# units' own cells, so global placement removes them once it has run.
-proc guide {name pattern boxes} {
+# Few nets cross the tile column, so the placer can settle a unit on the
+# wrong side of it, such as a merge slice's control beside the register
+# bridge, or the feeder's output registers of all four tiles east of the
+# tiles. Each merge slice with its drain FIFO is held to its channel, the
+# drain control to the middle of the strip east of the SRAMs, next to the
+# bitmap handshake pins, because bmp_ready reaches its credit counter within
+# one cycle, and every other cell to the west region. The regions act as
+# fences, so global placement removes them once it has run.
+proc guide {name patterns boxes} {
   set region [odb::dbRegion_create [block] $name]
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
@@ -120,35 +153,38 @@ proc guide {name pattern boxes} {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [[block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr count
+    if {[is_macro $inst]} {
+      continue
+    }
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
     }
   }
   puts "guide $name: $count cells"
 }
 
-set strip_low   [expr {$sram_x + $sram_width + 8.0}]
+set strip_low   [expr {$sram_x + $sram_width + $macro_halo}]
 set strip_high  [expr {$die_width - 0.96}]
 set middle      [expr {$die_height / 2}]
-set drain_low   [expr {$middle - 60.0}]
-set drain_high  [expr {$middle + 60.0}]
+set drain_low   [expr {$middle - $drain_height / 2}]
+set drain_high  [expr {$middle + $drain_height / 2}]
 guide drain u_drain.* [list [list $strip_low $drain_low $strip_high $drain_high]]
 
 for {set index 0} {$index < 4} {incr index} {
   set y [tile_row_y $index]
-  set channel [list $sram_x [expr {$y + $sram_height}] [expr {$sram_x + $sram_width}] \
-    [expr {$y + $tile_height - $sram_height}]]
-  set strip_bottom $y
-  set strip_top    [expr {$y + $tile_height}]
-  if {$index == 1} {
-    set strip_top $drain_low
-  } elseif {$index == 2} {
-    set strip_bottom $drain_high
-  }
-  guide merge$index u_merge$index.* \
-    [list $channel [list $strip_low $strip_bottom $strip_high $strip_top]]
+  guide merge$index u_merge$index.* [list [list $sram_x [expr {$y + $sram_height}] \
+    [expr {$sram_x + $sram_width}] [expr {$y + $tile_height - $sram_height}]]]
 }
+
+# Every other cell belongs to a unit of the west region.
+guide west * [list [list 0.96 $margin [expr {$tile_x - $macro_halo}] [expr {$die_height - $margin}]]]
 
 # PINS
 proc port_names {patterns} {
@@ -169,9 +205,16 @@ set_io_pin_constraint -pin_names [port_names {rec_*}] \
 set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
   -region left:[span [expr {$queue_y - 220.0}] [expr {$queue_y - 140.0}]]
 
-# APB, scan and test on the north edge, over the west half.
-set_io_pin_constraint -pin_names [port_names {apb_* scan_* test_mode}] \
+# APB, scan and test on the north edge, over the west half. The clk chains
+# leave over the east column, where their last flops sit behind the tiles,
+# so that no chain crosses the tile column on its way out.
+set east_outputs {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  lappend east_outputs scan_out\[$chain\]
+}
+set_io_pin_constraint -pin_names [port_names {apb_* scan_in* scan_en test_mode scan_out[32]}] \
   -region top:[span 20.0 [expr {$die_width / 2}]]
+set_io_pin_constraint -pin_names $east_outputs -region top:[span $sram_x [expr {$die_width - 20.0}]]
 
 # Bitmap word k leaves beside SRAM pair k, in the middle of its channel. The
 # handshake sits at the middle of the east column, with the drain control.

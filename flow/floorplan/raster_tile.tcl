@@ -4,16 +4,23 @@ read_libraries
 read_verilog $build/1_synth.v
 link_design $design
 read_constraints
+check_constraints
 
 # OUTLINE
-# The tile is as tall as one SRAM pair with its merge channel. Its width
-# gives 58 % utilization once every flop has become a scan flop, which adds
-# 14.5 um2 to each.
-set sram_height   136.97
-set merge_channel 90.0
-set height        [expr {2 * $sram_height + $merge_channel}]
-set utilization   0.58
-set scan_growth   14.5
+# The dose pins face the merge channel between the two SRAMs of the tile's
+# pair at the top, so the SRAM's own height sets where that channel lies.
+source flow/settings/$design/floorplan.tcl
+read_lef $::env(SRAM_LEF)
+set sram_master   [[ord::get_db] findMaster $::env(SRAM_MASTER)]
+set sram_height   [microns [$sram_master getHeight]]
+set merge_channel [expr {$tile_height - 2 * $sram_height}]
+
+# The core starts on the track grid, one row up from the bottom edge, and
+# takes as many rows as fit below the top edge. Its width holds the cells
+# at the target utilization once every flop has become a scan flop.
+set margin_x 0.96
+set margin_y 3.78
+set rows     [expr {int(($tile_height - $margin_y - 0.5) / 3.78)}]
 
 set flops 0
 foreach inst [[block] getInsts] {
@@ -22,17 +29,13 @@ foreach inst [[block] getInsts] {
   }
 }
 set area  [std_cell_area]
-set width [expr {($area + $scan_growth * $flops) / ($utilization * $height)}]
+set width [expr {($area + $scan_growth * $flops) / ($utilization * 3.78 * $rows) + 2 * $margin_x}]
 set width [expr {ceil($width / 0.48) * 0.48}]
-puts [format "tile outline: cell area %.0f um2, %d flops, %.2f x %.2f um" $area $flops $width $height]
+puts [format "tile outline: cell area %.0f um2, %d flops, %d rows, %.2f x %.2f um, merge channel %.2f um" \
+  $area $flops $rows $width $tile_height $merge_channel]
 
-# The core starts on the track grid, one row up from the bottom edge, and
-# takes as many rows as fit below the top edge.
-set margin_x 0.96
-set margin_y 3.78
-set rows     [expr {int(($height - $margin_y - 0.5) / 3.78)}]
 initialize_floorplan -site CoreSite \
-  -die_area  [list 0 0 $width $height] \
+  -die_area  [list 0 0 $width $tile_height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$margin_y + 3.78 * $rows}]]
 source flow/floorplan/tracks.tcl
 set_routing_layers -signal $signal_layers
@@ -42,7 +45,7 @@ set_routing_layers -signal $signal_layers
 # so that chains stitched by location run straight across.
 set pitch 0.42
 for {set chain 0} {$chain < 8} {incr chain} {
-  set y [expr {round(($chain + 0.5) * $height / 8 / $pitch) * $pitch}]
+  set y [expr {round(($chain + 0.5) * $tile_height / 8 / $pitch) * $pitch}]
   place_pin -pin_name scan_in\[$chain\]  -layer Metal3 -location [list 0 $y] \
     -pin_size {0.72 0.2} -force_to_die_boundary
   place_pin -pin_name scan_out\[$chain\] -layer Metal3 -location [list $width $y] \
@@ -68,5 +71,6 @@ set_io_pin_constraint -pin_names $east_pins -region right:$channel_low-$channel_
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 2 \
   -min_distance 2 -min_distance_in_tracks
 
+check_macros
 report_stage
 save_stage

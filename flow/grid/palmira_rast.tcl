@@ -37,6 +37,8 @@ define_pdn_grid -name tile -macro -cells raster_tile -voltage_domains CORE
 add_pdn_connect -grid tile -layers {Metal5 TopMetal1}
 
 pdngen
+check_supply_pins
+check_grid 1
 
 report_stage
 save_stage

@@ -19,6 +19,8 @@ add_pdn_stripe -grid core -layer Metal5 -width 4.0 -pitch 30.24 -offset 8.0
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}
 pdngen
+check_supply_pins
+check_grid 1
 
 report_stage
 save_stage

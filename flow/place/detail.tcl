@@ -31,6 +31,9 @@ if {$repair_setup} {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_macros
+check_grid
+check_constraints
 estimate_parasitics -placement
 
 # REPORTS
@@ -41,6 +44,25 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_power > $reports/7_power.txt
 
 report_stage
+hook place_detail
+
+# MERGE CHANNELS
+# Cell area over row area between the two SRAMs of each pair.
+set banks {}
+foreach inst [[block] getInsts] {
+  if {[is_macro $inst] && [regexp {^u_merge(\d)\.u_bank([01])\.} [$inst getName] -> index bank]} {
+    dict set banks $index $bank [$inst getBBox]
+  }
+}
+set out [open $reports/$stage.txt a]
+foreach index [lsort [dict keys $banks]] {
+  set top    [dict get $banks $index 1]
+  set bottom [dict get $banks $index 0]
+  lassign [box_usage [expr {max([$top xMin], [$bottom xMin])}] [$bottom yMax] \
+    [expr {min([$top xMax], [$bottom xMax])}] [$top yMin]] cells rows
+  puts $out [format "channel_%d    %.1f %% (%.0f of %.0f um2)" $index [expr {100.0 * $cells / $rows}] $cells $rows]
+}
+close $out
 
 # Static IR drop on the estimated power, fed from the top supply straps.
 global_connect

@@ -113,6 +113,8 @@ foreach inst [[block] getInsts] {
   }
 }
 puts "cells moved off macros: $moved"
+check_macros
+check_constraints
 
 report_stage 1
 save_stage

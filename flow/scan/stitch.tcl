@@ -176,12 +176,28 @@ proc port_net {name} {
 }
 
 # The output port's net loses its tie cell and is driven by a buffer beside
-# the last flop, so that the port load stays off the flop's own net.
+# the last flop, so that the port load stays off the flop's own net. A tie
+# that also holds other pins at their constant keeps them, and the port
+# moves to a net of its own.
 proc drive_port {name source} {
   drive_net [port_net $name] $source
 }
 
 proc drive_net {net source} {
+  set shared 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set shared 1
+    }
+  }
+  if {$shared} {
+    set own [odb::dbNet_create [block] scan_port_net_$::buffers]
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $own
+    }
+    set net $own
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]

@@ -8,6 +8,6 @@ set repair_setup  1
 set setup_margin  0.1
 
 # Power drawn by each hardened block in the IR analysis, in watts. The
-# tile's figure is its own placed estimate at default activity (run tile-d),
+# tile's figure is its own placed estimate at default activity (run tile-f),
 # since its timing view carries no power.
-set block_power {raster_tile 0.120}
+set block_power {raster_tile 0.141}

@@ -1,0 +1,21 @@
+# West region for the queue, decoder, reciprocal unit, feeder and registers.
+set west_width   780.0
+
+# The tiles stand 25 um apart, and the column starts on a whole number of
+# Metal3 tracks from the die edge.
+set tile_gap     25.0
+set edge_margin  20.16
+
+# East of the SRAM pairs, a strip for the drain control beside the bitmap
+# handshake pins and for the buffers towards the bitmap data pins.
+set strip_width  60.0
+set drain_height 200.0   ;# um of the strip that the drain control is held to
+
+# Keep-out around every macro, which keeps cells off the macro edges and pins.
+set macro_halo   8.0
+
+# Depth of the register block under the APB pins, above the queue SRAM.
+set register_block_depth 160.0
+
+# Repeater rows between the tile rows stand this close to the macros.
+set row_clearance 2.0
