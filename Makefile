@@ -208,9 +208,11 @@ CI_OUT  := build/signoff
 
 ci:
 	$(SIGNOFF) signoff/$(TILE).toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_$(TILE) -j $(THREADS)
-	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench --out $(CI_OUT)/ci_$(TOP) -j $(THREADS)
+	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_$(TOP) -j $(THREADS)
+	$(MAKE) xcheck-rtl
 	$(MAKE) place-tile
 	$(MAKE) equiv-tile
+	$(MAKE) scan-check-tile
 	python3 scripts/check_floorplan.py $(TILE) $(TILE_DIR)/$(PLACED).def flow/common.tcl
 	python3 scripts/check_fanout.py $(TILE_DIR)/$(PLACED).def
 	$(SIGNOFF) signoff/$(TILE).toml --early $(TILE_DIR)/$(PLACED).def --out $(CI_OUT)/ci_$(TILE).early -j $(THREADS)

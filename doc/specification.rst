@@ -817,8 +817,13 @@ merge channel and a top of about 2:1.
 
 The tile width is derived from synthesis as
 W = (cell area + 14.5 um2 for each flop that becomes a scan flop) /
-(0.58 x 440 um), and the top width as W plus the two side columns. The
-outline is fixed at RTL freeze and stated here then.
+(0.58 x the height of the tile's rows), plus the side margins. The rows take
+434.7 um of the 440 um, so that the utilization after the scan swap is
+58%. The top width is W plus the two side columns. In the placement runs of
+runs/ (tile-f, top-s) the tile is 2,084.16 x 440.00 um and the top
+3,651.84 x 1,875.30 um (1.95:1). The merge channels hold 39 rows of the
+SRAM width after the halos, and a slice with its FIFO and the repairs fills
+about 75% of them. The outline is fixed at RTL freeze and stated here then.
 
 Budgets
 -------
