@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import random
 import sys
 from pathlib import Path
@@ -1108,6 +1109,9 @@ def tile_commands(rng):
         else:
             put(any_segment(hold=int(rng.random() < 0.3), add=int(rng.random() < 0.3)), gap)
     stripe_end(gap=0)
+
+    # threshold vectors, from a generator of their own
+    items.extend(threshold_tile_commands())
     return items
 
 
@@ -1136,6 +1140,612 @@ def write_tile_vectors(directory):
     (directory / "expect.hex").write_text("\n".join(expect_lines) + "\n")
     (directory / "meta.hex").write_text("\n".join([HEADER] + [f"{v:08X}" for v in meta]) + "\n")
     return meta
+
+
+# THRESHOLD SEARCH
+# In every trapezoid of the thresholds case, one lane beside a crossing of the
+# unit under test sums exactly to a rounding threshold or one unit below it,
+# so that a change of one unit in that lane moves its code. The search keeps
+# a candidate when a copy of the tile arithmetic with one register bit
+# inverted, or with a mutated leading-zero count in the reciprocal unit, gives
+# another code. The copies only select candidates, and the expected results
+# are always the model's.
+
+THRESHOLD_SEED = 41
+CLASS_LEFT, CLASS_RIGHT, CLASS_NEAR, CLASS_FAR = range(4)
+MASK_23 = (1 << 23) - 1
+MASK_24 = (1 << 24) - 1
+MASK_28 = (1 << 28) - 1
+EDGES = ("left", "right")
+REGISTER_BITS = {"near": 25, "far": 25, "fraction": 28, "inverse": 23, "shift": 4}
+ZERO_VARIANTS = ("stuck0", "stuck1")     # top bit of the magnitude lost, or one above it seen
+WINDOW = 4 * rm.ONE                      # one tile's four pixels of a segment
+
+
+def triangle_area(distance, inverse, shift, height):
+    # d << z keeps 24 bits as in the tile, which only a mutated z exceeds
+    shifted = (distance << shift) & MASK_24
+    crossing = min(height << 16, rm.ceil_div(shifted * inverse, 1 << 21))
+    return rm.ceil_div(distance * crossing, 1 << 23)
+
+
+def edge_terms(offset, slope, height, inverse, shift):
+    """Boundary classes, near and far triangles and HF modulo 2^28, as the tile registers them."""
+    bottom = offset + slope * height
+    classes = []
+    for boundary in range(rm.LANES + 1):
+        position = boundary << 22
+        if offset >= position and bottom >= position:
+            classes.append(CLASS_LEFT)
+        elif offset <= position and bottom <= position:
+            classes.append(CLASS_RIGHT)
+        elif offset >= position - rm.ONE and bottom >= position - rm.ONE:
+            classes.append(CLASS_NEAR)
+        else:
+            classes.append(CLASS_FAR)
+    complement = -(bottom if slope < 0 else offset) & (rm.ONE - 1)
+    near = triangle_area(complement or rm.ONE, inverse, shift, height)
+    far = triangle_area(complement | rm.ONE, inverse, shift, height)
+    fraction = ((height * (offset + bottom)) >> 7) & MASK_28
+    return [classes, near, far, fraction]
+
+
+def edge_part(terms, lane, height):
+    """P(lane) of one edge as the lane forms it, modulo 2^28."""
+    classes, near, far, fraction = terms
+    upper_class = classes[lane + 1]
+    lower_class = classes[lane]
+    if upper_class == CLASS_NEAR:
+        upper = near
+    elif upper_class == CLASS_FAR:
+        upper = far
+    elif upper_class == CLASS_RIGHT:
+        upper = height << 16 if lower_class == CLASS_RIGHT else ((lane + 1) * height) << 16
+        if lower_class != CLASS_RIGHT:
+            upper -= fraction
+    else:
+        upper = 0
+    lower = near if lower_class == CLASS_NEAR else far if lower_class == CLASS_FAR else 0
+    return upper - lower
+
+
+def lane_sums(left, right, height):
+    sums = []
+    for lane in range(rm.LANES):
+        total = rm.signed(edge_part(left, lane, height) - edge_part(right, lane, height)
+                          + rm.COVERAGE_OFFSET, 28)
+        sums.append(min(max(total, 0), rm.FULL))
+    return sums
+
+
+def lane_codes(left, right, height):
+    return [rm.coverage_code(total) for total in lane_sums(left, right, height)]
+
+
+# RECIPROCAL UNIT
+
+def leading_zeros(magnitude, stuck=None):
+    """Shift and divisor of the normalization; stuck = (bit, value) forces one bit's condition."""
+    zeros = 0
+    for bit in range(16):
+        condition = (magnitude >> bit) & 1
+        if stuck is not None and stuck[0] == bit:
+            condition = stuck[1]
+        if condition:
+            zeros = 15 - bit
+    return zeros, (magnitude << zeros) & 0xFFFF
+
+
+def restoring_inverse(divisor):
+    """The unit's 23 quotient bits of 2^37 / divisor, rounded up, also for divisors below 2^15."""
+    remainder = 0x4000
+    quotient = 0
+    for _ in range(23):
+        doubled = remainder << 1
+        if doubled >= divisor:
+            remainder = (doubled - divisor) & 0xFFFF
+            quotient = quotient << 1 | 1
+        else:
+            remainder = doubled & 0xFFFF
+            quotient <<= 1
+    return (quotient + (remainder != 0)) & MASK_23
+
+
+def zero_variant(slope, variant):
+    """(m, z) with one leading-zero condition stuck, or None where that changes nothing."""
+    magnitude = abs(slope)
+    top = magnitude.bit_length() - 1
+    stuck = (top, 0) if variant == "stuck0" else (top + 1, 1)
+    if stuck[0] > 15:
+        return None
+    zeros, divisor = leading_zeros(magnitude, stuck)
+    result = (restoring_inverse(divisor), zeros)
+    return None if result == rm.inverse_slope(slope) else result
+
+
+def check_reciprocal():
+    for magnitude in range(1, 32769):
+        zeros, divisor = leading_zeros(magnitude)
+        assert (restoring_inverse(divisor), zeros) == rm.inverse_slope(magnitude), magnitude
+
+
+def slope_class(slope):
+    """(sign, z) of a nonzero slope."""
+    return (1 if slope > 0 else -1), 16 - abs(slope).bit_length()
+
+
+def threshold_targets():
+    targets = set()
+    for tile in range(rm.TILES):
+        for edge in EDGES:
+            for register, bits in REGISTER_BITS.items():
+                targets.update((register, tile, edge, bit) for bit in range(bits))
+    for edge in EDGES:
+        for sign in (1, -1):
+            for zeros in range(1, 16):
+                slope = sign * (1 << (15 - zeros))
+                for variant in ZERO_VARIANTS:
+                    if zero_variant(slope, variant) or zero_variant(slope + sign, variant):
+                        targets.add((variant, edge, sign, zeros))
+    return targets
+
+
+# MUTATED TILE ARITHMETIC
+
+def tile_caught(command, tile, only_edge=None, registers=None):
+    """Targets whose mutation changes a code of this tile command."""
+    height = command.height
+    edges = {
+        "left": (command.left_offset, command.left_slope, command.left_inverse, command.left_shift),
+        "right": (command.right_offset, command.right_slope, command.right_inverse,
+                  command.right_shift),
+    }
+    terms = {edge: edge_terms(offset, slope, height, inverse, shift)
+             for edge, (offset, slope, inverse, shift) in edges.items()}
+    sums = lane_sums(terms["left"], terms["right"], height)
+    model = [min(max(value, 0), rm.FULL) for value in rm.lane_coverage(command)]
+    assert sums == model, (command, sums, model)
+    codes = [rm.coverage_code(total) for total in sums]
+    registers = registers or set(REGISTER_BITS) | set(ZERO_VARIANTS)
+
+    caught = set()
+    for edge, (offset, slope, inverse, shift) in edges.items():
+        classes = terms[edge][0]
+        if (only_edge and edge != only_edge) or len(set(classes)) == 1:
+            continue
+
+        def moves(changed):
+            pair = dict(terms)
+            pair[edge] = changed
+            return lane_codes(pair["left"], pair["right"], height) != codes
+
+        # area registers, where a lane reads them
+        used = {"near": CLASS_NEAR in classes, "far": CLASS_FAR in classes,
+                "fraction": any(classes[j + 1] == CLASS_RIGHT and classes[j] != CLASS_RIGHT
+                                for j in range(rm.LANES))}
+        for index, register in ((1, "near"), (2, "far"), (3, "fraction")):
+            if register not in registers or not used[register]:
+                continue
+            for bit in range(REGISTER_BITS[register]):
+                changed = list(terms[edge])
+                changed[index] ^= 1 << bit
+                if moves(changed):
+                    caught.add((register, tile, edge, bit))
+
+        # inverse and shift inputs
+        if not (used["near"] or used["far"]):
+            continue
+        if "inverse" in registers:
+            for bit in range(REGISTER_BITS["inverse"]):
+                if moves(edge_terms(offset, slope, height, inverse ^ (1 << bit), shift)):
+                    caught.add(("inverse", tile, edge, bit))
+        if "shift" in registers:
+            for bit in range(REGISTER_BITS["shift"]):
+                if moves(edge_terms(offset, slope, height, inverse, shift ^ (1 << bit))):
+                    caught.add(("shift", tile, edge, bit))
+
+        # leading-zero count of the reciprocal unit
+        sign, zeros = slope_class(slope)
+        for variant in ZERO_VARIANTS:
+            mutated = zero_variant(slope, variant) if variant in registers else None
+            if mutated and moves(edge_terms(offset, slope, height, *mutated)):
+                caught.add((variant, edge, sign, zeros))
+    return caught
+
+
+def trapezoid_caught(trapezoid, tiles=range(rm.TILES), only_edge=None, registers=None):
+    feeder = rm.Feeder()
+    caught = set()
+    for command in feeder.trapezoid(trapezoid):
+        for tile in tiles:
+            caught |= tile_caught(feeder.tile_command(command, tile), tile, only_edge, registers)
+    return caught
+
+
+# CANDIDATES
+# A candidate is built in the frame of its window: x from the first pixel of
+# tile k in its segment, y from the top of the row under test, which is the
+# trapezoid's last row. A trapezoid that starts dy above that row gets edge
+# intercepts with all 22 fractional bits, which shallow edges need to cross a
+# boundary at all.
+
+def crossing_range(boundary, slope, height, unit):
+    """Row-top intercepts at which the edge crosses the boundary with the given unit."""
+    position = boundary << 22
+    span = 1 if unit == "near" else 2
+    swept = slope * height
+    if slope > 0:
+        return (max(position - span * rm.ONE, position - swept + 1),
+                position - (span - 1) * rm.ONE - 1)
+    return (max(position - span * rm.ONE - swept, position + 1),
+            position - (span - 1) * rm.ONE - 1 - swept)
+
+
+def representable(rng, low, high, slope, limit=32000):
+    """(dy, x) with x 2^14 + slope dy in [low, high], for the smallest dy."""
+    for dy in range(limit + 1):
+        first = rm.ceil_div(low - slope * dy, 1 << 14)
+        last = (high - slope * dy) >> 14
+        if first <= last:
+            return dy, rng.randint(first, last)
+    return None
+
+
+def threshold_values(polarity):
+    """Lane sums on every threshold (polarity +1) or one unit below each (-1)."""
+    below = 0 if polarity > 0 else 1
+    return {(code << 16) - (1 << 15) - below for code in range(1, 255)}
+
+
+THRESHOLDS = {polarity: threshold_values(polarity) for polarity in (1, -1)}
+
+
+def tune_other_edge(rng, lane, part, height, dy, other, polarity, samples=96):
+    """(x, slope) of the other edge inside the lane that put the lane on a threshold."""
+    # With the other edge inside the lane at both ends of the row, only its HF
+    # term moves: HF = floor((2 h x 2^14 + s h (2 dy + h)) / 128).
+    full_span = ((lane + 1) * height) << 16
+    if other == "right":
+        offset, direction = part - full_span + rm.COVERAGE_OFFSET, 1
+    else:
+        offset, direction = full_span - part + rm.COVERAGE_OFFSET, -1
+    step = height * (2 * dy + height)
+    low_edge = lane << 22
+    high_edge = (lane + 1) << 22
+    below = 0 if polarity > 0 else 1
+    choices = range(lane * 256 + 1, lane * 256 + 256) if dy == 0 else range(0, 4 * 256 + 1)
+    for x in rng.sample(choices, min(samples, len(choices))):
+        start = x << 14
+        low_slope, high_slope = -32768, 32767
+        for length in ([dy] if dy else []) + [dy + height]:
+            low_slope = max(low_slope, (low_edge - start) // length + 1)
+            high_slope = min(high_slope, rm.ceil_div(high_edge - start, length) - 1)
+        if low_slope > high_slope:
+            continue
+        constant = 2 * height * start
+        ends = sorted(offset + direction * ((constant + step * s) >> 7)
+                      for s in (low_slope, high_slope))
+        first_code = max(1, rm.ceil_div(ends[0] + (1 << 15) + below, 1 << 16))
+        last_code = min(254, (ends[1] + (1 << 15) + below) >> 16)
+        for code in range(first_code, last_code + 1):
+            fraction = ((code << 16) - (1 << 15) - below - offset) * direction
+            first = max(low_slope, rm.ceil_div(128 * fraction - constant, step))
+            last = min(high_slope, (128 * fraction + 127 - constant) // step)
+            for slope in range(first, last + 1):
+                yield x, slope
+
+
+def local_trapezoid(edge, x, slope, other_x, other_slope, height, dy):
+    if edge == "left":
+        return rm.Trapezoid(-dy, height, x, other_x, slope, other_slope)
+    return rm.Trapezoid(-dy, height, other_x, x, other_slope, slope)
+
+
+def fits_window(trapezoid):
+    if not well_formed(trapezoid):
+        return False
+    length = trapezoid.y_bottom - trapezoid.y_top
+    ends = [trapezoid.x_left << 14, (trapezoid.x_left << 14) + trapezoid.slope_left * length,
+            trapezoid.x_right << 14, (trapezoid.x_right << 14) + trapezoid.slope_right * length]
+    return min(ends) >= 0 and max(ends) <= WINDOW
+
+
+def draw_edge(rng, unit, magnitudes=None, sign=None):
+    """Slope, height, boundary, dy and x of an edge that crosses an inner boundary."""
+    if unit == "far":
+        height = rng.randint(144, 256)
+        magnitude = rng.randint(rm.ceil_div(17 * rm.ONE, 16 * height), 32767)
+        boundary = rng.choice([2, 3])
+    else:
+        # one crossing only, so that the other edge fits beside it
+        if magnitudes:
+            magnitude = rng.randint(*magnitudes)
+        else:
+            magnitude = rng.choice([rng.randint(1, 400), rng.randint(1, 16383)])
+        limit = (rm.ONE - 1) // magnitude
+        height = rng.randint(min(8, limit), min(256, limit))
+        boundary = rng.choice([1, 2, 3])
+    slope = (sign or rng.choice([1, -1])) * magnitude
+    low, high = crossing_range(boundary, slope, height, unit)
+    if low > high:
+        return None
+    placed = representable(rng, low, high, slope)
+    if placed is None:
+        return None
+    return (slope, height, boundary) + placed
+
+
+def candidate(rng, edge, unit, polarity, magnitudes=None, sign=None, draws=1, mutations=None):
+    """A trapezoid in the window frame for one goal, or None.
+
+    With mutations (slope to a list of mutated (m, z)), only an edge whose
+    near triangle one of them changes is kept, and the lane is put on the side
+    of the threshold from which that change moves the code."""
+    for _ in range(draws):
+        drawn = draw_edge(rng, unit, magnitudes, sign)
+        if drawn is None:
+            continue
+        slope, height, boundary, dy, x = drawn
+        offset = (x << 14) + slope * dy
+        if mutations:
+            near = edge_terms(offset, slope, height, *rm.inverse_slope(slope))[1]
+            changes = [edge_terms(offset, slope, height, *mutated)[1] - near
+                       for mutated in mutations(slope) if mutated]
+            changes = [change for change in changes if change]
+            if not changes:
+                continue
+            polarity = 1 if changes[0] > 0 else -1
+
+        if edge == "right" and unit == "far":
+            # No left edge reaches the lanes beside a far crossing of the right
+            # edge, so every intercept of the drawn slope is tried until one
+            # of those lanes lies on a threshold. A vertical left edge at the
+            # window's first pixel leaves them fully covered.
+            low, high = crossing_range(boundary, slope, height, unit)
+            inverse = rm.inverse_slope(slope)
+            wanted = THRESHOLDS[polarity]
+            for x in range(rm.ceil_div(low, 1 << 14), (high >> 14) + 1):
+                terms = edge_terms(x << 14, slope, height, *inverse)
+                for lane in (boundary - 1, boundary):
+                    total = (height << 16) - edge_part(terms, lane, height) + rm.COVERAGE_OFFSET
+                    if total in wanted:
+                        shape = local_trapezoid(edge, x, slope, 0, 0, height, 0)
+                        if fits_window(shape):
+                            return shape
+            continue
+
+        lane = boundary if edge == "left" else boundary - 1
+        other = "right" if edge == "left" else "left"
+        terms = edge_terms(offset, slope, height, *rm.inverse_slope(slope))
+        part = edge_part(terms, lane, height)
+        for other_x, other_slope in tune_other_edge(rng, lane, part, height, dy, other, polarity):
+            shape = local_trapezoid(edge, x, slope, other_x, other_slope, height, dy)
+            if fits_window(shape):
+                return shape
+    return None
+
+
+# PLACEMENT
+
+class WindowMap:
+    """Rows taken in each window (four segments of four tiles) of each stripe tile."""
+
+    def __init__(self):
+        self.stripes = []
+
+    def place(self, shape, tiles):
+        """(stripe, row under test, first pixel, cells) for a trapezoid in the window frame.
+
+        The cheapest place wins: each row taken counts one, and row 0 twelve
+        more, so that row 0 stays free for the trapezoids that start far above
+        the stripe tile and would take a long column anywhere else."""
+        for index in range(len(self.stripes) + 1):
+            if index == len(self.stripes):
+                self.stripes.append([[False] * 16 for _ in range(rm.ROWS)])
+            taken = self.stripes[index]
+            best = None
+            for row in range(rm.ROWS - 1, -1, -1):
+                top = shape.y_top + 256 * row
+                first = max(0, top >> 8)
+                cost = row - first + (13 if first == 0 else 1)
+                if top < -32768 or (best and cost >= best[0]):
+                    continue
+                for tile in tiles:
+                    for segment in range(rm.SEGMENTS):
+                        window = 4 * segment + tile
+                        if not any(taken[r][window] for r in range(first, row + 1)):
+                            best = (cost, row, window, 16 * segment + 4 * tile, first)
+                            break
+                    if best and best[1] == row:
+                        break
+            if best:
+                _, row, window, pixel, first = best
+                cells = [(r, window) for r in range(first, row + 1)]
+                for r, w in cells:
+                    taken[r][w] = True
+                return index, row, pixel, cells
+        raise AssertionError("unreachable")
+
+    def release(self, index, cells):
+        for r, w in cells:
+            self.stripes[index][r][w] = False
+        while self.stripes and not any(any(row) for row in self.stripes[-1]):
+            self.stripes.pop()
+
+
+def translate(shape, row, pixel):
+    return rm.Trapezoid(shape.y_top + 256 * row, shape.y_bottom + 256 * row,
+                        shape.x_left + 256 * pixel, shape.x_right + 256 * pixel,
+                        shape.slope_left, shape.slope_right)
+
+
+# SEARCH
+
+def zero_mutations(variants):
+    return lambda slope: [zero_variant(slope, variant) for variant in variants]
+
+
+def input_mutations(targets):
+    """Mutated (m, z) for the inverse and shift bits among the targets."""
+    def mutations(slope):
+        inverse, shift = rm.inverse_slope(slope)
+        return [(inverse ^ (1 << bit), shift) if register == "inverse"
+                else (inverse, shift ^ (1 << bit)) for register, _, _, bit in targets]
+    return mutations
+
+
+def threshold_goals():
+    """(name, edge, unit, tiles, magnitudes, sign, draws, own targets) in search order."""
+    goals = []
+    for tile in range(rm.TILES):
+        for edge in EDGES:
+            for unit in ("near", "far"):
+                draws = 200 if (edge, unit) == ("right", "far") else 1
+                own = {(unit, tile, edge, bit) for bit in range(REGISTER_BITS[unit])}
+                goals.append((f"{unit} unit of the {edge} edge in tile {tile}", edge, unit,
+                              [tile], None, None, draws, own))
+    for edge in EDGES:
+        for sign in (1, -1):
+            for zeros in range(1, 16):
+                top = 15 - zeros
+                magnitudes = (1 << top, min((2 << top) - 1, 32767))
+                own = {(variant, edge, sign, zeros) for variant in ZERO_VARIANTS}
+                goals.append((f"z = {zeros} on the {edge} edge, sign {sign:+d}", edge, "near",
+                              list(range(rm.TILES)), magnitudes, sign, 100, own))
+    # whatever the goals above leave of HF, m and z, edge by edge
+    for tile in range(rm.TILES):
+        for edge in EDGES:
+            own = {(register, tile, edge, bit) for register in ("fraction", "inverse", "shift")
+                   for bit in range(REGISTER_BITS[register])}
+            goals.append((f"HF, m and z of the {edge} edge in tile {tile}", edge, "near",
+                          [tile], None, None, 100, own))
+    return goals
+
+
+THRESHOLD_ATTEMPTS = 200
+
+
+@functools.lru_cache(maxsize=None)
+def threshold_search():
+    """Placed (stripe tile, trapezoid, tile, goal), stripe tile count, targets, targets reached."""
+    check_reciprocal()
+    rng = random.Random(THRESHOLD_SEED)
+    targets = threshold_targets()
+    covered = set()
+    windows = WindowMap()
+    placed = []
+    for name, edge, unit, tiles, magnitudes, sign, draws, own in threshold_goals():
+        own &= targets
+        registers = {target[0] for target in own}
+        for _ in range(THRESHOLD_ATTEMPTS):
+            missing = own - covered
+            if not missing:
+                break
+            kinds = sorted({target[0] for target in missing})
+            if magnitudes:
+                mutations = zero_mutations(kinds)
+            elif set(kinds) <= {"inverse", "shift"}:
+                mutations = input_mutations(sorted(missing))
+            else:
+                mutations = None
+            shape = candidate(rng, edge, unit, rng.choice([1, -1]), magnitudes, sign, draws,
+                              mutations)
+            if shape is None:
+                continue
+            rng.shuffle(tiles)
+            index, row, pixel, cells = windows.place(shape, tiles)
+            final = translate(shape, row, pixel)
+            # the goal's own registers first, since the full count is slow
+            tile = (pixel % 16) // 4
+            if not trapezoid_caught(final, [tile], edge, registers) & missing:
+                windows.release(index, cells)
+                continue
+            covered |= trapezoid_caught(final) & targets
+            placed.append((index, final, tile, name))
+    return placed, len(windows.stripes), targets, covered
+
+
+def target_summary(targets, covered):
+    lines = []
+    for register in list(REGISTER_BITS) + list(ZERO_VARIANTS):
+        total = sum(1 for target in targets if target[0] == register)
+        reached = sum(1 for target in covered if target[0] == register)
+        lines.append(f"  {register}: {reached} of {total}")
+    lines.extend(f"  not reached: {target}" for target in sorted(targets - covered, key=str))
+    return lines
+
+
+def case_thresholds():
+    case = Case("thresholds")
+    placed, stripes, targets, covered = threshold_search()
+    for index in range(stripes):
+        for stripe, shape, _, _ in placed:
+            if stripe == index:
+                case.shape(shape)
+        case.stripe_end()
+    case.notes = [f"threshold search, seed {THRESHOLD_SEED}: {len(placed)} trapezoids, "
+                  f"mutated copies that change a code, by register:"]
+    case.notes += target_summary(targets, covered)
+    return case
+
+
+CASES["thresholds"] = case_thresholds
+
+
+# THRESHOLD TILE VECTORS
+# The tile vectors repeat the tile commands of the thresholds case, and add
+# held sums read back through add. A held sum is off by 2^n when any bit of
+# the lane's total or held register is wrong, which the code of its own
+# command never shows below bit 15. Each held sum is therefore followed by
+# two add commands whose lane lands on a threshold and one unit below it.
+
+THRESHOLD_TAG = 9
+
+
+def held_sum_commands(rng):
+    items = []
+    for segment_index in range(rm.SEGMENTS):
+        for lane in range(rm.LANES):
+            addr = 4 * rng.randint(0, 63) + segment_index
+            while True:
+                try:
+                    first = segment(rng, hold=1, addr=addr, tag=THRESHOLD_TAG)
+                except ValueError:
+                    continue
+                held = min(max(rm.lane_coverage(first)[lane], 0), rm.FULL)
+                if 1 << 16 < held < rm.FULL - (1 << 23):
+                    break
+            items.append(first)
+            # A vertical right edge at r inside the lane, with h = 64 and the
+            # left edge beyond the tile, gives the lane r - lane 2^22 + 20.
+            for polarity in (1, -1):
+                below = 0 if polarity > 0 else 1
+                code = rm.ceil_div(held + rm.COVERAGE_OFFSET + (1 << 15) + below + 1, 1 << 16)
+                code += rng.randint(0, 32)
+                target = (code << 16) - (1 << 15) - below
+                right = target - held - rm.COVERAGE_OFFSET + (lane << 22)
+                assert lane << 22 < right < (lane + 1) << 22
+                second = segment(rng, height=64, left=(rm.OFFSET_LOW, 0), right=(right, 0),
+                                 add=1, addr=addr, tag=THRESHOLD_TAG)
+                assert rm.lane_coverage(second)[lane] + held == target
+                items.append(second)
+    return items
+
+
+def threshold_tile_commands():
+    """(command, gap, reset) items for the end of the tile vectors."""
+    rng = random.Random(THRESHOLD_SEED + 1)
+    items = [(rm.TileCommand(kind=rm.COMMAND_TABLE_WRITE, tag=THRESHOLD_TAG,
+                             table_data=rm.DEFAULT_FACTOR), 0, 0)]
+    placed = threshold_search()[0]
+    for _, shape, tile, _ in placed:
+        feeder = rm.Feeder()
+        for command in feeder.trapezoid(shape):
+            tile_command = feeder.tile_command(command, tile)
+            tile_command.tag = THRESHOLD_TAG
+            items.append((tile_command, rng.choice([0, 0, 0, 1, 2]), 0))
+    items.extend((command, 0, 0) for command in held_sum_commands(rng))
+    return items
 
 
 # MAIN

@@ -25,8 +25,11 @@ input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
 # MACROS
+# The model flags a write and another access of one word at one edge,
+# which the macro does not resolve.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "raster_tile"
