@@ -7,9 +7,15 @@ include tools/tools.mk
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM    := RM_IHPSG13_2P_256x32_c2_bm_bist
 
+# The technology and cell LEFs are the platform's, as the sign-off command
+# reads them. The kit's own technology LEF names the TopMetal via rules
+# viaTop1Array and viaTop2Array, and a DEF written with it names rules that
+# the sign-off command does not know.
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-export TECH_LEF     := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export STDCELL_LEF  := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export STDCELL_LEF  := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export STDCELL_GDS  := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export STDCELL_LIB  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export STDCELL_LIB_TYP  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export STDCELL_LIB_FAST := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -17,7 +23,10 @@ export THREADS
 
 export SRAM_MASTER := $(SRAM)
 export SRAM_LEF    := $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef
-SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export SRAM_GDS    := $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
+SRAM_LIB      := $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_TYP  := $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+SRAM_LIB_FAST := $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 # LEVELS
 TILE     := raster_tile
@@ -100,8 +109,10 @@ build/flow/lanes%/1_synth.v: $(call stamp,$(TILE_RTL) $(TILE_SDCS) $(SYNTH_COMMO
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with
 # a DEF beside it.
-STAGES := 2_floorplan 3_scan_swap 4_grid 5_place_global 6_scan_stitch 7_place_detail 8_row_clones
+STAGES := 2_floorplan 3_scan_swap 4_grid 5_place_global 6_scan_stitch 7_place_detail 8_row_clones \
+          9_cts 10_route_global 11_route_detail 12_eco
 PLACED := 8_row_clones
+ROUTED := 12_eco
 
 script_2_floorplan     = flow/floorplan/$(1).tcl flow/settings/$(1)/floorplan.tcl
 script_3_scan_swap     = flow/scan/swap.tcl
@@ -110,6 +121,10 @@ script_5_place_global  = flow/place/global.tcl flow/settings/$(1)/place_global.t
 script_6_scan_stitch   = flow/scan/stitch.tcl flow/settings/$(1)/scan.tcl
 script_7_place_detail  = flow/place/detail.tcl flow/settings/$(1)/place_detail.tcl
 script_8_row_clones    = flow/place/clone.tcl flow/settings/$(1)/clone.tcl
+script_9_cts           = flow/cts/tree.tcl flow/settings/$(1)/cts.tcl
+script_10_route_global = flow/route/global.tcl flow/settings/$(1)/route.tcl
+script_11_route_detail = flow/route/detail.tcl flow/settings/$(1)/route.tcl
+script_12_eco          = flow/route/eco.tcl flow/settings/$(1)/route.tcl
 
 input_2_floorplan      = 1_synth.v
 input_3_scan_swap      = 2_floorplan.odb
@@ -118,10 +133,16 @@ input_5_place_global   = 4_grid.odb
 input_6_scan_stitch    = 5_place_global.odb
 input_7_place_detail   = 6_scan_stitch.odb
 input_8_row_clones     = 7_place_detail.odb
+input_9_cts            = 8_row_clones.odb
+input_10_route_global  = 9_cts.odb
+input_11_route_detail  = 10_route_global.odb
+input_12_eco           = 11_route_detail.odb
 
-TILE_ENV = DESIGN=$(TILE) BUILD_DIR=$(TILE_DIR) SDC_FILE=$(TILE_SDC) PLACED=$(PLACED)
-TOP_ENV  = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) \
-           MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" MACRO_LIBS="$(SRAM_LIB) $(firstword $(TILE_LIBS))"
+TILE_ENV = DESIGN=$(TILE) BUILD_DIR=$(TILE_DIR) SDC_FILE=$(TILE_SDC) PLACED=$(PLACED) ROUTED=$(ROUTED)
+TOP_ENV  = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) ROUTED=$(ROUTED) \
+           MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" MACRO_LIBS="$(SRAM_LIB) $(word 1,$(TILE_LIBS))" \
+           MACRO_LIBS_TYP="$(SRAM_LIB_TYP) $(word 2,$(TILE_LIBS))" \
+           MACRO_LIBS_FAST="$(SRAM_LIB_FAST) $(word 3,$(TILE_LIBS))"
 
 stage_inputs = $(call stamp,$(2)/$(input_$(1)) $(call script_$(1),$(3)) flow/common.tcl $(LAYOUT_HOOK_FILES) $(4))
 
@@ -132,19 +153,37 @@ $(foreach s,$(STAGES),$(TILE_DIR)/$(s).odb): $(TILE_DIR)/%.odb: \
 	  > $(@D)/logs/$*.log 2>&1
 
 $(foreach s,$(STAGES),$(TOP_DIR)/$(s).odb): $(TOP_DIR)/%.odb: \
-    $$(call stage_inputs,$$*,$(TOP_DIR),$(TOP),$(TOP_SDCS) $(TILE_LEF) $(firstword $(TILE_LIBS)))
+    $$(call stage_inputs,$$*,$(TOP_DIR),$(TOP),$(TOP_SDCS) $(TILE_LEF) $(TILE_LIBS))
 	@mkdir -p $(@D)/logs $(@D)/reports
 	$(TOP_ENV) STAGE=$* $(PLACE_ROUTE) $(firstword $(call script_$*,$(TOP))) \
 	  > $(@D)/logs/$*.log 2>&1
 
+# FINAL VIEWS
+# The sign-off command reads the DEF of the last stage and a GDS in which
+# the cells' and macros' layouts are merged by KLayout.
+MERGE := klayout -zz -r flow/final/merge.py
+
+%/final.def: %/$(ROUTED).odb flow/final/write.tcl
+	DESIGN=$(notdir $*) BUILD_DIR=$* STAGE=$(ROUTED) $(PLACE_ROUTE) flow/final/write.tcl > $*/logs/final.log 2>&1
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def flow/final/merge.py
+	DEF=$< GDS=$@ LEFS="$(TECH_LEF) $(STDCELL_LEF)" CELL_GDS="$(STDCELL_GDS)" $(MERGE) > $(TILE_DIR)/logs/gds.log 2>&1
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_DIR)/final.gds flow/final/merge.py
+	DEF=$< GDS=$@ LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(TILE_LEF)" \
+	  CELL_GDS="$(STDCELL_GDS) $(SRAM_GDS) $(TILE_DIR)/final.gds" $(MERGE) > $(TOP_DIR)/logs/gds.log 2>&1
+
 # TILE ABSTRACT
-# Each corner's timing view is written in a session of its own, so that no
-# corner takes on another's clock-to-output delays.
-$(TILE_LEF): $(call stamp,$(TILE_DIR)/$(PLACED).odb flow/abstract/write.tcl flow/common.tcl $(TILE_SDCS))
+# The views come from the routed tile with its clock tree. Each corner's
+# timing view is written in a session of its own, so that no corner takes on
+# another's clock-to-output delays.
+ABSTRACT_INPUTS = $(call stamp,$(TILE_DIR)/$(ROUTED).odb flow/abstract/write.tcl flow/common.tcl $(TILE_SDCS))
+
+$(TILE_LEF): $(ABSTRACT_INPUTS)
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	$(TILE_ENV) VIEW=lef $(PLACE_ROUTE) flow/abstract/write.tcl > $(TILE_DIR)/logs/abstract_lef.log 2>&1
 
-$(ABSTRACT)/$(TILE)_%.lib: $(call stamp,$(TILE_DIR)/$(PLACED).odb flow/abstract/write.tcl flow/common.tcl $(TILE_SDCS))
+$(ABSTRACT)/$(TILE)_%.lib: $(ABSTRACT_INPUTS)
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	$(TILE_ENV) VIEW=$* $(PLACE_ROUTE) flow/abstract/write.tcl > $(TILE_DIR)/logs/abstract_$*.log 2>&1
 
@@ -157,9 +196,17 @@ DRAW := openroad -no_init -no_splash -exit
 	QT_QPA_PLATFORM=offscreen DESIGN=$(notdir $*) BUILD_DIR=$* STAGE=$(PLACED) IMAGE=$(abspath $@) \
 	  MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" $(DRAW) flow/picture.tcl > $*/logs/picture.log 2>&1
 
-IMAGES := doc/images/$(TILE)_placed.png doc/images/$(TOP)_placed.png
+%/routed.png: $$(call stamp,$$*/final.def flow/picture.tcl flow/settings/$$(notdir $$*)/picture.tcl)
+	QT_QPA_PLATFORM=offscreen DESIGN=$(notdir $*) BUILD_DIR=$* STAGE=final VIEW=routed IMAGE=$(abspath $@) \
+	  MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" $(DRAW) flow/picture.tcl > $*/logs/picture_routed.log 2>&1
+
+IMAGES := $(foreach level,$(TILE) $(TOP),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
 doc/images/%_placed.png: build/%/placed.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+doc/images/%_routed.png: build/%/routed.png
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -167,8 +214,9 @@ doc/images/%_placed.png: build/%/placed.png
 %/$(PLACED).def: %/$(PLACED).odb ;
 
 # TARGETS
-.PHONY: synth-tile floorplan-tile place-tile abstract-tile picture-tile
-.PHONY: synth-top floorplan-top place-top picture-top tile top all lanes model ci versions images
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile abstract-tile picture-tile
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top picture-top
+.PHONY: tile top all lanes model ci versions images
 .PHONY: $(addprefix tile-,$(STAGES)) $(addprefix top-,$(STAGES))
 
 # One stage of one level, as make tile-5_place_global or top-7_place_detail.
@@ -178,15 +226,21 @@ $(addprefix top-,$(STAGES)): top-%: $(TOP_DIR)/%.odb
 synth-tile:     $(TILE_DIR)/1_synth.v
 floorplan-tile: $(TILE_DIR)/2_floorplan.odb
 place-tile:     $(TILE_DIR)/$(PLACED).odb
+cts-tile:       $(TILE_DIR)/9_cts.odb
+route-tile:     $(TILE_DIR)/$(ROUTED).odb
+final-tile:     $(TILE_DIR)/final.def $(TILE_DIR)/final.gds
 abstract-tile:  $(TILE_LEF) $(TILE_LIBS)
-picture-tile:   $(TILE_DIR)/placed.png
-tile:           place-tile abstract-tile picture-tile
+picture-tile:   $(TILE_DIR)/placed.png $(TILE_DIR)/routed.png
+tile:           final-tile abstract-tile picture-tile
 
 synth-top:      $(TOP_DIR)/1_synth.v
 floorplan-top:  $(TOP_DIR)/2_floorplan.odb
 place-top:      $(TOP_DIR)/$(PLACED).odb
-picture-top:    $(TOP_DIR)/placed.png
-top:            place-top picture-top
+cts-top:        $(TOP_DIR)/9_cts.odb
+route-top:      $(TOP_DIR)/$(ROUTED).odb
+final-top:      $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+picture-top:    $(TOP_DIR)/placed.png $(TOP_DIR)/routed.png
+top:            final-top picture-top
 
 all: tile top
 
@@ -200,9 +254,9 @@ model:
 # folder of its own. The top's testbench does not build in the simulator of
 # the sign-off command yet, so the top's mutants wait until it does. The
 # top's floorplan is built too, because only the top holds macros for the
-# floorplan checks to judge. The top's early run reads its synthesized
-# netlist, since the sign-off command's technology LEF lacks the TopMetal
-# via rules that the placed DEF names.
+# floorplan checks to judge. The tile's abstract comes from its routed
+# database, so the run routes the tile before the top's synthesis. The
+# top's early run reads its synthesized netlist.
 SIGNOFF := signoff run
 CI_OUT  := build/signoff
 

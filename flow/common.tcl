@@ -4,22 +4,32 @@ set stage   [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ""}]
 set started [clock milliseconds]
 
 set macro_lefs [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : ""}]
-set macro_libs [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : ""}]
 
 # LIBRARIES
-proc read_libraries {{corner slow}} {
+# With more than one corner, each library is read for its own corner, so
+# that setup and hold repair see the slow and the fast cells at once.
+set stdcell_libs [dict create slow $::env(STDCELL_LIB) typ $::env(STDCELL_LIB_TYP) fast $::env(STDCELL_LIB_FAST)]
+
+proc macro_libs {corner} {
+  set name [dict get {slow MACRO_LIBS typ MACRO_LIBS_TYP fast MACRO_LIBS_FAST} $corner]
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+
+proc read_libraries {{corners slow}} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(STDCELL_LEF)
   foreach lef $::macro_lefs {
     read_lef $lef
   }
-  switch $corner {
-    slow { read_liberty $::env(STDCELL_LIB) }
-    typ  { read_liberty $::env(STDCELL_LIB_TYP) }
-    fast { read_liberty $::env(STDCELL_LIB_FAST) }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib $::macro_libs {
-    read_liberty $lib
+  foreach corner $corners {
+    set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$options [dict get $::stdcell_libs $corner]
+    foreach lib [macro_libs $corner] {
+      read_liberty {*}$options $lib
+    }
   }
 }
 
@@ -41,8 +51,13 @@ proc read_constraints {} {
 }
 
 # STAGE DATABASES
-proc open_stage {name} {
-  read_libraries
+# A stage behind the clock tree sets ::clock_tree_built before it opens its
+# input, so that the port budgets of the constraints count from the mean
+# clock arrival at the registers.
+set clock_tree_built 0
+
+proc open_stage {name {corners slow}} {
+  read_libraries $corners
   read_db $::build/$name.odb
   read_constraints
   set_routing_layers -signal $::signal_layers
@@ -67,6 +82,16 @@ proc hook {name} {
   }
 }
 
+# EXTRACTED WIRES
+# The routed wires are extracted and handed to the timer through a SPEF
+# file. A hook may hand them over directly.
+proc extract_wires {spef} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+hook extraction
+
 # QUERIES
 proc block {} {
   return [[[ord::get_db] getChip] getBlock]
@@ -84,10 +109,27 @@ proc is_macro {inst} {
   return [string match BLOCK* [[$inst getMaster] getType]]
 }
 
+proc is_filler {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
+
+# Markers in a router check report, one violation header each. A report
+# with text but no header is not understood, and stops the stage.
+proc route_violations {file} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set count [regexp -all -line {^\s*violation type:} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "route: no violation count in $file"
+  }
+  return $count
+}
+
 proc std_cell_area {} {
   set area 0.0
   foreach inst [[block] getInsts] {
-    if {![is_macro $inst]} {
+    if {![is_macro $inst] && ![is_filler $inst]} {
       set master [$inst getMaster]
       set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
@@ -131,6 +173,21 @@ proc box_usage {x0 y0 x1 y1} {
   return [list $cells $rows]
 }
 
+# REPAIR OF CONSTANT NETS
+# The timer gives no slew to a net that case analysis holds constant, such
+# as the scan enable, while the sign-off command holds every net to the
+# limit. The case analysis of those ports is therefore lifted while the
+# nets are repaired.
+proc repair_design_all {ports args} {
+  foreach {port value} $ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design {*}$args
+  foreach {port value} $ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # REPORTS
 proc report_stage {{placed 0}} {
   if {$placed} {
@@ -139,7 +196,7 @@ proc report_stage {{placed 0}} {
   set file $::build/reports/$::stage.txt
   set cells 0
   foreach inst [[block] getInsts] {
-    if {![is_macro $inst]} {
+    if {![is_macro $inst] && ![is_filler $inst]} {
       incr cells
     }
   }
@@ -194,16 +251,48 @@ proc report_ir_drop {net file} {
 
 # CHECKS
 # Unconstrained endpoints, unclocked registers, loops and clocks without a
-# master stop the stage.
+# master stop the stage. An input port that drives nothing is left out,
+# because the timer lists an unread input as an endpoint once its delay
+# counts from a register of the tree.
+proc unread_input {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
+}
+
 proc check_constraints {} {
   with_output_to_variable report {
-    set clean [check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock -verbose]
+    check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock -verbose
   }
-  puts -nonewline $report
-  if {!$clean || [string match *Warning* $report]} {
+  set kept {}
+  set unread 0
+  set listing 0
+  foreach line [split $report \n] {
+    if {[regexp {unconstrained endpoints} $line]} {
+      set listing 1
+      continue
+    }
+    if {$listing && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      if {[unread_input $name]} {
+        incr unread
+      } else {
+        lappend kept "  $name"
+      }
+      continue
+    }
+    set listing 0
+    if {[string trim $line] ne ""} {
+      lappend kept $line
+    }
+  }
+  if {[llength $kept] > 0} {
+    puts [join $kept \n]
     error "constraints: check_setup found gaps"
   }
-  puts "constraints: every endpoint is constrained and every register clocked"
+  puts "constraints: every endpoint is constrained and every register clocked ($unread unread inputs)"
 }
 
 # Every macro must be placed and fixed, lie inside the core and overlap no

@@ -2,6 +2,7 @@ set build   $::env(BUILD_DIR)
 set design  $::env(DESIGN)
 set stage   [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_place_detail"}]
 set image   $::env(IMAGE)
+set routed  [expr {[info exists ::env(VIEW)] && $::env(VIEW) eq "routed"}]
 source flow/settings/$design/picture.tcl
 
 read_lef $::env(TECH_LEF)
@@ -13,9 +14,10 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $build/$stage.def
 
-# PLACEMENT VIEW
+# PLACEMENT AND ROUTING VIEWS
 # Cells and macros without the supply grid and the rows, with the registers
-# of each unit in a colour of their own. Highlights need the viewer, which
+# of each unit in a colour of their own. The routed view shows the signal
+# and clock wires over the macros instead. Highlights need the viewer, which
 # runs here without a window.
 proc draw {} {
   gui::set_display_controls "*" visible false
@@ -23,11 +25,18 @@ proc draw {} {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible $::routed
   gui::set_display_controls "Misc/Highlight selected" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  foreach {pattern colour} $::picture_groups {
-    select -type Inst -name $pattern -highlight $colour
+  if {$::routed} {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+  } else {
+    foreach {pattern colour} $::picture_groups {
+      select -type Inst -name $pattern -highlight $colour
+    }
   }
   save_image -resolution $::picture_resolution $::image
 }

@@ -1,25 +1,32 @@
 Layout runs
 ===========
 
-These are the runs of the flow in ``flow/`` up to detailed placement and
-the row clones, on the RTL and constraints as they stood at each run. Timing is at the slow
-corner (``sg13g2_stdcell_slow_1p08V_125C``) in the ``func`` mode of the
+These are the runs of the flow in ``flow/``, on the RTL and constraints as
+they stood at each run. Up to the row clones, timing is at the slow corner
+(``sg13g2_stdcell_slow_1p08V_125C``) in the ``func`` mode of the
 constraints, with scan flops and clock gates in the netlist, 5 % derates,
-0.2 ns setup uncertainty and ideal clocks. Hold before the clock tree is
-given for information only. Runs named ``tile-*`` are of ``raster_tile``,
-runs named ``top-*`` are of ``palmira_rast`` on the tile abstract of the
-time.
+0.2 ns setup uncertainty and ideal clocks, and hold is given for
+information only. From the clock tree on, clocks are propagated, setup is
+at the slow corner and hold at the slow and the fast corner together, and
+from detailed routing on the wires are extracted. Runs named ``tile-*``
+are of ``raster_tile``, runs named ``top-*`` are of ``palmira_rast`` on the
+tile abstract of the time.
 
-The columns are read from ``build/<level>/reports/7_place_detail.txt`` and
-the stage logs:
+The columns are read from ``build/<level>/reports/<stage>.txt`` of the
+last stage reached, and the stage logs:
 
-- Cells are the standard cells after detailed placement, buffers included.
+- Cells are the standard cells, buffers included and fill cells left out.
 - Area is their cell area in um2, utilization is that area over the row
   area (rows under and around macros are cut).
-- Overflow is the global placer's final density overflow.
-- DRC counts what ``check_placement`` finds. Routing has not been run, so
-  there is no router count yet.
-- Slew counts the pins over the 1.0 ns transition limit of the constraints.
+- Overflow is the global placer's final density overflow up to the row
+  clones. For a routed run it is the global router's overflow in tracks.
+  At the top it counts tracks over the reduced capacity of the layer
+  adjustments, on gcell edges that all still have free tracks.
+- DRC counts what ``check_placement`` finds, and for a routed run the
+  router's violations after the last detailed route.
+- Slew counts the pins over the 1.0 ns transition limit of the
+  constraints, for a routed run as the sign-off command's electrical group
+  reads them.
 
 Runs
 ----
@@ -115,6 +122,39 @@ Runs
      - 38,588
      - 548,047
      - 60.5 %
+   * - tile-h
+     - routed ECO
+     - +0.366
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 34
+     - 41,730
+     - 581,463
+     - 64.2 %
+   * - tile-i
+     - routed ECO
+     - +0.434
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 4
+     - 41,955
+     - 585,543
+     - 64.7 %
+   * - tile-j
+     - routed ECO
+     - +0.434
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 0
+     - 41,956
+     - 585,559
+     - 64.7 %
    * - top-a
      - detailed placement
      - -7.770
@@ -335,6 +375,72 @@ Runs
      - 38,436
      - 800,825
      - 39.0 %
+   * - top-u
+     - clock tree (stopped)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - top-v
+     - routed ECO
+     - +0.125
+     - 0
+     - +0.114
+     - 1,612
+     - 0
+     - not read
+     - 46,288
+     - 859,730
+     - 41.8 %
+   * - top-w
+     - routed ECO (GDS stopped)
+     - +0.068
+     - 0
+     - +0.100
+     - 1,421
+     - 0
+     - not read
+     - 46,380
+     - 870,377
+     - 42.3 %
+   * - top-x
+     - routed ECO
+     - +0.047
+     - 0
+     - +0.111
+     - 1,638
+     - 0
+     - 0
+     - 44,374
+     - 855,334
+     - 41.6 %
+   * - top-y
+     - routed ECO
+     - +0.163
+     - 0
+     - +0.103
+     - 1,706
+     - 0
+     - 0
+     - 46,175
+     - 870,446
+     - 42.3 %
+   * - top-z
+     - routed ECO
+     - +0.163
+     - 0
+     - +0.103
+     - 1,706
+     - 0
+     - 0
+     - 46,175
+     - 870,453
+     - 42.3 %
 
 The tile's die was 2,498.40 x 363.94 um in tile-a, 2,487.36 x 363.94 um
 in tile-b to tile-d, 2,057.28 x 440.00 um in tile-e and 2,084.16 x
@@ -343,12 +449,57 @@ top-a, 4,147.20 x 1,571.22 um in top-b to top-k, 3,624.96 x 1,875.30 um in
 top-l to top-r and 3,651.84 x 1,875.30 um from top-s on. Run tile-g is a
 trial of the row clone stage at a clone threshold of 0.80 ns in a scratch
 folder, made to see the stage clone. Its figures are not those of the
-flow's settings.
+flow's settings. From tile-h and top-u on, both levels are built with the
+platform's technology and cell LEFs (``top-routing.rst``), and each run
+rebuilt its level from the floorplan.
 
-Final state
------------
+Routed state
+------------
 
-The last runs, tile-f and top-s, were made from an empty build folder with
+The last runs are tile-j and top-z, routed through the ECO stage, with the
+final DEF and GDS of each level, the tile's abstract from its routed
+database and the top built on it. The sign-off figures come from the quick
+groups (slack, electrical, clocks, routing, antenna) of the sign-off
+command on the final DEF, and the tile's DRC, LVS and IR drop from its
+whole run (``tile-routing.rst``). A rebuild of both levels from the floorplan
+with ``make all images`` took 1 min 43 s of wall time at 8 threads and
+gave the same DEFs and tile views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-j
+     - top-z
+   * - Cells, utilization
+     - 41,956, 64.7 %
+     - 46,175 own, 42.3 %
+   * - Flow WNS, hold (ns)
+     - +0.434, +0.118
+     - +0.163, +0.103
+   * - DRC, LVS, IR drop (sign-off)
+     - clean, clean, 0.08 %
+     - not run
+   * - Sign-off setup, hold (ns)
+     - +0.612, +0.135
+     - +0.296, +0.117
+   * - Clock latency at the slow corner (ns)
+     - 2.80
+     - 7.16
+   * - Router violations, antenna faults
+     - 0, 0
+     - 0, 0
+   * - Sign-off quick groups
+     - every item passes, but the pending rows
+     - every item passes, but the pending rows
+   * - Whole sign-off run
+     - every item passes, but the pending rows and the record
+     - not run
+
+Placement state
+---------------
+
+The placed runs tile-f and top-s were made from an empty build folder with
 ``make all`` in 49 s of wall time at 8 threads, pictures included.
 
 .. list-table::
@@ -395,6 +546,8 @@ The pictures of both levels are ``doc/images/raster_tile_placed.png`` and
 ``doc/images/palmira_rast_placed.png`` (``make images`` copies them from
 the build). Each unit's registers have a colour of their own, the
 repairs' buffers are magenta at the top, and the supply grid is hidden.
+``raster_tile_routed.png`` and ``palmira_rast_routed.png`` show the signal
+and clock wires of tile-j and top-z over the macros, without the cells.
 
 Records
 -------
@@ -420,5 +573,10 @@ Records
   top-s).
 - ``flow-checks.rst``: the checks of the layout stages and the integration
   run.
+- ``tile-routing.rst``: the tile's clock tree, routing and ECO, the scan
+  enable slews and the port delay cell (tile-h to tile-j).
+- ``top-routing.rst``: the top's clock tree, routing and ECO, the LEFs
+  that the sign-off command reads, the port buffers and the slew margin
+  (top-u to top-z).
 - ``raster_tile-row-clones.rst``, ``palmira_rast-row-clones.rst``: the
   clone records that the row clone stage writes.

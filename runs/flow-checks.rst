@@ -81,7 +81,7 @@ Left open
   technology LEF names the TopMetal via rules ``viagen56`` and ``viagen67``,
   while the kit's LEF that the flow reads names them ``viaTop1Array`` and
   ``viaTop2Array``. The top's early run therefore reads its synthesized
-  netlist. Before the top's first whole sign-off run, the flow's
-  technology LEF or the DEF's via definitions must agree with the command.
+  netlist. The flow now reads the platform's LEFs, as the sign-off command
+  does, and the command reads the top's routed DEF (``top-routing.rst``).
 - In the clean clone the top's testbench built and passed its placeholder
   run, although the open items list it as not building.

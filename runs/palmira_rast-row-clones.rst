@@ -8,7 +8,7 @@ path, and slack is the worst setup slack through that output.
 
 A register matching ``u_feeder.g_tile*`` is cloned when its slack is under 0.25 ns or
 it has more than 16 loads. Of 704 candidates, 0 were cloned. The worst
-slack of the level was 0.646 ns before the stage and is 0.646 ns after it.
+slack of the level was 0.685 ns before the stage and is 0.685 ns after it.
 The table lists every clone and the 40 other candidates with the least
 slack.
 
@@ -21,243 +21,243 @@ slack.
      - Slack before (ns)
      - Slack after (ns)
      - Cloned
-   * - ``u_feeder.g_tile[3].command_bank$_DFF_P_``
+   * - ``u_feeder.g_tile[0].height[8]$_DFF_P_``
      - 1
      - 1
-     - 4.720
-     - 4.720
+     - 4.670
+     - 4.670
      - no
-   * - ``u_feeder.g_tile[3].addr[6]$_DFF_P_``
+   * - ``u_feeder.g_tile[3].height[4]$_DFF_P_``
      - 1
      - 1
-     - 4.767
-     - 4.767
+     - 4.706
+     - 4.706
      - no
-   * - ``u_feeder.g_tile[3].height[7]$_DFF_P_``
+   * - ``u_feeder.g_tile[0].height[4]$_DFF_P_``
      - 1
      - 1
-     - 4.783
-     - 4.783
+     - 4.744
+     - 4.744
      - no
-   * - ``u_feeder.g_tile[3].addr[3]$_DFF_P_``
+   * - ``u_feeder.g_tile[0].height[6]$_DFF_P_``
      - 1
      - 1
-     - 4.802
-     - 4.802
+     - 4.760
+     - 4.760
      - no
-   * - ``u_feeder.g_tile[2].addr[3]$_DFF_P_``
+   * - ``u_feeder.g_tile[0].right_inverse[18]$_DFF_P_``
      - 1
      - 1
-     - 4.809
-     - 4.809
+     - 4.788
+     - 4.788
      - no
-   * - ``u_feeder.g_tile[2].entry_data[1]$_DFF_P_``
+   * - ``u_feeder.g_tile[3].height[8]$_DFF_P_``
      - 1
      - 1
-     - 4.836
-     - 4.836
+     - 4.834
+     - 4.834
      - no
-   * - ``u_feeder.g_tile[0].height[7]$_DFF_P_``
+   * - ``u_feeder.g_tile[3].right_offset[25]$_DFF_P_``
      - 1
      - 1
-     - 4.852
-     - 4.852
+     - 4.837
+     - 4.837
      - no
-   * - ``u_feeder.g_tile[3].height[0]$_DFF_P_``
+   * - ``u_feeder.g_tile[0].height[0]$_DFF_P_``
      - 1
      - 1
-     - 4.853
-     - 4.853
+     - 4.899
+     - 4.899
      - no
-   * - ``u_feeder.g_tile[3].height[1]$_DFF_P_``
+   * - ``u_feeder.g_tile[3].left_inverse[3]$_DFF_P_``
      - 1
      - 1
-     - 4.859
-     - 4.859
+     - 4.905
+     - 4.905
      - no
-   * - ``u_feeder.g_tile[3].height[6]$_DFF_P_``
+   * - ``u_feeder.g_tile[0].left_slope[14]$_DFF_P_``
      - 1
      - 1
-     - 4.875
-     - 4.875
+     - 4.927
+     - 4.927
      - no
-   * - ``u_feeder.g_tile[0].tag[1]$_DFF_P_``
+   * - ``u_feeder.g_tile[2].height[8]$_DFF_P_``
      - 1
      - 1
-     - 4.891
-     - 4.891
+     - 4.928
+     - 4.928
      - no
-   * - ``u_feeder.g_tile[0].kind[1]$_DFF_P_``
+   * - ``u_feeder.g_tile[0].left_slope[10]$_DFF_P_``
      - 1
      - 1
-     - 4.893
-     - 4.893
+     - 4.930
+     - 4.930
      - no
-   * - ``u_feeder.g_tile[3].addr[4]$_DFF_P_``
+   * - ``u_feeder.g_tile[1].height[8]$_DFF_P_``
      - 1
      - 1
-     - 4.897
-     - 4.897
+     - 4.930
+     - 4.930
+     - no
+   * - ``u_feeder.g_tile[2].height[4]$_DFF_P_``
+     - 1
+     - 1
+     - 4.935
+     - 4.935
+     - no
+   * - ``u_feeder.g_tile[3].left_offset[25]$_DFF_P_``
+     - 1
+     - 1
+     - 4.936
+     - 4.936
+     - no
+   * - ``u_feeder.g_tile[3].left_offset[13]$_DFF_P_``
+     - 1
+     - 1
+     - 4.948
+     - 4.948
+     - no
+   * - ``u_feeder.g_tile[1].height[4]$_DFF_P_``
+     - 1
+     - 1
+     - 4.951
+     - 4.951
+     - no
+   * - ``u_feeder.g_tile[3].height[2]$_DFF_P_``
+     - 1
+     - 1
+     - 4.952
+     - 4.952
+     - no
+   * - ``u_feeder.g_tile[0].left_inverse[4]$_DFF_P_``
+     - 1
+     - 1
+     - 4.955
+     - 4.955
+     - no
+   * - ``u_feeder.g_tile[0].left_slope[8]$_DFF_P_``
+     - 1
+     - 1
+     - 4.957
+     - 4.957
+     - no
+   * - ``u_feeder.g_tile[3].left_shift[0]$_DFF_P_``
+     - 1
+     - 1
+     - 4.961
+     - 4.961
+     - no
+   * - ``u_feeder.g_tile[0].left_slope[3]$_DFF_P_``
+     - 1
+     - 1
+     - 4.973
+     - 4.973
+     - no
+   * - ``u_feeder.g_tile[0].right_offset[25]$_DFF_P_``
+     - 1
+     - 1
+     - 4.974
+     - 4.974
+     - no
+   * - ``u_feeder.g_tile[1].right_offset[25]$_DFF_P_``
+     - 1
+     - 1
+     - 4.974
+     - 4.974
+     - no
+   * - ``u_feeder.g_tile[3].height[5]$_DFF_P_``
+     - 1
+     - 1
+     - 4.975
+     - 4.975
+     - no
+   * - ``u_feeder.g_tile[3].right_offset[11]$_DFF_P_``
+     - 1
+     - 1
+     - 4.976
+     - 4.976
+     - no
+   * - ``u_feeder.g_tile[0].left_slope[13]$_DFF_P_``
+     - 1
+     - 1
+     - 4.980
+     - 4.980
      - no
    * - ``u_feeder.g_tile[3].addr[2]$_DFF_P_``
      - 1
      - 1
-     - 4.904
-     - 4.904
+     - 4.982
+     - 4.982
      - no
-   * - ``u_feeder.g_tile[0].addr[3]$_DFF_P_``
+   * - ``u_feeder.g_tile[0].right_slope[1]$_DFF_P_``
      - 1
      - 1
-     - 4.912
-     - 4.912
+     - 4.983
+     - 4.983
      - no
-   * - ``u_feeder.g_tile[0].command_bank$_DFF_P_``
+   * - ``u_feeder.g_tile[0].entry_data[7]$_DFF_P_``
      - 1
      - 1
-     - 4.917
-     - 4.917
+     - 4.990
+     - 4.990
      - no
-   * - ``u_feeder.g_tile[1].addr[3]$_DFF_P_``
+   * - ``u_feeder.g_tile[3].left_offset[0]$_DFF_P_``
      - 1
      - 1
-     - 4.920
-     - 4.920
+     - 4.991
+     - 4.991
      - no
-   * - ``u_feeder.g_tile[3].right_shift[1]$_DFF_P_``
+   * - ``u_feeder.g_tile[2].right_offset[25]$_DFF_P_``
      - 1
      - 1
-     - 4.929
-     - 4.929
+     - 4.991
+     - 4.991
      - no
-   * - ``u_feeder.g_tile[0].addr[5]$_DFF_P_``
+   * - ``u_feeder.g_tile[2].entry_data[5]$_DFF_P_``
      - 1
      - 1
-     - 4.942
-     - 4.942
+     - 4.992
+     - 4.992
      - no
-   * - ``u_feeder.g_tile[0].entry_data[1]$_DFF_P_``
+   * - ``u_feeder.g_tile[3].left_offset[18]$_DFF_P_``
      - 1
      - 1
-     - 4.957
-     - 4.957
+     - 4.993
+     - 4.993
      - no
-   * - ``u_feeder.g_tile[3].addr[7]$_DFF_P_``
+   * - ``u_feeder.g_tile[3].left_offset[24]$_DFF_P_``
      - 1
      - 1
-     - 4.976
-     - 4.976
+     - 4.993
+     - 4.993
      - no
-   * - ``u_feeder.g_tile[1].entry_data[1]$_DFF_P_``
+   * - ``u_feeder.g_tile[3].left_inverse[14]$_DFF_P_``
      - 1
      - 1
-     - 4.994
-     - 4.994
+     - 4.993
+     - 4.993
      - no
-   * - ``u_feeder.g_tile[0].addr[4]$_DFF_P_``
+   * - ``u_feeder.g_tile[0].hold$_DFF_P_``
+     - 1
+     - 1
+     - 4.996
+     - 4.996
+     - no
+   * - ``u_feeder.g_tile[0].tag[4]$_DFF_P_``
      - 1
      - 1
      - 5.000
      - 5.000
      - no
-   * - ``u_feeder.g_tile[3].entry_data[1]$_DFF_P_``
+   * - ``u_feeder.g_tile[0].height[1]$_DFF_P_``
      - 1
      - 1
-     - 5.001
-     - 5.001
+     - 5.000
+     - 5.000
      - no
-   * - ``u_feeder.g_tile[1].addr[6]$_DFF_P_``
+   * - ``u_feeder.g_tile[0].left_offset[24]$_DFF_P_``
      - 1
      - 1
-     - 5.008
-     - 5.008
-     - no
-   * - ``u_feeder.g_tile[1].addr[2]$_DFF_P_``
-     - 1
-     - 1
-     - 5.009
-     - 5.009
-     - no
-   * - ``u_feeder.g_tile[1].addr[7]$_DFF_P_``
-     - 1
-     - 1
-     - 5.014
-     - 5.014
-     - no
-   * - ``u_feeder.g_tile[0].right_shift[1]$_DFF_P_``
-     - 1
-     - 1
-     - 5.016
-     - 5.016
-     - no
-   * - ``u_feeder.g_tile[0].addr[2]$_DFF_P_``
-     - 1
-     - 1
-     - 5.018
-     - 5.018
-     - no
-   * - ``u_feeder.g_tile[0].addr[6]$_DFF_P_``
-     - 1
-     - 1
-     - 5.018
-     - 5.018
-     - no
-   * - ``u_feeder.g_tile[1].addr[5]$_DFF_P_``
-     - 1
-     - 1
-     - 5.020
-     - 5.020
-     - no
-   * - ``u_feeder.g_tile[3].addr[5]$_DFF_P_``
-     - 1
-     - 1
-     - 5.024
-     - 5.024
-     - no
-   * - ``u_feeder.g_tile[1].command_bank$_DFF_P_``
-     - 1
-     - 1
-     - 5.026
-     - 5.026
-     - no
-   * - ``u_feeder.g_tile[2].addr[6]$_DFF_P_``
-     - 1
-     - 1
-     - 5.028
-     - 5.028
-     - no
-   * - ``u_feeder.g_tile[1].addr[4]$_DFF_P_``
-     - 1
-     - 1
-     - 5.030
-     - 5.030
-     - no
-   * - ``u_feeder.g_tile[1].right_shift[1]$_DFF_P_``
-     - 1
-     - 1
-     - 5.036
-     - 5.036
-     - no
-   * - ``u_feeder.g_tile[2].addr[4]$_DFF_P_``
-     - 1
-     - 1
-     - 5.047
-     - 5.047
-     - no
-   * - ``u_feeder.g_tile[3].height[3]$_DFF_P_``
-     - 1
-     - 1
-     - 5.047
-     - 5.047
-     - no
-   * - ``u_feeder.g_tile[2].addr[5]$_DFF_P_``
-     - 1
-     - 1
-     - 5.050
-     - 5.050
-     - no
-   * - ``u_feeder.g_tile[1].height[7]$_DFF_P_``
-     - 1
-     - 1
-     - 5.050
-     - 5.050
+     - 5.003
+     - 5.003
      - no

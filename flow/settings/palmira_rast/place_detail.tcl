@@ -1,6 +1,8 @@
-# The top's ports are driven and loaded as the constraints say, with no
-# buffers of their own.
-set port_buffer   ""
+# Every port that switches gets a buffer of its own beside its pin, which
+# the sign-off command asks for. The clock, scan enable and test mode
+# ports are left out by the command, the first for the clock tree and the
+# others for their case analysis.
+set port_buffer   sg13g2_buf_4
 
 # Setup repair on the placement, with ideal clocks. The margin leaves room
 # for what the clock tree and routing lose.

@@ -1,0 +1,125 @@
+source flow/common.tcl
+source flow/settings/$design/cts.tcl
+
+open_stage 8_row_clones {slow fast}
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS
+# The tree builder puts macros on a tree of their own, balanced apart from
+# the registers. Their clock pins are therefore taken off the clock before
+# the tree is built, and hung on the register tree after it.
+set detached {}
+foreach inst [[block] getInsts] {
+  if {![is_macro $inst]} {
+    continue
+  }
+  foreach pattern $detached_clock_pins {
+    lassign $pattern master_pattern pin_pattern
+    if {![string match $master_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match $pin_pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend detached $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "clock pins taken off before the tree: [expr {[llength $detached] / 2}]"
+
+# TREE
+# The fanout limit of 8 binds the tree too, so no cluster holds more sinks.
+clock_tree_synthesis -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance \
+  -max_skew $max_skew
+
+# Each detached pin joins the nearest leaf net of the register tree that
+# has room under the fanout limit.
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![is_macro [$iterm getInst]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc distance {net x y} {
+  set best 1e12
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found px py
+    if {$found} {
+      set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+    }
+  }
+  return $best
+}
+
+if {[llength $detached] > 0} {
+  set leaves [leaf_nets]
+  foreach {iterm root} $detached {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach net $leaves {
+      if {[llength [$net getITerms]] > $max_leaf_fanout} {
+        continue
+      }
+      set gap [distance $net $x $y]
+      if {$gap < $best_distance} {
+        set best $net
+        set best_distance $gap
+      }
+    }
+    if {$best eq ""} {
+      error "clock: no leaf net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best
+    puts [format "clock: %s/%s on %s, %.0f um from its nearest pin" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+  }
+}
+
+# CONSTRAINTS AFTER THE TREE
+# The constraints are read again with the tree in place, so that the port
+# budgets follow the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# REPAIR
+# Setup and hold are repaired at the slow and the fast corner together.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+check_grid
+check_constraints
+estimate_parasitics -placement
+
+# REPORTS
+set reports $build/reports
+report_cts -out_file $reports/9_cts_tree.txt
+report_clock_latency -digits 3 > $reports/9_cts_clock.txt
+report_clock_skew -digits 3 >> $reports/9_cts_clock.txt
+report_clock_skew -hold -digits 3 >> $reports/9_cts_clock.txt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/9_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/9_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_design_rules.txt
+
+report_stage
+save_stage

@@ -1,0 +1,107 @@
+source flow/common.tcl
+source flow/settings/$design/route.tcl
+
+set ::clock_tree_built 1
+open_stage 11_route_detail {slow fast}
+remove_fillers
+
+# The sign-off extraction at the slow corner takes the maximum RC, which
+# reads slower than the nominal wires timed here, so every repair of this
+# session, hold repair too, works to a tighter slew limit than the
+# constraints give.
+set_max_transition $eco_max_transition [current_design]
+extract_wires $build/$stage.spef
+
+set reports $build/reports
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_before_rules.txt
+set before [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+  [sta::total_negative_slack -min]]
+
+# NETS AND CELLS BEFORE THE EDITS
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y"
+  }
+  return [lsort $pins]
+}
+
+set old_nets {}
+foreach net [[block] getNets] {
+  if {![$net isSpecial]} {
+    dict set old_nets [$net getName] [net_pins $net]
+  }
+}
+set old_cells {}
+foreach inst [[block] getInsts] {
+  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Slews, loads, setup and hold are mended on the extracted wires.
+global_route -start_incremental
+repair_design_all $case_ports -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net whose pins changed or moved loses its wires and is routed again.
+set touched 0
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "eco: [expr {[llength [[block] getInsts]] - [dict size $old_cells]}] cells more, $touched nets to route again"
+global_route -end_incremental
+
+# ROUTE AND FILL
+set route_options {}
+hook route_options
+detailed_route -output_drc $reports/12_route_drc.rpt -droute_end_iter $route_iterations {*}$route_options -verbose 1
+filler_placement $fill_cells
+check_placement -verbose
+set check_report $reports/12_route_drc.rpt
+hook route_check
+set violations [route_violations $check_report]
+set antennas [check_antennas -report_file $reports/12_antennas.txt]
+check_macros
+check_grid
+save_stage
+
+# TIMING ON EXTRACTED WIRES
+extract_wires $build/$stage.spef
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/12_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/12_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_design_rules.txt
+report_stage
+set out [open $reports/$stage.txt a]
+puts $out [format "before_eco   setup %.3f (%.3f), hold %.3f (%.3f)" {*}$before]
+puts $out "route_drc    $violations"
+puts $out "antennas     $antennas"
+close $out
+if {$violations > 0} {
+  error "route: $violations violations left"
+}
