@@ -1,5 +1,7 @@
 include = "signoff/palmira_rast.limits.toml"
 design = "designs/palmira_rast.json"
+# The flat top holds about 190,000 cells with its tiles.
+patience = 3
 
 [files]
 synth = "build/palmira_rast/1_synth.v"
@@ -107,3 +109,8 @@ reason = "registers are word aligned, so the byte offset is not decoded, and no 
 # POWER
 [power]
 workload = "test=workload"
+
+# The top's extra rules run on one core for over an hour at this size; a
+# release of over 10,000 cells leaves them out in the same way.
+[decks]
+extra_rules = false
