@@ -441,6 +441,39 @@ Runs
      - 46,175
      - 870,453
      - 42.3 %
+   * - top-aa
+     - routed ECO
+     - +0.163
+     - 0
+     - +0.103
+     - 1,706
+     - 0
+     - 0
+     - 46,175
+     - 870,453
+     - 42.3 %
+   * - top-ab
+     - routed ECO
+     - +0.134
+     - 0
+     - +0.116
+     - 1,376
+     - 0
+     - 0
+     - 45,621
+     - 862,172
+     - 41.9 %
+   * - top-ac
+     - routed ECO
+     - +0.188
+     - 0
+     - +0.115
+     - 2,019
+     - 0
+     - 0
+     - 46,124
+     - 863,838
+     - 42.0 %
 
 The tile's die was 2,498.40 x 363.94 um in tile-a, 2,487.36 x 363.94 um
 in tile-b to tile-d, 2,057.28 x 440.00 um in tile-e and 2,084.16 x
@@ -580,3 +613,6 @@ Records
   (top-u to top-z).
 - ``raster_tile-row-clones.rst``, ``palmira_rast-row-clones.rst``: the
   clone records that the row clone stage writes.
+- ``flat-timing.rst``: both levels timed as one design from their sign-off
+  runs, the joined scan output net and the reset bound in shift (tile-j,
+  top-aa, top-ab).

@@ -44,7 +44,7 @@ lib = { slow = "build/raster_tile/abstract/raster_tile_slow.lib", typical = "bui
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped after the floorplan and stitched after the first global placement; each top chain reaches its tile chain through the top flops stitched ahead of it"
 
 # CROSSINGS
 [[crossing]]

@@ -33,8 +33,25 @@ puts "clock pins taken off before the tree: [expr {[llength $detached] / 2}]"
 clock_tree_synthesis -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance \
   -max_skew $max_skew
 
-# Each detached pin joins the nearest leaf net of the register tree that
-# has room under the fanout limit.
+# Each detached pin joins the nearest leaf net of its own clock's register
+# tree that has room under the fanout limit. A leaf behind a clock gate
+# pulses only while its gate is open, so the walk back from a leaf passes
+# buffers alone and must end on the pin's former net.
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 proc leaf_nets {} {
   set leaves {}
   foreach net [[block] getNets] {
@@ -71,8 +88,12 @@ if {[llength $detached] > 0} {
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 1e12
+    set source [tree_root $root]
     foreach net $leaves {
       if {[llength [$net getITerms]] > $max_leaf_fanout} {
+        continue
+      }
+      if {[tree_root $net] ne $source} {
         continue
       }
       set gap [distance $net $x $y]

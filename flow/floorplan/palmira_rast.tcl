@@ -206,15 +206,9 @@ set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
   -region left:[span [expr {$queue_y - 220.0}] [expr {$queue_y - 140.0}]]
 
 # APB, scan and test on the north edge, over the west half. The clk chains
-# leave over the east column, where their last flops sit behind the tiles,
-# so that no chain crosses the tile column on its way out.
-set east_outputs {}
-for {set chain 0} {$chain < 32} {incr chain} {
-  lappend east_outputs scan_out\[$chain\]
-}
-set_io_pin_constraint -pin_names [port_names {apb_* scan_in* scan_en test_mode scan_out[32]}] \
+# end on the west region's flops, so their outputs leave there too.
+set_io_pin_constraint -pin_names [port_names {apb_* scan_in* scan_en test_mode scan_out*}] \
   -region top:[span 20.0 [expr {$die_width / 2}]]
-set_io_pin_constraint -pin_names $east_outputs -region top:[span $sram_x [expr {$die_width - 20.0}]]
 
 # Bitmap word k leaves beside SRAM pair k, in the middle of its channel. The
 # handshake sits at the middle of the east column, with the drain control.

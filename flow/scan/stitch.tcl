@@ -69,8 +69,10 @@ dict for {domain flops} $domains {
 # The flops of a domain are cut into bands of equal count from south to
 # north, one band per chain. Inside a band they run from west to east in
 # columns, up one column and down the next. A chain that passes through a
-# tile takes its band's flops west of the tile before it and those east of
-# it after it, so that it crosses the tile column only inside the tile.
+# tile enters the tile straight from its input port, as the RTL wires it,
+# so that the tile's scan inputs match the RTL in functional mode. The
+# band's flops east of the tile follow the tile, and those west of it
+# follow in reverse, ending near the output ports on the north edge.
 proc center {inst} {
   set box [$inst getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
@@ -153,8 +155,12 @@ dict for {domain flops} $domains {
     } else {
       set before $band
     }
-    set before [serpentine $before]
-    set after  [serpentine $after]
+    if {[dict exists $chain through]} {
+      set after  [concat [serpentine $after] [lreverse [serpentine $before]]]
+      set before {}
+    } else {
+      set before [serpentine $before]
+    }
     if {[dict exists $chain through]} {
       if {[llength $after] > 0} {
         set after [safe_end $after]
@@ -196,6 +202,10 @@ proc drive_net {net source} {
       $bterm disconnect
       $bterm connect $own
     }
+
+    # The constant keeps the port's name otherwise, and a netlist written
+    # from the DEF then joins it to the port.
+    $net rename constant_[regsub -all {[^A-Za-z0-9]} [$net getName] _]
     set net $own
   }
   foreach iterm [$net getITerms] {

@@ -1,0 +1,86 @@
+Top sign-off (top-z to top-ac)
+==============================
+
+The first whole sign-off run of ``palmira_rast`` (top-z) found three faults
+of the flow, each fixed in a run of its own. The third run (top-ac) passes
+29 of the 30 checks that apply, and the rtl check stays open.
+
+First run (top-z)
+-----------------
+
+::
+
+    structure | drivers | 1 nets with drivers that can fight: scan_out[32]
+    crossings | unlisted/func | u_regs.apb_irq (apb_clk) to u_reciprocal.entry_divisor[0] (clk)
+    gatesim | final/test=directed | got 0000000082768c180000000000000000 expected 00000000...
+    power | run | the workload test=workload fails on the final netlist
+
+The tie-low net that held ``u_reciprocal.entry_divisor[0]`` at its constant
+had been the net of ``scan_out[32]`` before the stitch. The stitch gave the
+port a net of its own but left the constant under the port's name, so a
+netlist written from the DEF joined the two. The stitch now renames the
+constant (top-aa).
+
+The equivalence and rtl checks also reported the tiles' ``scan_in`` pins as
+changed, because each chain reached its tile through the top's flops. The
+chains now enter each tile straight from their input port, as the RTL wires
+them, and take the top's flops east of the tile and then west of it, ending
+at the output ports on the north edge over the west region (top-ab).
+
+Second run (top-ab)
+-------------------
+
+Gate simulation still failed, now on the words of slices 1 and 3, which read
+unknown in the simulator. Tracing the unknown back from the bitmap output
+register ended at the SRAM's read data. The clock stage had hung the SRAM
+clock pins on the nearest leaf of any clock tree with registers, and some
+leaves were behind merge-slice clock gates, so those SRAMs were clocked only
+while their gate was open. The stage now takes only leaves whose buffers
+lead back to the pin's own clock net (top-ac).
+
+Third run (top-ac)
+------------------
+
+::
+
+    PASS  gatesim      18 of 18 items passed, 175 s
+    PASS  equiv        6 of 6 items passed, 77 s
+    PASS  slack        45 of 45 items passed, 86 s
+    PASS  power        4 of 4 items passed, 241 s
+    PASS  ir           2 of 2 items passed, 330 s
+    PASS  lvs          11 of 11 items passed, 469 s
+    PASS  drc          3 of 3 items passed, 493 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  rtl          4 of 6 items passed, 403 s
+            fail registers: 2656 of 7941 registers' next states differ from the RTL
+            fail macros: 2 of 3528 macro inputs differ from the RTL:
+              u_queue.u_ram.u_macro/B_MEN, u_queue.u_ram.u_macro/B_REN
+    figures: power_mw=130.91 setup_slack_ns=0.26573 hold_slack_ns=0.12233
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-z
+     - top-ac
+   * - Setup, hold at sign-off (ns)
+     - +0.296, +0.117
+     - +0.266, +0.122
+   * - Failed checks
+     - gatesim, equiv, rtl, structure, crossings, power, ir
+     - rtl
+   * - Power on the workload (mW)
+     - not run
+     - 130.9
+   * - Static IR drop, VDD and VSS
+     - not run
+     - 0.067 %, 0.090 %
+
+The registers that the rtl check reports are every register of the front
+units, which the sign-off equivalence check (final against synthesized
+netlist) and the gate simulations pass. The check was not yet repeated with
+the kit's own SRAM model in place of the testbench's collision model, and
+the synthesized top has not been proved equal to its RTL by the team's
+equivalence tool. Both are the next steps, and the row stays in
+``signoff/pending`` until then. The whole run took 8 minutes 17 seconds at
+12 cores.
