@@ -348,3 +348,98 @@ scan-check-bad: $(DFT_DIR)/bad/$(TILE).v
 
 xcheck-bad: $(DFT_DIR)/bad/apb_regs.sv
 	$(call x_run,$(filter-out rtl/apb_regs.sv,$(TOP_RTL)) $<,$(DFT_DIR)/bad/xcheck.log)
+
+# FLAT TIMING
+# Both levels are timed as one design, with every tile instance read from
+# the tile's own netlist and parasitics instead of its timing view. The
+# inputs are those of the last whole sign-off run of each level. The slow
+# corner reads the maximum RC extraction and the fast corner the minimum.
+FLAT_DIR      := build/flat
+FLAT_TOP_RUN  ?= $(CI_OUT)/$(TOP)
+FLAT_TILE_RUN ?= $(CI_OUT)/$(TILE)
+FLAT_MODES    := func shift
+FLAT_CORNERS  := slow fast
+FLAT_RUNS     := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+flat_liberty_slow    := $(STDCELL_LIB) $(SRAM_LIB)
+flat_liberty_fast    := $(STDCELL_LIB_FAST) $(SRAM_LIB_FAST)
+flat_extraction_slow := slow_1p08V_125C
+flat_extraction_fast := fast_1p32V_m40C
+
+flat_mode   = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+# FLAT_TOP_NETLIST, FLAT_TILE_NETLIST, FLAT_TOP_SPEF and FLAT_TILE_SPEF
+# replace one input of every run, for scratch copies.
+flat_env = RUN=$(1) DESIGN=$(TOP) TILE=$(TILE) REPORT=$(FLAT_DIR)/$(1).rpt \
+  LIBERTY="$(flat_liberty_$(call flat_corner,$(1)))" \
+  TOP_NETLIST=$(or $(FLAT_TOP_NETLIST),$(FLAT_TOP_RUN)/layout/final.v) \
+  TILE_NETLIST=$(or $(FLAT_TILE_NETLIST),$(FLAT_TILE_RUN)/layout/final.v) \
+  TOP_SPEF=$(or $(FLAT_TOP_SPEF),$(FLAT_TOP_RUN)/parasitics/$(flat_extraction_$(call flat_corner,$(1))).spef) \
+  TILE_SPEF=$(or $(FLAT_TILE_SPEF),$(FLAT_TILE_RUN)/parasitics/$(flat_extraction_$(call flat_corner,$(1))).spef) \
+  SDC_FILE=constraints/$(TOP).$(call flat_mode,$(1)).sdc
+
+.PHONY: flat-timing flat-timing-bad $(addprefix flat-,$(FLAT_RUNS))
+
+flat-timing: $(addprefix flat-,$(FLAT_RUNS))
+
+# A run passes only with exit status 0 and its PASS line, so that a timer
+# that stops early cannot pass.
+$(addprefix flat-,$(FLAT_RUNS)): flat-%:
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_env,$*) $(PLACE_ROUTE) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) flat/' $(FLAT_DIR)/$*.log || echo "FAIL flat/$*: no verdict in $(FLAT_DIR)/$*.log"; \
+	  [ $$status -eq 0 ] && grep -q '^PASS flat/' $(FLAT_DIR)/$*.log
+
+# Bad input, on which the check must fail: the tile's slow parasitics with
+# the 100th net taken out.
+FLAT_BAD_SPEF := $(FLAT_DIR)/bad/$(TILE)_$(flat_extraction_slow).spef
+
+$(FLAT_BAD_SPEF): $(FLAT_TILE_RUN)/parasitics/$(flat_extraction_slow).spef
+	@mkdir -p $(@D)
+	awk '/^\*D_NET /{count++} count == 100 && !done {if (/^\*END/) done = 1; next} {print}' $< > $@
+
+flat-timing-bad: $(FLAT_BAD_SPEF)
+	$(MAKE) --no-print-directory flat-func_slow FLAT_DIR=$(FLAT_DIR)/bad FLAT_TILE_SPEF=$<
+
+# SIGN-OFF
+# make signoff rebuilds both levels, runs the sign-off command on the tile
+# and then on the top (the top's levels check reads the tile's run), and
+# then the project's own checks. After the build every step runs even where
+# an earlier one failed. Its exit status and verdict go to $(VERDICTS), the
+# sign-off command's verdict as it printed it. The target fails if any step
+# exited non-zero, so SIGNOFF OPEN (exit 0) passes and SIGNOFF FAIL (exit 1)
+# fails.
+CHECK_LOGS := $(FLAT_DIR)/checks
+VERDICTS   := $(CHECK_LOGS)/verdicts.txt
+
+# $(call check_step,NAME,COMMAND)
+check_step = ( $(2) ) > $(CHECK_LOGS)/$(1).log 2>&1; status=$$?; \
+  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(CHECK_LOGS)/$(1).log | tail -n 1); \
+  [ -n "$$verdict" ] || verdict=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
+  printf '%-16s exit %-3s %s\n' $(1) $$status "$$verdict" | tee -a $(VERDICTS)
+
+.PHONY: signoff project-checks
+
+signoff:
+	$(MAKE) all
+	@mkdir -p $(CHECK_LOGS)
+	@rm -f $(VERDICTS)
+	@$(call check_step,signoff-tile,$(SIGNOFF) signoff/$(TILE).toml -j $(THREADS))
+	@$(call check_step,signoff-top,$(SIGNOFF) signoff/$(TOP).toml -j $(THREADS))
+	@$(MAKE) --no-print-directory project-checks KEEP_VERDICTS=1
+
+# The floorplan check reads the tile's placement, because its utilization
+# target is set for the placed tile, before the clock tree and the hold
+# buffers. The top's final DEF needs the macros' LEFs for the fanout check.
+project-checks:
+	@mkdir -p $(CHECK_LOGS)
+	@$(if $(KEEP_VERDICTS),,rm -f $(VERDICTS))
+	@$(call check_step,flat-timing,$(MAKE) --no-print-directory -k flat-timing)
+	@$(call check_step,dft-checks,$(MAKE) --no-print-directory dft-checks)
+	@$(call check_step,floorplan-tile,python3 scripts/check_floorplan.py $(TILE) $(TILE_DIR)/$(PLACED).def flow/common.tcl)
+	@$(call check_step,floorplan-top,python3 scripts/check_floorplan.py $(TOP) $(TOP_DIR)/final.def flow/common.tcl)
+	@$(call check_step,fanout-tile,python3 scripts/check_fanout.py $(TILE_DIR)/final.def)
+	@$(call check_step,fanout-top,python3 scripts/check_fanout.py $(TOP_DIR)/final.def --lef $(SRAM_LEF) --lef $(TILE_LEF))
+	@$(call check_step,ir-sum,python3 scripts/check_ir_sum.py $(CI_OUT)/$(TILE)/report.json $(CI_OUT)/$(TOP)/report.json)
+	@! grep -qv ' exit 0 ' $(VERDICTS)

@@ -823,7 +823,25 @@ W = (cell area + 14.5 um2 for each flop that becomes a scan flop) /
 runs/ (tile-f, top-s) the tile is 2,084.16 x 440.00 um and the top
 3,651.84 x 1,875.30 um (1.95:1). The merge channels hold 39 rows of the
 SRAM width after the halos, and a slice with its FIFO and the repairs fills
-about 75% of them. The outline is fixed at RTL freeze and stated here then.
+about 75% of them.
+
+The outlines were fixed at RTL freeze (commit 57474be):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width (um)
+     - Die height (um)
+     - Area (mm2)
+   * - ``raster_tile``
+     - 2,084.16
+     - 440.00
+     - 0.917
+   * - ``palmira_rast``
+     - 3,651.84
+     - 1,875.30
+     - 6.848
 
 Budgets
 -------

@@ -486,10 +486,21 @@ flow's settings. From tile-h and top-u on, both levels are built with the
 platform's technology and cell LEFs (``top-routing.rst``), and each run
 rebuilt its level from the floorplan.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 57474be. The first full pass to GDS and
+sign-off at both levels (tile-h to tile-j, top-u to top-ac) called for no
+RTL change: the faults that it found were in the flow
+(``top-signoff.rst``). The outlines are frozen at 2,084.16 x 440.00 um for
+the tile and 3,651.84 x 1,875.30 um for the top.
+
 Routed state
 ------------
 
-The last runs are tile-j and top-z, routed through the ECO stage, with the
+The table below compares tile-j with top-z, the first routed top. The
+routed top of record is top-ac, whose whole sign-off run is in
+``top-signoff.rst``. The last runs are tile-j and top-z, routed through the ECO stage, with the
 final DEF and GDS of each level, the tile's abstract from its routed
 database and the top built on it. The sign-off figures come from the quick
 groups (slack, electrical, clocks, routing, antenna) of the sign-off
@@ -604,6 +615,9 @@ Records
   outputs over the east column (top-m, top-n).
 - ``row-clones.rst``: the row clone stage and its trial (tile-f, tile-g,
   top-s).
+- ``tile-signoff.rst``: the tile's whole sign-off run (tile-j).
+- ``top-signoff.rst``: the top's whole sign-off runs and the faults they
+  found (top-z to top-ac).
 - ``flow-checks.rst``: the checks of the layout stages and the integration
   run.
 - ``tile-routing.rst``: the tile's clock tree, routing and ECO, the scan
@@ -615,4 +629,4 @@ Records
   clone records that the row clone stage writes.
 - ``flat-timing.rst``: both levels timed as one design from their sign-off
   runs, the joined scan output net and the reset bound in shift (tile-j,
-  top-aa, top-ab).
+  top-aa to top-ac).

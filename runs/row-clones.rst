@@ -110,3 +110,12 @@ Left open
   second job between the joined and the cloned netlist.
 - The sign-off RTL check has not been run on a netlist with clones.
 - Hold after cloning is not judged before the clock tree.
+
+Routed runs
+-----------
+
+No row-setup register was cloned at placement in the routed runs either
+(tile-j, top-ac), so the clone record has no routed slack to add. The
+worst routed setup slack of each level is +0.612 ns (tile) and +0.266 ns
+(top) at sign-off, which leaves the row-setup registers without a reason to
+clone.

@@ -1,0 +1,195 @@
+Flat timing (tile-j, top-aa to top-ac)
+======================================
+
+Each level is signed off on its own, and the top is timed there with the
+tile's Liberty view, so no path through a tile port is timed from end to
+end. ``make flat-timing`` times ``palmira_rast`` as one design, with the
+four tile instances read from the tile's own routed netlist and parasitics.
+The inputs are those of the last whole sign-off run of each level
+(``layout/final.v`` and ``parasitics/CORNER.spef`` under
+``build/signoff/raster_tile`` and ``build/signoff/palmira_rast``), the
+kit's Liberty of the corner for the cells and the SRAM, and the top's
+constraints of the mode, read with ``clock_tree_built`` set and every clock
+propagated. The slow corner reads the maximum RC extraction and the fast
+corner the minimum. ``scripts/flat_timing.tcl`` runs in the place-and-route
+tool (notes in ``tools/``) and writes ``build/flat/MODE_CORNER.rpt`` with
+the worst paths of each group.
+
+A run fails on any of these:
+
+- negative setup or hold slack in any path group (setup includes recovery
+  and ``set_max_delay`` paths, hold includes removal),
+- a loaded driver without parasitics, in the flat design or in the tile
+  read alone,
+- a net at a tile port with no entry in the top's parasitics,
+- a net with more than one driver,
+- a missing input, or a netlist, parasitics file or constraint file that
+  does not read.
+
+The tile is read alone first because a net at a tile port takes
+parasitics from both files, so an entry missing from either would go
+unseen in the flat design.
+
+Results
+-------
+
+The tile is tile-j and the top top-ac. The levels' own figures are those
+of their whole sign-off runs. A difference is the flat slack less the
+level's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Flat setup, hold (ns)
+     - Tile setup, hold (ns)
+     - Top setup, hold (ns)
+     - Flat less tile (ns)
+     - Flat less top (ns)
+   * - func, slow
+     - +0.138, +0.299
+     - +0.612, +0.397
+     - +0.266, +0.333
+     - -0.474, -0.098
+     - -0.128, -0.034
+   * - func, fast
+     - +1.990, +0.086
+     - +1.850, +0.135
+     - +2.086, +0.122
+     - +0.140, -0.049
+     - -0.096, -0.036
+   * - shift, slow
+     - -2.152, +0.299
+     - +2.027, +0.397
+     - +2.496, +0.333
+     - -4.179, -0.098
+     - -4.648, -0.034
+   * - shift, fast
+     - +3.431, +0.086
+     - +5.067, +0.135
+     - +5.300, +0.122
+     - -1.636, -0.049
+     - -1.869, -0.036
+
+Every loaded driver is annotated in all four runs, and no net has two
+drivers. The drivers without a load (346 in the flat design, 8 in the tile
+alone) are unread APB inputs, unused SRAM read data and eight dangling
+buffers in the tile. Three runs pass, and shift at the slow corner fails on
+the reset bound below. A run took 4.6 to 5.5 s at 4 threads, and ``make
+flat-timing`` 19 s for the four.
+
+The worst hold at the fast corner crosses the levels, from the top's
+``scan_in[29]`` to the first flop of a tile chain::
+
+    hold          +0.086 ns, scan_in[29] to u_tile3/stage1_left_offset[9]$_DFF_P_/SCD (clk)
+
+Joined scan output (top-aa)
+---------------------------
+
+On top-aa the check failed at func and slow::
+
+    hold          -5.942 ns, u_regs.apb_irq$_DFF_PP0_/Q to u_reciprocal.entry_divisor[0]$_DFF_P_/D (clk)
+    two drivers   net314 (_28162_/L_LO, output314/X)
+
+The tie cell of the constant register ``u_reciprocal.entry_divisor[0]``
+drove a net named ``scan_out[32]``, left from the RTL's tied scan output
+after the scan stitch moved the port to ``net314``. The DEF keeps the two
+nets apart, but nets and ports share one name space in Verilog, so the
+netlist's ``assign scan_out[32] = net314`` joined them. The last flop of
+the ``apb_clk`` chain then drove the D input of a ``clk`` register, and the
+tie cell fought the port buffer. The sign-off command's whole run of
+top-aa reported the same net in its structure and crossings checks. From
+top-ab on the scan stitch renames the constant net, and the check finds no
+net with two drivers. A scratch copy of top-aa with the net renamed timed
+at +0.061 ns setup and +0.287 ns hold at func and slow.
+
+Reset bound in shift (top-aa to top-ac)
+---------------------------------------
+
+In shift, ``test_mode`` bypasses the reset synchronizers, so ``rst_n``
+reaches every flop of the tiles straight from the top's port. Each level
+holds that path to 7.142 ns (``set_max_delay -from rst_n``), but only up
+to its own port. In the flat design the two parts add up::
+
+    setup         -2.152 ns, rst_n to u_tile0/stage_valid[6]$_DFF_PP0_/RESET_B (clk)
+    setup         -2.111 ns, rst_n to u_tile0/u_table.g_entry[1].u_gate.u_cell/GATE (clk)
+
+The limit is 6.90 ns (7.142 ns less 0.242 ns of recovery time). Inside the
+tile the path passes the test-mode mux and 26 buffers in series and takes
+about 4.97 ns in every run. The top's part to the ``rst_n`` pin of ``u_tile0``
+moves with its layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top to tile pin (ns)
+     - Flat slack at shift, slow (ns)
+   * - top-aa
+     - 4.03
+     - -2.099
+   * - top-ab
+     - 2.90
+     - -0.969
+   * - top-ac
+     - 4.08
+     - -2.152
+
+This is not fixed. The limits hold the top's longest ``set_max_delay`` to
+7.142 ns, so the bound cannot grow. It must be split between the levels,
+with the tile's share in its own constraints, and the reset nets of both
+levels built to their shares. In func the tile's ``rst_n`` comes from the
+top's reset synchronizer, and the worst recovery slack at the slow corner
+is +1.277 ns, inside ``u_tile0``.
+
+Kit and platform Liberty
+------------------------
+
+The sign-off command reads the platform's copy of the standard-cell
+Liberty (revision 0.1.3, in ``$FLOW_HOME/platforms/ihp-sg13g2/lib``), while
+the flat check and the flow read the kit's (0.1.4). With the platform's
+copy the flat check gives the top's own hold within 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Flat, kit Liberty (ns)
+     - Flat, platform Liberty (ns)
+     - Top (ns)
+   * - func, slow
+     - +0.138, +0.299
+     - +0.234, +0.333
+     - +0.266, +0.333
+   * - func, fast
+     - +1.990, +0.086
+     - +2.093, +0.123
+     - +2.086, +0.122
+   * - shift, slow
+     - -2.152, +0.299
+     - -2.080, +0.333
+     - +2.496, +0.333
+   * - shift, fast
+     - +3.431, +0.086
+     - +3.468, +0.123
+     - +5.300, +0.122
+
+Setup differs a little more, because the port budgets count from the
+register nearest the mean clock arrival, and in the flat design that mean
+takes in the tiles' registers. For ``clk`` at the slow corner it is
+6.829 ns flat against the top's own 6.859 ns, so input paths gain and
+output paths lose 30 ps. At func and slow the flat worst is an output
+(``u_reciprocal.g_divide[5].held_divisor[13]`` to ``scan_out[4]``), where
+the top's own worst is an input (``rec_valid`` to
+``u_queue.input_record[56]``). The kit's revision is about 0.1 ns slower
+than the platform's on these paths.
+
+Not checked
+-----------
+
+- The typical corner is not run.
+- Each level is extracted alone, so coupling between a tile's wires and
+  the top's wires beside or above it is in neither file.
+- The four tile instances share one extraction of the tile.
+- ``make signoff`` has not yet run from a clean checkout. Its project
+  checks (``make project-checks``) were run on tile-j and top-ac.
