@@ -78,9 +78,11 @@ Third run (top-ac)
 
 The registers that the rtl check reports are every register of the front
 units, which the sign-off equivalence check (final against synthesized
-netlist) and the gate simulations pass. The check was not yet repeated with
-the kit's own SRAM model in place of the testbench's collision model, and
-the synthesized top has not been proved equal to its RTL by the team's
-equivalence tool. Both are the next steps, and the row stays in
-``signoff/pending`` until then. The whole run took 8 minutes 17 seconds at
+netlist) and the gate simulations pass. Repeated with the kit's own SRAM
+model in place of the testbench's collision model (a trial configuration,
+``--only rtl``), the check reports the same 2,656 registers and the same
+two SRAM pins, so the model is not the cause. The synthesized top has not
+yet been proved equal to its RTL by the team's equivalence tool, which
+would show whether the synthesis or the check is at fault; that is the next
+step, and the row stays in ``signoff/pending`` until then. The whole run took 8 minutes 17 seconds at
 12 cores.
