@@ -144,7 +144,9 @@ Second review
        clear, and the compute side sees the request fall only through its
        synchronizer.
      - Bench run ``test=table_hazards`` (reset at every cycle of a write,
-       then every entry read back)
+       then every entry read back). Known weakness: a reset put back on
+       the command registers is not seen in RTL simulation, because the
+       cleared command reads as a harmless read of entry 0.
    * - S4
      - A right edge of slope 0.75 enters a full row at x = 10.90625, the
        exact coverage of pixel 10 is 254.5 codes, and a one-sided rounding
