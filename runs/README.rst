@@ -630,3 +630,25 @@ Records
 - ``flat-timing.rst``: both levels timed as one design from their sign-off
   runs, the joined scan output net and the reset bound in shift (tile-j,
   top-aa to top-ac).
+
+make signoff
+------------
+
+``make signoff`` ran once at the end of the first full pass, on commit
+d2dd31c with the build of tile-j and top-ac, in 20 minutes 18 seconds at 8
+threads. Its verdicts (``build/flat/checks/verdicts.txt``)::
+
+    signoff-tile     exit 0   SIGNOFF PASS raster_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    signoff-top      exit 0   SIGNOFF OPEN palmira_rast (not signed off): 30 passed; open: rtl; not applicable: frozen, rebuilt, faults
+    flat-timing      exit 2   FAIL
+    dft-checks       exit 0   PASS
+    floorplan-tile   exit 0   PASS
+    floorplan-top    exit 0   PASS
+    fanout-tile      exit 0   PASS
+    fanout-top       exit 0   PASS
+    ir-sum           exit 0   PASS
+
+The top is open on its rtl check and the flat timing fails in shift mode at
+the slow corner on the reset path into the tiles. Both stand in
+``signoff/pending`` with their figures (``top-signoff.rst``,
+``flat-timing.rst``).
