@@ -97,6 +97,11 @@ set_false_path -hold -from $snapshot -to [get_clocks apb_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no fixed phase to clk, so hold and removal are not timed at the port.
 set_false_path -hold -from [get_ports rst_n]
+# In test mode rst_n runs on into the tiles, which hold their share of the
+# clk period from their own rst_n pin. The top holds the rest up to that pin,
+# where the tile's timing view adds its setup arc of rst_n.
+set reset_top_share 3.2
+set_max_delay $reset_top_share -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile*/rst_n]
 # apb_rst_n is bounded like rst_n, for the same reason.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports apb_rst_n]
 # apb_rst_n has no fixed phase to apb_clk, so hold and removal are not timed at the port.

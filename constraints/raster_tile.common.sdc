@@ -42,9 +42,11 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # RESET
 # The tile synchronizes rst_n again at its own edge, so the port is taken as
-# asynchronous. Its paths to the synchronizer (and to every flop in test mode)
-# are held to the func clk period in every mode.
-set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
+# asynchronous. In test mode rst_n reaches every flop straight from the top's
+# port within one clk period, of which the tile holds its share from its own
+# port to the flops, recovery included.
+set reset_tile_share 3.0
+set_max_delay $reset_tile_share -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no fixed phase to clk, so its hold and removal are not timed at the
 # port. Release is timed by the synchronizer in func, and the tester holds the
 # reset steady while the chains shift.

@@ -190,6 +190,41 @@ counted in ``apb_clk`` cycles.
 
 Both clocks must run during a reset. The two resets may overlap in any way.
 
+Reset paths in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` at 1 each reset reaches its flops straight from its port.
+Every such path is held to one ``clk`` period (7.142 ns) from the port to the
+flop, recovery time included. ``apb_rst_n`` stays inside the top. ``rst_n``
+crosses the tile boundary, so we split its bound between the levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bound
+     - Counted
+   * - Top
+     - 3.2 ns
+     - top ``rst_n`` port to the ``rst_n`` pin of each tile, with the setup
+       arc of ``rst_n`` in the tile's timing view added at the pin
+   * - Tile
+     - 3.0 ns
+     - tile ``rst_n`` port to every flop and clock gate, recovery and setup
+       included
+   * - Reserve
+     - 0.942 ns
+     - the tile view's setup arc of ``rst_n`` at the top (-0.3 to -0.8 ns
+       over the view's slew range), which lets the pin arrival run over the
+       top's 3.2 ns by as much
+
+The tile's share follows from a reset tree of four levels of fanout 8 across
+the tile's 2,084 um, with repeaters on the trunk: about 2.4 ns after
+placement at the slow corner. The top's share covers the input buffer, the
+bypass multiplexer and a tree to the four tile pins and the top's flops
+across 1,875 um. Each level's constraints hold its share, and the project's
+flat timing check holds the sum.
+
 Record format
 -------------
 

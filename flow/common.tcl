@@ -105,6 +105,165 @@ proc dbu {microns} {
   return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
 }
 
+# CLUSTERS
+# Pins are split in halves across the longer side of their box until each
+# part holds at most limit pins, for clock gate copies and reset trees.
+proc clusters {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 2}]
+  set half [expr {int(ceil([llength $sorted] / double($limit)) / 2) * $limit}]
+  if {$half == 0} {
+    set half $limit
+  }
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [clusters [lrange $sorted $half end] $limit]]
+}
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]]
+}
+
+# FANOUT TREES
+# A wide net is rebuilt as a tree of clusters from its pins up, with a
+# buffer at the centre of each cluster, stronger towards the root. Repair
+# would size such a tree down to the func-mode slack, in which test-mode
+# paths are not timed, so its cells keep their sizes. Its nets stay open to
+# antenna diodes and repair.
+set tree_fanout  8
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_reach   500.0   ;# um from a driver to a pin before a repeater
+set tree_cells   {}
+
+proc keep_tree_cells {} {
+  foreach inst $::tree_cells {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+  set ::tree_cells {}
+}
+
+# Diodes may join a kept net: its hold is lifted while the script runs.
+proc with_kept_nets_open {script} {
+  set kept {}
+  foreach net [[block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend kept $net
+    }
+  }
+  uplevel 1 $script
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
+}
+
+proc fanout_tree {root sinks name} {
+  set level 0
+  set added 0
+  while {[llength $sinks] > $::tree_fanout} {
+    incr level
+    set inputs {}
+    set master [[ord::get_db] findMaster [lindex $::tree_buffers [expr {min($level, [llength $::tree_buffers]) - 1}]]]
+    foreach cluster [clusters $sinks $::tree_fanout] {
+      incr added
+      set buffer [odb::dbInst_create [block] $master "${name}_$added"]
+      set net [odb::dbNet_create [block] "${name}_${added}_net"]
+      [$buffer findITerm X] connect $net
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $root
+      $buffer setLocation {*}[centre $cluster]
+      $buffer setPlacementStatus PLACED
+      lappend ::tree_cells $buffer
+      lappend inputs [$buffer findITerm A]
+    }
+    set sinks $inputs
+  }
+  # A strong buffer beside the source drives the top of the tree, so that a
+  # small driver sees one short wire.
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $::tree_buffers end]] "${name}_root"]
+  set net [odb::dbNet_create [block] "${name}_root_net"]
+  [$buffer findITerm X] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root
+  $buffer setLocation {*}[centre [list [driver_pin $root]]]
+  $buffer setPlacementStatus PLACED
+  lappend ::tree_cells $buffer
+  incr added
+  return [list $added [expr {$level + 1}]]
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A pin farther than the reach from its driver gets a chain of strong
+# repeaters on the straight line to it, since repair would string small
+# buffers every 100 um there.
+proc repeat_far_pins {net name} {
+  set driver [driver_pin $net]
+  lassign [$driver getAvgXY] found from_x from_y
+  set reach [dbu $::tree_reach]
+  set master [[ord::get_db] findMaster [lindex $::tree_buffers end]]
+  set added 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found to_x to_y
+    set steps [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / double($reach)))}]
+    if {$steps < 2} {
+      continue
+    }
+    set upstream $net
+    for {set step 1} {$step < $steps} {incr step} {
+      incr added
+      set repeater [odb::dbInst_create [block] $master "${name}_repeater_$added"]
+      [$repeater findITerm A] connect $upstream
+      set upstream [odb::dbNet_create [block] "${name}_repeater_${added}_net"]
+      [$repeater findITerm X] connect $upstream
+      $repeater setLocation [expr {int($from_x + ($to_x - $from_x) * $step / double($steps))}] \
+        [expr {int($from_y + ($to_y - $from_y) * $step / double($steps))}]
+      $repeater setPlacementStatus PLACED
+      lappend ::tree_cells $repeater
+    }
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  return $added
+}
+
 proc is_macro {inst} {
   return [string match BLOCK* [[$inst getMaster] getType]]
 }

@@ -4,6 +4,76 @@ source flow/settings/$design/cts.tcl
 open_stage 8_row_clones {slow fast}
 estimate_parasitics -placement
 
+# CLOCK GATE CLONES
+# A stage gate of the tile, and an entry gate of the top, clocks registers
+# across the whole block, so its subtree would reach over millimetres from
+# one cell. Each gate is copied until a copy clocks at most a leaf cluster of
+# registers that lie together, and the tree is then built to the copies.
+set gates_before 0
+set gates_after 0
+foreach gate [[block] getInsts] {
+  if {![string match $clock_gate_master [[$gate getMaster] getName]]} {
+    continue
+  }
+  incr gates_before
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set clusters [clusters $sinks $clock_gate_sinks]
+  set first 1
+  set index 0
+  set enables {}
+  foreach cluster $clusters {
+    incr gates_after
+    if {$first} {
+      set first 0
+      set copy $gate
+    } else {
+      incr index
+      set copy [odb::dbInst_create [block] [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create [block] "[$output getName]_copy$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $copy setLocation {*}[centre $cluster]
+    $copy setPlacementStatus PLACED
+    lappend enables [$copy findITerm GATE]
+  }
+
+  # The enable reaches the copies through a tree of strong buffers, since
+  # in test mode rst_n runs through it within the reset's share.
+  if {[llength $enables] > $tree_fanout} {
+    set name "[$gate getName]_enable"
+    set root [[$gate findITerm GATE] getNet]
+    fanout_tree $root $enables $name
+    set nets [list $root]
+    foreach net [[block] getNets] {
+      if {[string match ${name}_* [$net getName]]} {
+        lappend nets $net
+      }
+    }
+    set index 0
+    foreach net $nets {
+      incr index
+      repeat_far_pins $net ${name}_reach_$index
+    }
+  }
+}
+keep_tree_cells
+detailed_placement
+puts "clock gates: $gates_before in the netlist, $gates_after after copies of at most $clock_gate_sinks registers"
+
 # MACRO CLOCK PINS
 # The tree builder puts macros on a tree of their own, balanced apart from
 # the registers. Their clock pins are therefore taken off the clock before
@@ -36,7 +106,7 @@ clock_tree_synthesis -sink_clustering_size $cluster_size -distance_between_buffe
 # Each detached pin joins the nearest leaf net of its own clock's register
 # tree that has room under the fanout limit. A leaf behind a clock gate
 # pulses only while its gate is open, so the walk back from a leaf passes
-# buffers alone and must end on the pin's former net.
+# buffers and inverters alone and must end on the pin's former net.
 proc tree_root {net} {
   while {1} {
     set driver ""
@@ -45,7 +115,7 @@ proc tree_root {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
       return $net
     }
     set net [[$driver findITerm A] getNet]

@@ -9,6 +9,118 @@ open_stage 6_scan_stitch
 if {$port_buffer ne ""} {
   buffer_ports -inputs -outputs -buffer_cell $port_buffer
 }
+# RESET TREES
+# Synthesis and repair leave each reset as chains of small buffers and
+# inverters, which in test mode put some flops 5 ns behind the port. The
+# cells behind each reset source are taken out, and its pins are joined
+# again by trees of clusters, built from the flops up with a buffer at the
+# centre of each cluster. Pins that the old cells reached inverted hang on
+# a tree of their own behind one inverter.
+proc reset_cone {net inverted} {
+  set cells {}
+  set sinks [dict create 0 {} 1 {}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set below [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
+      set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+      lassign [reset_cone [[$inst findITerm $output] getNet] $below] below_cells below_sinks
+      lappend cells $inst {*}$below_cells
+      foreach side {0 1} {
+        dict lappend sinks $side {*}[dict get $below_sinks $side]
+      }
+    } else {
+      dict lappend sinks $inverted $iterm
+    }
+  }
+  return [list $cells $sinks]
+}
+
+
+
+set reset_sources {}
+foreach net [[block] getNets] {
+  set driver [driver_pin $net]
+  if {$driver eq "" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_tie* $master]} {
+    continue
+  }
+  lassign [reset_cone $net 0] cells sinks
+  set resets 0
+  foreach iterm [concat [dict get $sinks 0] [dict get $sinks 1]] {
+    if {[[$iterm getMTerm] getName] in $reset_pins} {
+      incr resets
+    }
+  }
+  if {$resets >= $reset_tree_least} {
+    lappend reset_sources $net $cells $sinks
+  }
+}
+
+set tree_index 0
+foreach {root cells sinks} $reset_sources {
+  incr tree_index
+  set source [[driver_pin $root] getInst]
+  set old_nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend old_nets [$iterm getNet]
+      }
+    }
+  }
+  foreach side {0 1} {
+    foreach iterm [dict get $sinks $side] {
+      $iterm disconnect
+    }
+  }
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $old_nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  lassign [fanout_tree $root [dict get $sinks 0] reset_tree_$tree_index] added levels
+  set inverted [llength [dict get $sinks 1]]
+  if {$inverted > 0} {
+    set inverter [odb::dbInst_create [block] [[ord::get_db] findMaster $reset_tree_inverter] reset_tree_${tree_index}_inverter]
+    set net [odb::dbNet_create [block] reset_tree_${tree_index}_inverted]
+    [$inverter findITerm A] connect $root
+    [$inverter findITerm Y] connect $net
+    $inverter setLocation {*}[centre [dict get $sinks 1]]
+    $inverter setPlacementStatus PLACED
+    lappend tree_cells $inverter
+    lassign [fanout_tree $net [dict get $sinks 1] reset_tree_${tree_index}_inverted] added_inverted levels_inverted
+    incr added [expr {$added_inverted + 1}]
+    set levels [expr {max($levels, $levels_inverted + 1)}]
+  }
+  set repeaters 0
+  set tree_nets [list $root]
+  foreach net [[block] getNets] {
+    if {[string match reset_tree_${tree_index}_* [$net getName]]} {
+      lappend tree_nets $net
+    }
+  }
+  set net_index 0
+  foreach net $tree_nets {
+    incr net_index
+    incr repeaters [repeat_far_pins $net reset_tree_${tree_index}_reach_$net_index]
+  }
+  puts [format "reset tree: %s, %d cells taken out, %d buffers in %d levels and %d repeaters, %d pins inverted" \
+    [$source getName] [llength $cells] $added $levels $repeaters $inverted]
+}
+keep_tree_cells
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -35,21 +35,23 @@ proc add_diode {iterm index} {
 }
 
 set diodes 0
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] ni $diode_blocks} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+with_kept_nets_open {
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $diode_blocks} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      add_diode $iterm [incr diodes]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {$load ne $iterm && [$load isInputSignal] && ![is_macro [$load getInst]]} {
-          add_diode $load [incr diodes]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        add_diode $iterm [incr diodes]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {$load ne $iterm && [$load isInputSignal] && ![is_macro [$load getInst]]} {
+            add_diode $load [incr diodes]
+          }
         }
       }
     }
@@ -78,7 +80,9 @@ detailed_placement
 global_route -end_incremental
 
 # ANTENNAS
-repair_antennas $diode_cell -ratio_margin $antenna_margin
+with_kept_nets_open {
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+}
 check_antennas -report_file $reports/10_antennas.txt
 
 check_placement -verbose

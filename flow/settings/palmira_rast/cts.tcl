@@ -1,8 +1,11 @@
 # TREE
+# Clock gates are copied so that each copy clocks one leaf cluster.
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_sinks  4
 # The tiles' clock pins are sinks with the insertion delay of their timing
 # view, which the builder allows for.
-set cluster_size    8      ;# sinks a leaf, the fanout limit
-set buffer_distance 160.0  ;# um between tree buffers, the builder's least
+set cluster_size    6      ;# sinks a leaf, leaving room for SRAM clock pins
+set buffer_distance 600.0  ;# um between tree buffers on the trunk
 set max_skew        0.15   ;# ns
 
 # SRAM clock pins, taken off before the tree and hung on the register tree
@@ -11,7 +14,7 @@ set detached_clock_pins {
   {RM_IHPSG13_2P_* A_CLK}
   {RM_IHPSG13_2P_* B_CLK}
 }
-set max_leaf_fanout 6
+set max_leaf_fanout 7
 
 # REPAIR
 # The SRAM inputs need up to 1.0 ns of hold at the slow corner.

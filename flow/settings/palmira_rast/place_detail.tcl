@@ -13,3 +13,9 @@ set setup_margin  0.1
 # tile's figure is its own placed estimate at default activity (run tile-f),
 # since its timing view carries no power.
 set block_power {raster_tile 0.141}
+
+# Reset trees: a source whose buffers reach at least this many reset pins
+# gets a tree of its own.
+set reset_pins          {RESET_B}
+set reset_tree_least    32
+set reset_tree_inverter sg13g2_inv_4

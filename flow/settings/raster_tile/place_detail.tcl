@@ -10,3 +10,9 @@ set setup_margin  0.1
 
 # No hardened blocks inside the tile.
 set block_power {}
+
+# Reset trees: a source whose buffers reach at least this many reset pins
+# gets a tree of its own.
+set reset_pins          {RESET_B}
+set reset_tree_least    32
+set reset_tree_inverter sg13g2_inv_4
