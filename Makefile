@@ -443,3 +443,6 @@ project-checks:
 	@$(call check_step,fanout-top,python3 scripts/check_fanout.py $(TOP_DIR)/final.def --lef $(SRAM_LEF) --lef $(TILE_LEF))
 	@$(call check_step,ir-sum,python3 scripts/check_ir_sum.py $(CI_OUT)/$(TILE)/report.json $(CI_OUT)/$(TOP)/report.json)
 	@! grep -qv ' exit 0 ' $(VERDICTS)
+
+include clock.mk
+include handoff.mk
