@@ -429,6 +429,7 @@ signoff:
 	@$(call check_step,signoff-top,$(SIGNOFF) signoff/$(TOP).toml -j $(THREADS))
 	@$(MAKE) --no-print-directory project-checks KEEP_VERDICTS=1
 
+# The project's own checks, flat timing, clock latency and scan among them.
 # The floorplan check reads the tile's placement, because its utilization
 # target is set for the placed tile, before the clock tree and the hold
 # buffers. The top's final DEF needs the macros' LEFs for the fanout check.
@@ -442,6 +443,7 @@ project-checks:
 	@$(call check_step,fanout-tile,python3 scripts/check_fanout.py $(TILE_DIR)/final.def)
 	@$(call check_step,fanout-top,python3 scripts/check_fanout.py $(TOP_DIR)/final.def --lef $(SRAM_LEF) --lef $(TILE_LEF))
 	@$(call check_step,ir-sum,python3 scripts/check_ir_sum.py $(CI_OUT)/$(TILE)/report.json $(CI_OUT)/$(TOP)/report.json)
+	@$(call check_step,clock-report,$(MAKE) --no-print-directory clock-report)
 	@! grep -qv ' exit 0 ' $(VERDICTS)
 
 include clock.mk

@@ -17,16 +17,16 @@ Views
      - State
    * - GDS, LEF
      - the routed top database
-     - after routing (not yet built)
+     - ``make handoff`` into ``build/handoff``, read back by ``make handoff-check``
    * - Netlist
      - the final top netlist, tiles as their own netlist
-     - after routing (not yet built)
+     - ``make handoff`` into ``build/handoff``, read back by ``make handoff-check``
    * - Liberty, slow and fast
      - one session per corner, from an SDC without driving cells
-     - after routing (not yet built)
+     - ``make handoff`` into ``build/handoff``, read back by ``make handoff-check``
    * - SPEF
      - extraction of the final layout
-     - after routing (not yet built)
+     - ``make handoff`` into ``build/handoff``, read back by ``make handoff-check``
    * - SDC
      - ``constraints/palmira_rast.func.sdc`` and ``.shift.sdc``
      - available
@@ -60,6 +60,14 @@ Clocks, resets and timing
   pins, and gives its outputs 3.2 ns before the next edge; the bitmap port
   3.6 ns, and APB 8 ns of its 20 ns period. The budgets count from the mean
   clock arrival at the macro's port registers.
+- Clock latency from the macro's ``clk`` pin at the slow corner is 2.29 to
+  2.63 ns to every register, tile registers included, and 0.41 to 0.42 ns
+  from ``apb_clk`` (tile-k, top-ad, ``make clock-report``). The four copies
+  are balanced by driving each ``clk`` pin from the chip tree with equal
+  delay; the Liberty views give the latency to budget.
+- In test mode ``rst_n`` reaches every flop within one ``clk`` period of
+  the macro's pin; the chip must deliver it with its own part of the shift
+  budget.
 - ``scan_en`` and ``test_mode`` are 0 in functional operation. In shift mode
   both are 1, every chain stays in one clock domain, and the chip supplies
   the 33 chains from its own test controller.

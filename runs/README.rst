@@ -474,6 +474,28 @@ Runs
      - 46,124
      - 863,838
      - 42.0 %
+   * - tile-k
+     - routed ECO
+     - +0.457
+     - 0
+     - +0.133
+     - 1
+     - 0
+     - 0
+     - 41,470
+     - 595,773
+     - 65.8 %
+   * - top-ad
+     - routed ECO
+     - +0.233
+     - 0
+     - +0.111
+     - 1,614
+     - 0
+     - 0
+     - 44,437
+     - 881,936
+     - 42.9 %
 
 The tile's die was 2,498.40 x 363.94 um in tile-a, 2,487.36 x 363.94 um
 in tile-b to tile-d, 2,057.28 x 440.00 um in tile-e and 2,084.16 x
@@ -486,10 +508,16 @@ flow's settings. From tile-h and top-u on, both levels are built with the
 platform's technology and cell LEFs (``top-routing.rst``), and each run
 rebuilt its level from the floorplan.
 
+Tile-k and top-ad are built on the designed clock and reset trees
+(``clock-trees.rst``) and, at the top, on the packed arrays of the queue and
+the reciprocal (``top-rtl-check.rst``).
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 57474be. The first full pass to GDS and
+The RTL was frozen at commit 57474be. The one change after it packs ten
+arrays of the record queue and the slope reciprocal, for the rtl check's
+reading, and leaves the function as it was (``top-rtl-check.rst``). The first full pass to GDS and
 sign-off at both levels (tile-h to tile-j, top-u to top-ac) called for no
 RTL change: the faults that it found were in the flow
 (``top-signoff.rst``). The outlines are frozen at 2,084.16 x 440.00 um for

@@ -1,8 +1,10 @@
 Cell counts at the first synthesis
 ==================================
 
-The specification plans 16,000 cells for each tile and 14,000 for the
-top's own logic, and the sign-off limits allow 32,000 and 28,000. We
+The specification first planned 16,000 cells for each tile and 14,000 for
+the top's own logic. The sign-off limits plan 32,000 and 28,000, and the
+cells check allows 1.5 times that on the synthesized netlist, buffers and
+ties aside (48,000 and 42,000). We
 counted both levels at their first synthesis of the real RTL, with scan
 flops not yet swapped in, and the tile again at three lane counts through
 a synthesis-time override of ``LANES`` (``make lanes``, scratch folders
@@ -48,8 +50,10 @@ bits, in radix-4 digits) take about 155,000 um2, and the 3,402 flops
 
 Placement adds the repair and fanout buffers. After detailed placement
 (runs tile-d and top-k) the tile has 38,683 cells and the top 32,950 of its
-own, so both levels are over their sign-off cell limits, not only over the
-plan.
+own. The cells check counts the synthesized netlist, not the placed one,
+and both levels are within it: the top's whole run (top-ac) counted 26,490
+cells against at most 42,000, and the tile's (tile-j) is likewise under
+48,000. Both levels are over the first plan of 16,000 and 14,000 only.
 
 Consequences for the floorplan
 ------------------------------
@@ -63,6 +67,6 @@ Not settled here
 ----------------
 
 Whether the plan or the RTL changes is not a layout decision. The figures
-above come from a netlist with ``set_register_policy keep`` and
-``set_keep_registers``, which keep every register of the text (about 5 %
-more cells than a free policy).
+above come from a synthesis that keeps every register of the text under
+its own name (about 5 % more cells than one that may join equal
+registers); the settings are in ``tools/``.

@@ -193,3 +193,25 @@ Not checked
 - The four tile instances share one extraction of the tile.
 - ``make signoff`` has not yet run from a clean checkout. Its project
   checks (``make project-checks``) were run on tile-j and top-ac.
+
+Split reset bound (tile-k, top-ad)
+----------------------------------
+
+With the bound split (3.0 ns in the tile, 3.2 ns at the top, specification
+*Reset paths in test mode*) and designed reset trees at both levels, shift
+passes at both corners::
+
+    PASS flat/shift_slow: setup +0.602 ns, hold +0.343 ns, every loaded net annotated
+    PASS flat/shift_fast: setup +4.252 ns, hold +0.061 ns, every loaded net annotated
+    PASS flat/func_fast: setup +2.108 ns, hold +0.061 ns, every loaded net annotated
+    FAIL flat/func_slow: setup slack -0.151 ns, u_reciprocal.previous_left[0]$_DFFE_PP0P_/Q to scan_out[15] (clk)
+
+The func miss at the slow corner is new. Two chain ends of the top reach
+their ``scan_out`` pins on the north edge through eight small repair
+buffers (about 4.4 ns of wire and buffers). In func mode these ports keep
+30 % of the period, counted from the mean clock arrival of the registers.
+Flat, that mean includes the tile registers, whose arrival is now
+different from the top's own, and the budget tightens by about 0.17 ns; the
+top's own run passes the same path by +0.015 ns. It stays in
+``signoff/pending``; a routed ECO with strong repeaters on the two chain
+ends is the fix.

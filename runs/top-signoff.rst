@@ -86,3 +86,22 @@ yet been proved equal to its RTL by the team's equivalence tool, which
 would show whether the synthesis or the check is at fault; that is the next
 step, and the row stays in ``signoff/pending`` until then. The whole run took 8 minutes 17 seconds at
 12 cores.
+
+Fourth run (top-ad)
+-------------------
+
+On the packed arrays, the designed clock and reset trees and the split reset bound, with the tile of tile-k (whole run SIGNOFF PASS, 8 min 4 s)::
+
+    PASS  slack        45 of 45 items passed, 90 s
+    PASS  equiv        6 of 6 items passed, 112 s
+    PASS  gatesim      18 of 18 items passed, 295 s
+    PASS  power        4 of 4 items passed, 338 s
+    PASS  rtl          7 of 7 items passed, 447 s
+    PASS  ir           2 of 2 items passed, 451 s
+    PASS  mutants      2 of 2 items passed, 453 s
+    PASS  lvs          11 of 11 items passed, 610 s
+    PASS  drc          3 of 3 items passed, 634 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS palmira_rast: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup slack +0.015 ns and hold +0.124 ns over all modes and corners, power 154.0 mW on the workload. The whole run took 10 min 39 s at 14 cores.

@@ -95,3 +95,21 @@ Left open
 
 - The chains of the top have not been flushed in simulation since the
   stitch changed.
+
+Why the lower west region is empty
+----------------------------------
+
+The routed top (top-ad) shows the front units in a wedge against the tile
+column, with the lower left of the west region empty. The west region is
+780 um wide over the full height (about 1.46 mm2 of rows). The front units'
+cells take a bit over a third of it. Global placement packs them to its
+target density and pulls them towards what they connect to: the queue SRAM
+and the record pins at the upper west edge, the APB pins on the north edge,
+and the row pins of the four tiles along the column. Nothing pulls cells to
+the lower west corner, so the wedge follows the feeder's fan-out down the
+column and the lower left stays free.
+
+That free area, about 0.5 mm2, would hold the front units a second time at
+the same density. It is not needed now. The outline was frozen with the
+RTL, so it cannot shrink here, and a wider spread of the same cells would
+only lengthen their wires to the queue and the tile pins.
