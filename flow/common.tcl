@@ -48,6 +48,31 @@ proc read_constraints {} {
     error "constraints: [llength $unmatched] warnings of objects that match nothing"
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  reserve_port_hold
+}
+
+# PORT HOLD RESERVE
+# The port budgets count from the mean clock arrival at the registers. The
+# top's stages see the tiles as timing views, so their mean takes in the
+# top's registers alone, while in flat timing the tiles' registers, which
+# the tree clocks later, count too. The output ports that a stage's setting
+# port_hold_reserve names, as a list of clock, ports and reserve in ns, are
+# therefore repaired to that much more hold than the constraints ask; the
+# sign-off runs read the constraints as they are.
+proc reserve_port_hold {} {
+  if {!$::clock_tree_built || ![info exists ::port_hold_reserve]} {
+    return
+  }
+  source $::env(SDC_READ_DIR)/sdc.tcl
+  foreach {clock patterns reserve} $::port_hold_reserve {
+    set outputs [get_ports -quiet $patterns]
+    if {[llength $outputs] == 0} {
+      error "constraints: no output port for the hold reserve on $clock"
+    }
+    # A minimum output delay below zero asks for hold beyond the clock edge.
+    set_output_delay {*}[at_mean_arrival $clock] -min [expr {-$reserve}] $outputs
+    puts [format "port hold reserve: %.3f ns on %d outputs of %s" $reserve [llength $outputs] $clock]
+  }
 }
 
 # STAGE DATABASES
@@ -150,6 +175,7 @@ set tree_fanout  8
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_reach   500.0   ;# um from a driver to a pin before a repeater
 set tree_cells   {}
+set ways_around  0   ;# repeater chains led around a macro
 
 proc keep_tree_cells {} {
   foreach inst $::tree_cells {
@@ -229,9 +255,112 @@ proc driver_pin {net} {
 }
 
 # A pin farther than the reach from its driver gets a chain of strong
-# repeaters on the straight line to it, since repair would string small
-# buffers every 100 um there.
-proc repeat_far_pins {net name} {
+# repeaters on the way to it, since repair would string small buffers every
+# 100 um there. The way is the straight line where that crosses no macro.
+# Otherwise it is the shortest way of three straight legs, across, along
+# and across again, whose middle leg runs 10 um beside a macro's edge or on
+# the line of either end, and which crosses no macro: a repeater that the
+# legalizer pushed to the far side of a macro would leave the router a wire
+# around it. With a list of pins, only those are reached.
+proc macro_boxes_dbu {} {
+  set boxes {}
+  foreach inst [[block] getInsts] {
+    if {[is_macro $inst]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Whether the straight line crosses a macro, sampled every 5 um.
+proc line_is_clear {x0 y0 x1 y1 boxes} {
+  set samples [expr {max(1, int(hypot($x1 - $x0, $y1 - $y0) / [dbu 5.0]))}]
+  for {set sample 0} {$sample <= $samples} {incr sample} {
+    set x [expr {$x0 + ($x1 - $x0) * $sample / double($samples)}]
+    set y [expr {$y0 + ($y1 - $y0) * $sample / double($samples)}]
+    foreach box $boxes {
+      lassign $box left bottom right top
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Whether a way of upright and level legs crosses a macro.
+proc legs_are_clear {points boxes} {
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    foreach box $boxes {
+      lassign $box left bottom right top
+      if {min($x0, $x1) < $right && max($x0, $x1) > $left && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc way_length {way} {
+  set total 0.0
+  foreach {x0 y0} [lrange $way 0 end-2] {x1 y1} [lrange $way 2 end] {
+    set total [expr {$total + hypot($x1 - $x0, $y1 - $y0)}]
+  }
+  return $total
+}
+
+proc repeater_way {from_x from_y to_x to_y} {
+  set straight [list $from_x $from_y $to_x $to_y]
+  set boxes [macro_boxes_dbu]
+  if {[llength $boxes] == 0 || [line_is_clear {*}$straight $boxes]} {
+    return $straight
+  }
+  set side [dbu 10.0]
+  set xs [list $from_x $to_x]
+  set ys [list $from_y $to_y]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    lappend xs [expr {$left - $side}] [expr {$right + $side}]
+    lappend ys [expr {$bottom - $side}] [expr {$top + $side}]
+  }
+  set best ""
+  set best_length 1e18
+  foreach y $ys {
+    set way [list $from_x $from_y $from_x $y $to_x $y $to_x $to_y]
+    if {[way_length $way] < $best_length && [legs_are_clear $way $boxes]} {
+      set best $way
+      set best_length [way_length $way]
+    }
+  }
+  foreach x $xs {
+    set way [list $from_x $from_y $x $from_y $x $to_y $to_x $to_y]
+    if {[way_length $way] < $best_length && [legs_are_clear $way $boxes]} {
+      set best $way
+      set best_length [way_length $way]
+    }
+  }
+  return [expr {$best eq "" ? $straight : $best}]
+}
+
+# The point at a share of the way's length.
+proc way_point {way share} {
+  set left [expr {$share * [way_length $way]}]
+  foreach {x0 y0} [lrange $way 0 end-2] {x1 y1} [lrange $way 2 end] {
+    set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+    if {$length == 0} {
+      continue
+    }
+    if {$left <= $length} {
+      set part [expr {$left / $length}]
+      return [list [expr {int($x0 + ($x1 - $x0) * $part)}] [expr {int($y0 + ($y1 - $y0) * $part)}]]
+    }
+    set left [expr {$left - $length}]
+  }
+  return [lrange $way end-1 end]
+}
+
+proc repeat_far_pins {net name {only {}}} {
   set driver [driver_pin $net]
   lassign [$driver getAvgXY] found from_x from_y
   set reach [dbu $::tree_reach]
@@ -241,10 +370,19 @@ proc repeat_far_pins {net name} {
     if {![$iterm isInputSignal]} {
       continue
     }
+    if {[llength $only] > 0 && $iterm ni $only} {
+      continue
+    }
     lassign [$iterm getAvgXY] found to_x to_y
     set steps [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / double($reach)))}]
     if {$steps < 2} {
       continue
+    }
+    # A way around a macro is longer, and gets its repeaters by its length.
+    set way [repeater_way $from_x $from_y $to_x $to_y]
+    if {[llength $way] > 4} {
+      set steps [expr {int(ceil([way_length $way] / double($reach)))}]
+      incr ::ways_around
     }
     set upstream $net
     for {set step 1} {$step < $steps} {incr step} {
@@ -253,8 +391,12 @@ proc repeat_far_pins {net name} {
       [$repeater findITerm A] connect $upstream
       set upstream [odb::dbNet_create [block] "${name}_repeater_${added}_net"]
       [$repeater findITerm X] connect $upstream
-      $repeater setLocation [expr {int($from_x + ($to_x - $from_x) * $step / double($steps))}] \
-        [expr {int($from_y + ($to_y - $from_y) * $step / double($steps))}]
+      if {[llength $way] == 4} {
+        $repeater setLocation [expr {int($from_x + ($to_x - $from_x) * $step / double($steps))}] \
+          [expr {int($from_y + ($to_y - $from_y) * $step / double($steps))}]
+      } else {
+        $repeater setLocation {*}[way_point $way [expr {$step / double($steps)}]]
+      }
       $repeater setPlacementStatus PLACED
       lappend ::tree_cells $repeater
     }

@@ -118,6 +118,37 @@ foreach {root cells sinks} $reset_sources {
   puts [format "reset tree: %s, %d cells taken out, %d buffers in %d levels and %d repeaters, %d pins inverted" \
     [$source getName] [llength $cells] $added $levels $repeaters $inverted]
 }
+# PORT REPEATERS
+# An output port's buffer stands beside its pin, while the register behind
+# it may lie across the block: the top's scan chains end in the west region
+# and leave on the north edge. Repair would string small buffers every
+# 100 um on such a wire, which cost a chain end 4.4 ns in flat timing
+# (top-ad), so each net on the way from the register to the port buffer,
+# through the buffers between, gets strong repeaters where it is long.
+set port_nets 0
+set port_repeaters 0
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [driver_pin [$bterm getNet]]
+  while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      break
+    }
+    set driver [driver_pin $net]
+    if {$driver eq ""} {
+      break
+    }
+    incr port_nets
+    set added [repeat_far_pins $net port_reach_$port_nets [list $input]]
+    incr port_repeaters $added
+  }
+}
+puts "port repeaters: $port_repeaters on the ways to [llength [[block] getBTerms]] ports; $ways_around chains of this stage led around a macro"
+
 keep_tree_cells
 detailed_placement
 

@@ -20,3 +20,13 @@ set max_leaf_fanout 7
 # The SRAM inputs need up to 1.0 ns of hold at the slow corner.
 set setup_margin 0.05
 set hold_margin  0.1
+
+# Outputs on clk are repaired to 0.2 ns more hold than the constraints ask.
+# Their budgets count from the register nearest the mean clock arrival,
+# which each session picks anew: in flat timing a tile register, since the
+# tiles' registers count too and lie 0.066 ns (fast) later on average (clock
+# report of tile-k and top-ad), and in any session one that may share
+# little of its clock path with the output registers, which 5% OCV on some
+# 1.2 ns at the fast corner makes worth up to 0.12 ns. On bmp_last the
+# stage's own reading and flat timing differed by 0.11 ns (trial top-ae5).
+set port_hold_reserve {clk {rec_ready bmp_valid bmp_last bmp_data[*]} 0.2}
