@@ -421,12 +421,16 @@ check_step = ( $(2) ) > $(CHECK_LOGS)/$(1).log 2>&1; status=$$?; \
 
 .PHONY: signoff project-checks
 
+# SIGNOFF_FLAGS goes to both sign-off runs: --release for a release, or
+# --record after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) all
 	@mkdir -p $(CHECK_LOGS)
 	@rm -f $(VERDICTS)
-	@$(call check_step,signoff-tile,$(SIGNOFF) signoff/$(TILE).toml -j $(THREADS))
-	@$(call check_step,signoff-top,$(SIGNOFF) signoff/$(TOP).toml -j $(THREADS))
+	@$(call check_step,signoff-tile,$(SIGNOFF) signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS))
+	@$(call check_step,signoff-top,$(SIGNOFF) signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS))
 	@$(MAKE) --no-print-directory project-checks KEEP_VERDICTS=1
 
 # The project's own checks, flat timing, clock latency and scan among them.
@@ -445,6 +449,26 @@ project-checks:
 	@$(call check_step,ir-sum,python3 scripts/check_ir_sum.py $(CI_OUT)/$(TILE)/report.json $(CI_OUT)/$(TOP)/report.json)
 	@$(call check_step,clock-report,$(MAKE) --no-print-directory clock-report)
 	@! grep -qv ' exit 0 ' $(VERDICTS)
+
+# WORST PATHS
+# The five worst setup and hold paths of each level's last whole sign-off
+# run, for the run records. The bad input is a copy of the tile's run with
+# the slack line of the first slow func setup path taken out, on which the
+# script must stop.
+WORST_DIR := build/worst
+
+.PHONY: worst-paths worst-paths-bad
+worst-paths:
+	@mkdir -p $(WORST_DIR)
+	python3 scripts/worst_paths.py $(CI_OUT)/$(TILE) | tee $(WORST_DIR)/$(TILE).txt
+	python3 scripts/worst_paths.py $(CI_OUT)/$(TOP) | tee $(WORST_DIR)/$(TOP).txt
+
+worst-paths-bad:
+	@rm -rf $(WORST_DIR)/bad && mkdir -p $(WORST_DIR)/bad
+	cp -r $(CI_OUT)/$(TILE)/timing $(WORST_DIR)/bad/
+	awk '/slack \((MET|VIOLATED)\)/ && !done {done = 1; next} {print}' \
+	  $(CI_OUT)/$(TILE)/timing/func/slow_1p08V_125C/setup.rpt > $(WORST_DIR)/bad/timing/func/slow_1p08V_125C/setup.rpt
+	python3 scripts/worst_paths.py $(WORST_DIR)/bad
 
 include clock.mk
 include handoff.mk

@@ -2,7 +2,7 @@
 # The views of the top that chip integration reads, from the routed top and
 # the tile's final database. The parasitics come from the last sign-off run
 # of each level where that run read the same layout, and from an extraction
-# of our own otherwise.
+# of the project's own otherwise.
 HANDOFF          := build/handoff
 HANDOFF_CORNERS  := slow typ fast
 HANDOFF_MODES    := func shift
@@ -153,3 +153,36 @@ $(HANDOFF_BAD)/$(TOP)_slow.lib: $(HANDOFF)/$(TOP)_slow.lib
 
 handoff-check-bad: $(HANDOFF_CHECK)/flat_slow.txt $(HANDOFF_BAD)/$(TOP).lef $(HANDOFF_BAD)/$(TOP)_slow.lib
 	@$(call handoff_views_run,slow,$(HANDOFF_BAD)/$(TOP).lef,$(HANDOFF_BAD)/$(TOP)_slow.lib,$(HANDOFF_BAD))
+
+# CLONE RECORD
+# The routed slack of every row-setup candidate, from the final netlist and
+# slow parasitics of each level's whole sign-off run. The records are
+# committed beside the clone stage's own, with the run named in them.
+CLONE_RECORDS   := runs/$(TILE)-row-clones-routed.rst runs/$(TOP)-row-clones-routed.rst
+CLONE_RUN_NAME  ?= the last whole sign-off run
+
+clone_record_env_$(TILE) = NETLIST=$(HANDOFF_TILE_RUN)/layout/final.v \
+  SPEF=$(HANDOFF_TILE_RUN)/parasitics/$(flat_extraction_slow).spef SDC_FILE=$(TILE_SDC) \
+  LIBERTY="$(STDCELL_LIB)"
+clone_record_env_$(TOP) = NETLIST=$(HANDOFF_RUN)/layout/final.v \
+  SPEF=$(HANDOFF_RUN)/parasitics/$(flat_extraction_slow).spef SDC_FILE=$(TOP_SDC) \
+  LIBERTY="$(STDCELL_LIB) $(SRAM_LIB) $(firstword $(TILE_LIBS))"
+
+# $(call clone_record_run,LEVEL,RUN NAME,RECORD,EXTRA ENVIRONMENT)
+clone_record_run = env DESIGN=$(1) RUN="$(2)" RECORD=$(3) $(clone_record_env_$(1)) $(4) \
+    $(PLACE_ROUTE) scripts/clone_record.tcl > $(HANDOFF)/logs/clone_record_$(1)$(5).log 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL) clone-record/' $(HANDOFF)/logs/clone_record_$(1)$(5).log \
+    || echo "FAIL clone-record/$(1): no verdict in $(HANDOFF)/logs/clone_record_$(1)$(5).log"; \
+  [ $$status -eq 0 ] && grep -q '^PASS clone-record/' $(HANDOFF)/logs/clone_record_$(1)$(5).log
+
+.PHONY: clone-record clone-record-bad
+clone-record:
+	@mkdir -p $(HANDOFF)/logs
+	@$(call clone_record_run,$(TILE),$(CLONE_RUN_NAME),runs/$(TILE)-row-clones-routed.rst)
+	@$(call clone_record_run,$(TOP),$(CLONE_RUN_NAME),runs/$(TOP)-row-clones-routed.rst)
+
+# Bad input, on which the record must stop: the tile's slow parasitics
+# with the 100th net taken out.
+clone-record-bad: $(FLAT_BAD_SPEF)
+	@mkdir -p $(HANDOFF)/logs
+	@$(call clone_record_run,$(TILE),bad,$(HANDOFF)/logs/bad-row-clones-routed.rst,SPEF=$(FLAT_BAD_SPEF),_bad)
