@@ -168,8 +168,9 @@ Second review
 Changes after the first synthesis
 ---------------------------------
 
-The first synthesis changed the plan's sizes, so the change below was
-reviewed in the same way before the floorplan was rebuilt.
+The first synthesis changed the plan's sizes. The change below is listed
+in the same form, with the failing case that it answers, and was worked
+into the specification before the floorplan was rebuilt.
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,7 @@ interface description (``doc/interface.rst``).
 Levels and units
 ----------------
 
-We harden two levels. The raster tile is hardened once and placed four times
+Two levels are hardened. The raster tile is hardened once and placed four times
 with no parameter override. Everything else is the top's own logic.
 
 .. list-table::
@@ -45,8 +45,8 @@ The first synthesis counted 35,911 cells for the tile at 4 lanes (34,013 at
 3 and 37,665 at 5) and 26,943 for the top's own logic (runs/ record of the
 cell counts). The lane count moves the tile by only about 1,800 cells a lane.
 Most of the tile is the exact area arithmetic: sixteen half multipliers of
-about 24 x 12 bits (155,000 um2) and 3,400 pipeline flops (167,000 um2). We
-keep 4 lanes, because the buffer map needs them, and keep the arithmetic's
+about 24 x 12 bits (155,000 um2) and 3,400 pipeline flops (167,000 um2). The
+design keeps 4 lanes, because the buffer map needs them, and keep the arithmetic's
 widths, because they set the known deviation. The planned sizes are
 corrected to these counts, and the floorplan below is derived from them.
 
@@ -196,7 +196,7 @@ Reset paths in test mode
 With ``test_mode`` at 1 each reset reaches its flops straight from its port.
 Every such path is held to one ``clk`` period (7.142 ns) from the port to the
 flop, recovery time included. ``apb_rst_n`` stays inside the top. ``rst_n``
-crosses the tile boundary, so we split its bound between the levels:
+crosses the tile boundary, so its bound is split between the levels:
 
 .. list-table::
    :header-rows: 1
@@ -847,7 +847,7 @@ The tile height is the macro pair's height with its merge channel. At the
 plan's 90 um channel (364 um) the tile of the first synthesis would be
 2,487 um wide and the top 2.6:1, and the channel would hold only about
 50,000 um2 of rows against the 60,000 um2 that a slice with its scan flops
-needs. We therefore raise the tile height to 440 um, which gives a 166 um
+needs. The tile height is therefore raised to 440 um, which gives a 166 um
 merge channel and a top of about 2:1.
 
 The tile width is derived from synthesis as

@@ -4,8 +4,8 @@ Cell counts at the first synthesis
 The specification first planned 16,000 cells for each tile and 14,000 for
 the top's own logic. The sign-off limits plan 32,000 and 28,000, and the
 cells check allows 1.5 times that on the synthesized netlist, buffers and
-ties aside (48,000 and 42,000). We
-counted both levels at their first synthesis of the real RTL, with scan
+ties aside (48,000 and 42,000). Both
+levels were counted at their first synthesis of the real RTL, with scan
 flops not yet swapped in, and the tile again at three lane counts through
 a synthesis-time override of ``LANES`` (``make lanes``, scratch folders
 under ``build/flow/lanes<N>``).

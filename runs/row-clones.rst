@@ -53,7 +53,7 @@ tile, whose registers drive at most 8 loads::
 Trial at 0.80 ns (tile-g)
 -------------------------
 
-To see the stage clone, we ran it on the tile-f placement in a scratch
+To see the stage clone, it ran on the tile-f placement in a scratch
 folder with the slack threshold at 0.80 ns. It cloned 6 height registers.
 Each clone's path gained slack, and the floorplan check (every flop on a
 chain) and the fanout check passed on the result. The level's worst slack

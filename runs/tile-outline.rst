@@ -2,7 +2,7 @@ Tile outline at 440 um
 ======================
 
 The tile is as tall as one SRAM pair with its merge channel, so at the top
-each pair stands level with its tile. We raised the tile height from
+each pair stands level with its tile. The tile height was raised from
 363.94 um to 440 um, which makes the channel 440 - 2 x 136.97 = 166.06 um.
 The height is the one setting ``tile_height`` of the tile's floorplan
 settings. The SRAM height is read from the macro's LEF, and the dose pins

@@ -9,7 +9,7 @@ Repair order (tile-a to tile-c)
 -------------------------------
 
 In tile-a the detailed placement stage ran ``repair_design``, one setup
-repair and the legalizer, and met setup by 0.592 ns. We then added a
+repair and the legalizer, and met setup by 0.592 ns. The stage then got a
 second ``repair_design`` after the setup repair (tile-b), because on the
 top the legalizer had left slews over the limit. On the tile that pass
 broke the reset tree instead::

@@ -46,8 +46,8 @@ add about 13,000 um2 to the slice.
 In top-t the merge fences also took the strip east of each pair, away from
 the drain. The channels then held 66 % to 73 %. The worst slack fell from
 +0.646 ns to +0.452 ns, on a feeder path in the west region that the fences
-do not touch, so the strip bought nothing that shows before routing. We
-keep the fences on the channels alone and leave the strip to the drain and
+do not touch, so the strip bought nothing that shows before routing. The
+flow keeps the fences on the channels alone and leave the strip to the drain and
 the bitmap buffers.
 
 .. list-table::

@@ -14,7 +14,7 @@ power run passed::
 Diagnosis
 ---------
 
-We took the steps below in order.
+The steps below were taken in order.
 
 1. The same check on the floorplan DEF of the synthesized netlist (a trial
    configuration, ``--only rtl``) failed in the same way, so the layout

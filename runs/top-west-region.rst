@@ -17,8 +17,8 @@ Guides for the west region
 --------------------------
 
 Only kept modules carry their instance names on every cell, and a fence
-holds only the cells that it names. We tried three ways to fence the west
-units:
+holds only the cells that it names. Three ways to fence the west
+units were tried:
 
 - Keeping every unit as a module and fencing the west ones (top-m, top-n)
   held them west, but the hierarchical synthesis is slower (worst slack
@@ -34,7 +34,7 @@ units:
   too, so the FIFO control ran from the strip to the west region and back,
   -4.48 ns before the setup repair.
 
-We keep the third way and remove the synthesis buffers in the floorplan
+The flow keeps the third way and removes the synthesis buffers in the floorplan
 stage, before the fences are made, so that every remaining cell belongs to
 one unit.
 
