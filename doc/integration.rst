@@ -2,75 +2,213 @@ Integration notes
 =================
 
 Palmira-RAST is handed to chip integration as one hard macro per stripe
-channel. These notes give what the chip needs around it. Ports, registers
-and outcomes are in the interface description, and the arithmetic, resets
-and floorplan in the specification.
+channel, four copies on the chip. These notes give what the chip needs to
+place, connect, time and test them. Ports, registers and outcomes are in
+the interface description, and the arithmetic, resets and floorplan in the
+specification. Figures name the run that made them (``runs/README.rst``):
+tile-l and top-ae, the whole sign-off runs of commit 8fd3264.
 
 Views
 -----
+
+``make handoff`` builds every view into ``build/handoff`` from the routed
+top and tile databases after ``make signoff``; ``make handoff-check`` reads
+them back in fresh sessions (LEF and Liberty together, one instance of the
+macro, 351 signal pins against the port table of the interface description,
+and every port arc of each Liberty view against flat timing of the hand-off
+netlists with their parasitics, within 30 ps).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Source
-     - State
-   * - GDS, LEF
-     - the routed top database
-     - ``make handoff`` into ``build/handoff``, read back by ``make handoff-check``
-   * - Netlist
-     - the final top netlist, tiles as their own netlist
-     - ``make handoff`` into ``build/handoff``, read back by ``make handoff-check``
-   * - Liberty, slow and fast
-     - one session per corner, from an SDC without driving cells
-     - ``make handoff`` into ``build/handoff``, read back by ``make handoff-check``
-   * - SPEF
-     - extraction of the final layout
-     - ``make handoff`` into ``build/handoff``, read back by ``make handoff-check``
-   * - SDC
-     - ``constraints/palmira_rast.func.sdc`` and ``.shift.sdc``
-     - available
+     - Made by
+   * - ``palmira_rast.gds``
+     - the top's final GDS, with the tiles' layout merged in and the nine
+       SRAMs as the kit's own cells (``RM_IHPSG13_2P_256x32_c2_bm_bist``)
+     - top-ae (tile-l inside)
+   * - ``palmira_rast.lef``
+     - abstract of the routed top: outline, signal pins, supply pins,
+       obstructions by layer
+     - top-ae
+   * - ``palmira_rast.v``, ``palmira_rast.pg.v``, ``raster_tile.v``,
+       ``raster_tile.pg.v``
+     - final netlists of both levels, without and with supply connections;
+       the top instantiates ``raster_tile`` four times
+     - top-ae, tile-l
+   * - ``palmira_rast_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views, each written in a session with that corner alone,
+       from constraints without driving cells or derates, with the tiles'
+       views written the same way
+     - top-ae, tile-l
+   * - ``palmira_rast_CORNER.spef``, ``raster_tile_CORNER.spef``
+     - the sign-off runs' extractions of each level at each corner
+     - top-ae, tile-l
+   * - ``palmira_rast.func.sdc``, ``palmira_rast.shift.sdc``
+     - the constraints of each mode, with the port budgets written out as
+       numbers against the ``clk`` and ``apb_clk`` pins
+     - top-ae
    * - Clone record
-     - ``runs/palmira_rast-row-clones.rst``,
-       ``runs/raster_tile-row-clones.rst``
-     - available from placement
+     - ``runs/raster_tile-row-clones-routed.rst``,
+       ``runs/palmira_rast-row-clones-routed.rst`` (every row-setup
+       candidate with its routed slack), beside the clone stage's own
+       records ``runs/*-row-clones.rst``
+     - tile-l, top-ae (``make clone-record``)
 
-Placement in the chip
----------------------
+Outline and pins
+----------------
 
-- The macro is about twice as wide as it is tall (3,651.84 x 1,875.30 um in
-  the current placement). Records enter on the west edge, the bitmap leaves
-  on the east edge, APB and test pins sit on the north edge.
-- ``bmp_data`` bits 32k+31:32k leave beside SRAM pair k, so that the
-  blanking serializer's inputs can be routed without crossing.
-- The macro routes signals up to Metal5 and builds its grid on TopMetal1 and
-  TopMetal2. The chip must not route over it below TopMetal2 and should
-  connect its supply on TopMetal2.
-- The static IR drop inside the macro is held to 1.5% of the supply, so the
-  chip grid has 1.5% of its own for the path to the macro's pins.
+- Outline 3,651.84 x 1,875.30 um (6.848 mm2), origin at the lower left.
+  The pin map below is for the macro as drawn (R0).
+- West edge, Metal3: ``clk``, ``rst_n``, ``rec_valid``, ``rec_data[63:0]``
+  and ``rec_ready``.
+- East edge, Metal3: ``bmp_valid``, ``bmp_last``, ``bmp_data[127:0]`` and
+  ``bmp_ready``. ``bmp_data`` bits 32k+31:32k leave beside SRAM pair k
+  (k = 0 at the bottom), level with tile k, so that the blanking
+  serializer's inputs can be routed without crossing.
+- North edge, Metal4: the APB port with ``apb_clk`` and ``apb_rst_n``,
+  ``apb_irq``, ``scan_en``, ``test_mode``, ``scan_in[32:0]`` and
+  ``scan_out[32:0]``.
+- The south edge has no pins. The LEF holds the exact pin rectangles.
 
-Clocks, resets and timing
--------------------------
+Supply and grid
+---------------
 
-- ``clk`` at 140 MHz and ``apb_clk`` at 50 MHz are asynchronous. Both run in
-  scan shift at 25 MHz.
-- ``rst_n`` and ``apb_rst_n`` must each be held low for at least 80 ns with
-  both clocks running. They may be asserted at any time and in any order.
-- The record port needs its inputs 3.2 ns after the clock at the macro's
-  pins, and gives its outputs 3.2 ns before the next edge; the bitmap port
-  3.6 ns, and APB 8 ns of its 20 ns period. The budgets count from the mean
-  clock arrival at the macro's port registers.
-- Clock latency from the macro's ``clk`` pin at the slow corner is 2.29 to
-  2.63 ns to every register, tile registers included, and 0.41 to 0.42 ns
-  from ``apb_clk`` (tile-k, top-ad, ``make clock-report``). The four copies
-  are balanced by driving each ``clk`` pin from the chip tree with equal
-  delay; the Liberty views give the latency to budget.
-- In test mode ``rst_n`` reaches every flop within one ``clk`` period of
-  the macro's pin; the chip must deliver it with its own part of the shift
-  budget.
-- ``scan_en`` and ``test_mode`` are 0 in functional operation. In shift mode
-  both are 1, every chain stays in one clock domain, and the chip supplies
-  the 33 chains from its own test controller.
+- One supply, ``VDD`` and ``VSS`` at 1.2 V nominal (1.08 V at the slow
+  corner). The SRAMs' array supply is joined to ``VDD`` inside the macro.
+- The grid: Metal1 rails, TopMetal1 straps 5 um wide and TopMetal2 straps
+  6 um wide, each net at a 60 um pitch, stacked down between the macros;
+  Metal5 stripes over the SRAMs; the tiles' Metal5 stripes joined from
+  TopMetal1.
+- The supply pins are the TopMetal2 straps, level across the whole width,
+  ``VDD`` and ``VSS`` alternating every 30 um (for example ``VDD`` at
+  y = 1,845.78 to 1,851.78 um and ``VSS`` at 1,815.78 to 1,821.78 um). The
+  chip joins them with its own TopMetal2 or its pads' feeds, along their
+  length where it can.
+- The LEF blocks every layer from Metal1 to TopMetal1 over the whole
+  macro. The chip may route over the macro only on TopMetal2, level, in
+  the 24 um gaps between the straps.
+- Static IR drop inside the macro, on the sustained workload's power, fed
+  from the TopMetal2 straps: VDD 0.066% in the tile and 0.081% in the top, 0.147% in all; VSS 0.054% and 0.065%, 0.118% in all (top-ae, tile-l,
+  ``scripts/check_ir_sum.py``). The specification gives each level 1.5% of
+  the supply and each rail 3% in all, so the chip's grid has 3% less the
+  macro's own drop for the path from its supply to the straps.
+
+Clocks
+------
+
+- ``clk`` at 140 MHz (7.142 ns) and ``apb_clk`` at 50 MHz are
+  asynchronous to each other. Both run at 25 MHz in scan shift.
+- Latency from the macro's ``clk`` pin, the midpoint of early and late
+  arrival, from the final trees (``make clock-report`` on top-ae and
+  tile-l):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock, sinks
+       - Slow corner: least, mean, most
+       - Fast corner: least, mean, most
+     * - ``clk``, every register, tile registers included
+       - 2.687, 2.836, 2.942 ns
+       - 1.190, 1.274, 1.339 ns
+     * - ``clk``, the top's own registers
+       - 2.687, 2.792, 2.904 ns
+       - 1.190, 1.221, 1.252 ns
+     * - ``clk`` pins of the four tiles
+       - 1.369 to 1.393 ns
+       - 0.621 to 0.639 ns
+     * - ``apb_clk``, every register
+       - 0.461, 0.465, 0.469 ns
+       - 0.195, 0.199, 0.203 ns
+
+- The Liberty views give the ``clk`` and ``apb_clk`` pins their insertion
+  delay and every port arc counted from the pin, so the chip's tree takes
+  each macro as one sink with that delay. The four copies are identical
+  and balance when the chip drives their four ``clk`` pins with equal
+  insertion delay from a common point; the same holds for ``apb_clk``.
+  Any skew between the copies' ``clk`` pins comes straight off the
+  chip-level paths between copies; the macros exchange no signal among
+  themselves.
+
+Port budgets
+------------
+
+The budgets are shares of the period outside the macro, counted at the
+macro's pins from the mean clock arrival at the macro's registers (the
+register nearest that mean is the reference). In the Liberty views they
+appear as setup, hold and clock-to-output arcs from the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the macro
+   * - ``rec_valid``, ``rec_data``, ``rec_ready``
+     - ``clk``
+     - 3.2 ns of the 7.142 ns period
+   * - ``bmp_valid``, ``bmp_last``, ``bmp_data``, ``bmp_ready``
+     - ``clk``
+     - 3.6 ns
+   * - APB inputs and outputs, ``apb_irq``
+     - ``apb_clk``
+     - 8.0 ns of the 20 ns period
+   * - ``scan_in``, ``scan_out`` in func mode
+     - their chain's clock
+     - 30% of the period (they carry nothing there)
+   * - ``scan_in``, ``scan_out`` in shift mode
+     - 25 MHz
+     - 12 ns of the 40 ns period
+
+Every input has a hold budget of 0 ns against the same reference. The
+top's own sign-off run meets them with setup slack +0.305 ns and hold
+slack +0.098 ns at the worst corner (top-ae), and flat timing of
+both levels as one design with setup slack +0.223 ns and hold slack +0.080 ns at the worst mode and corner (``make flat-timing`` on tile-l and top-ae).
+
+Resets
+------
+
+- ``rst_n`` (compute) and ``apb_rst_n`` (registers) are asserted
+  asynchronously and released through two-stage synchronizers of their own
+  domains; the tiles synchronize ``rst_n`` again at their own edge.
+- Each must stay low for at least 4 ``apb_clk`` cycles (80 ns, 12 ``clk``
+  cycles) with both clocks running. They may be asserted at any time, in
+  any order and overlapping in any way.
+- After ``rst_n`` the block clears its stripe buffer for 256 ``clk``
+  cycles, and ``rec_ready`` stays 0 until that has finished and
+  ``CTRL.ENABLE`` is 1.
+- In test mode both resets bypass their synchronizers. ``rst_n`` then
+  reaches every flop, tile flops included, within one ``clk`` period of the
+  macro's pin: 3.2 ns in the top and 3.0 ns in each tile, with the tile
+  view's setup arc in the reserve (specification, *Reset paths in test
+  mode*). The chip delivers it with its own share of the shift budget.
+
+Scan
+----
+
+- 33 chains. Chains 0 to 31 shift on ``clk``: chain i runs from
+  ``scan_in[i]`` through top flops and through chain i mod 8 of tile
+  i / 8 to ``scan_out[i]``, 243 or 244 flops each. Chain 32 shifts on
+  ``apb_clk`` through the 150 flops of the APB domain. The lengths are in the
+  stitch reports (``build/palmira_rast/reports/6_scan_stitch_chains.txt``)
+  and are checked by ``make scan-check``, which shifts a random sequence
+  through every chain of the stitched netlists.
+- ``scan_en`` selects shift and opens every clock gate through its test
+  enable; ``test_mode`` bypasses both reset synchronizers. Both are 0 in functional
+  operation and 1 while the chains shift.
+- Shift runs at 25 MHz on both clocks, with the port budgets above.
+- Every chain stays in one clock domain and ends on no synchronizer's
+  first stage.
+
+Power
+-----
+
+On the sustained workload (``+test=workload`` of the bench, stripe tiles
+covered once), the sign-off power check gives 154.1 mW for the macro with its four tiles at the typical corner (top-ae;
+23.4 mW of it for each tile, tile-l). Activity comes from a simulation
+without cell delays, so glitch power is left out.
 
 Software
 --------

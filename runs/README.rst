@@ -496,6 +496,28 @@ Runs
      - 44,437
      - 881,936
      - 42.9 %
+   * - tile-l
+     - routed ECO
+     - +0.457
+     - 0
+     - +0.133
+     - 1
+     - 0
+     - 0
+     - 41,470
+     - 595,773
+     - 65.8 %
+   * - top-ae
+     - routed ECO
+     - +0.319
+     - 0
+     - +0.107
+     - 1,592
+     - 0
+     - 0
+     - 46,697
+     - 905,765
+     - 44.1 %
 
 The tile's die was 2,498.40 x 363.94 um in tile-a, 2,487.36 x 363.94 um
 in tile-b to tile-d, 2,057.28 x 440.00 um in tile-e and 2,084.16 x
@@ -511,6 +533,17 @@ rebuilt its level from the floorplan.
 Tile-k and top-ad are built on the designed clock and reset trees
 (``clock-trees.rst``) and, at the top, on the packed arrays of the queue and
 the reciprocal (``top-rtl-check.rst``).
+
+Tile-l and top-ae are built from commit 8fd3264, with strong repeaters on
+long output nets and the hold reserve at the top's ``clk`` outputs
+(``flat-timing.rst``); tile-l is the same layout as tile-k. Trials in
+scratch folders, whose figures are not those of the flow's settings:
+tile-d900 (trunk buffers 900 um apart), tile-m16, tile-m20 and tile-lr12
+(slew aims at the clock tree's leaves), all on the tile-k placement
+(``clock-trees.rst``); top-ae1 (straight repeater chains, the layout of a
+stopped sign-off run), top-ae3 (repeater chains around macros, no hold
+reserve), top-ae4 and top-ae5 (a hold reserve of 0.1 and 0.3 ns with the
+wrong sign) and top-ae6, the layout of top-ae (``flat-timing.rst``).
 
 RTL freeze
 ----------
@@ -643,9 +676,10 @@ Records
   outputs over the east column (top-m, top-n).
 - ``row-clones.rst``: the row clone stage and its trial (tile-f, tile-g,
   top-s).
-- ``tile-signoff.rst``: the tile's whole sign-off run (tile-j).
+- ``tile-signoff.rst``: the tile's whole sign-off runs (tile-j, tile-k,
+  tile-l).
 - ``top-signoff.rst``: the top's whole sign-off runs and the faults they
-  found (top-z to top-ac).
+  found (top-z to top-ae).
 - ``flow-checks.rst``: the checks of the layout stages and the integration
   run.
 - ``tile-routing.rst``: the tile's clock tree, routing and ECO, the scan
@@ -656,8 +690,12 @@ Records
 - ``raster_tile-row-clones.rst``, ``palmira_rast-row-clones.rst``: the
   clone records that the row clone stage writes.
 - ``flat-timing.rst``: both levels timed as one design from their sign-off
-  runs, the joined scan output net and the reset bound in shift (tile-j,
-  top-aa to top-ac).
+  runs, the joined scan output net, the reset bound in shift and the port
+  repeaters with the hold reserve (tile-j to tile-l, top-aa to top-ae).
+- ``clock-trees.rst``: the clock and reset trees of both levels, and what
+  limits the tile's latency (tile-k, tile-l, top-ad, top-ae).
+- ``raster_tile-row-clones-routed.rst``, ``palmira_rast-row-clones-routed.rst``:
+  every row-setup candidate with its routed slack (tile-l, top-ae).
 
 make signoff
 ------------

@@ -215,3 +215,44 @@ different from the top's own, and the budget tightens by about 0.17 ns; the
 top's own run passes the same path by +0.015 ns. It stays in
 ``signoff/pending``; a routed ECO with strong repeaters on the two chain
 ends is the fix.
+
+Port repeaters and the hold reserve (tile-l, top-ae)
+----------------------------------------------------
+
+The cause of the func miss was the wire, not the budget: the chain end to
+``scan_out[15]`` ran through eleven ``sg13g2_buf_1`` and ``buf_2`` cells
+that repair had strung every 100 to 200 um, 4.4 ns from the register to the
+port. Detailed placement now walks back from every output port's buffer
+and gives each net on the way that is longer than 500 um a chain of
+``sg13g2_buf_16`` repeaters, kept from repair; a chain whose straight line
+would cross a macro takes the shortest three-leg way beside the macros
+(137 repeaters on the ways to 353 ports, 41 chains led around a tile or an
+SRAM, top-ae). The straight chains of trial top-ae1 had passed flat timing
+but failed the sign-off slew limit on one pin, where the legalizer had
+pushed a repeater to the far side of a tile.
+
+With the chain ends fast, flat timing in func at the fast corner then
+failed hold on the bitmap outputs in trials on a nominal extraction
+(-0.008 ns on ``bmp_data[112]``, top-ae3; -0.045 and -0.051 ns in top-ae4
+and top-ae5, whose reserve had the wrong sign and eased hold instead): their
+budgets count from the register nearest the mean clock arrival, which in
+flat timing is a tile register with little of its clock path in common
+with the output registers, while the flow's own sessions pick a top
+register. The top's stages now repair the ``clk`` outputs to 0.2 ns more
+hold than the constraints ask (the derivation stands in the top's tree and
+route settings); the sign-off runs read the constraints unchanged.
+
+``make project-checks`` on the whole runs tile-l and top-ae::
+
+    PASS flat/func_slow: setup +0.223 ns, hold +0.334 ns, every loaded net annotated
+    PASS flat/func_fast: setup +1.973 ns, hold +0.080 ns, every loaded net annotated
+    PASS flat/shift_slow: setup +0.787 ns, hold +0.334 ns, every loaded net annotated
+    PASS flat/shift_fast: setup +4.438 ns, hold +0.080 ns, every loaded net annotated
+
+Flat timing passes in both modes at both corners. The worst paths of each
+run are in ``build/flat/MODE_CORNER.rpt``; at func and slow the worst
+setup path is now ``u_merge3.clear_done`` to ``u_bridge.compute_ready``
+(+0.223 ns), and the worst hold path at the fast corner is
+``u_queue.input_record[63]`` into the queue SRAM (+0.080 ns). The items under *Not checked* above still hold, except that
+``make signoff`` ran from a clean checkout for the release
+(``runs/README.rst``, *make signoff*).

@@ -2,19 +2,19 @@ name,figure,value
 palmira_rast,bench_curved_segments_per_cycle,0.9969
 palmira_rast,bench_cycles,9950
 palmira_rast,bench_segments_per_cycle,0.9874
-palmira_rast,cell_area_um2,881936
+palmira_rast,cell_area_um2,905765
 palmira_rast,core_area_um2,6.81557e+06
 palmira_rast,die_area_um2,6.8483e+06
 palmira_rast,excepted_endpoints,1438
 palmira_rast,exceptions,27
-palmira_rast,hold_slack_ns,0.124217
+palmira_rast,hold_slack_ns,0.098124
 palmira_rast,max_delays_ns,10.342
 palmira_rast,period_ns,7.142
-palmira_rast,power_mw,154.042
-palmira_rast,setup_slack_ns,0.014528
+palmira_rast,power_mw,154.078
+palmira_rast,setup_slack_ns,0.305294
 palmira_rast,synth_cells,27761
 palmira_rast,timed_endpoints,38968
-palmira_rast,wire_length_um,2.61872e+06
+palmira_rast,wire_length_um,2.67338e+06
 raster_tile,cell_area_um2,595773
 raster_tile,core_area_um2,905150
 raster_tile,die_area_um2,917030

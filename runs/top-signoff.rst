@@ -105,3 +105,56 @@ On the packed arrays, the designed clock and reset trees and the split reset bou
     SIGNOFF PASS palmira_rast: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Setup slack +0.015 ns and hold +0.124 ns over all modes and corners, power 154.0 mW on the workload. The whole run took 10 min 39 s at 14 cores.
+
+Fifth run (top-ae)
+------------------
+
+On commit 8fd3264: long output nets get strong repeaters led around the
+macros, and the clk outputs are repaired to a hold reserve of 0.2 ns
+(``runs/flat-timing.rst``), with the tile of tile-l. The run took
+10 min 58 s at 14 cores::
+
+    PASS  electrical   19 of 19 items passed, 95 s
+    PASS  slack        45 of 45 items passed, 100 s
+    PASS  equiv        6 of 6 items passed, 113 s
+    PASS  gatesim      18 of 18 items passed, 266 s
+    PASS  power        4 of 4 items passed, 334 s
+    PASS  mutants      2 of 2 items passed, 444 s
+    PASS  rtl          7 of 7 items passed, 452 s
+    PASS  ir           2 of 2 items passed, 461 s
+    PASS  lvs          11 of 11 items passed, 632 s
+    PASS  drc          3 of 3 items passed, 652 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: synth_cells=27761 cell_area_um2=9.0576e+05 wire_length_um=2.6734e+06
+      power_mw=154.08 period_ns=7.142 setup_slack_ns=0.30529 hold_slack_ns=0.098124
+    SIGNOFF PASS palmira_rast: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup slack rises from +0.015 ns (top-ad) to +0.305 ns, since the scan
+chain ends no longer cross the block through small buffers; hold falls
+from +0.124 to +0.098 ns. Power is 154.1 mW, cells 46,697 (44,437 in
+top-ad). A trial of the same flow with straight repeater chains (top-ae1)
+failed the electrical group on one pin: a repeater that the legalizer
+had pushed into the channel south of a tile left the router a wire around
+the tile, 1.241 ns of slew at the slow corner; the chains now go around
+the macros. The five worst setup and hold paths of top-ae over both modes
+and all corners (``make worst-paths``)::
+
+    setup: worst 5 of 105 listed paths
+      +0.305 ns  func/slow_1p08V_125C  [clk]  u_merge3.clear_done$_DFFE_PN0P_ -> u_bridge.compute_ready$_DFF_PP0_
+      +0.372 ns  func/slow_1p08V_125C  [clk]  scan_in[2] -> u_tile0
+      +0.404 ns  func/slow_1p08V_125C  [clk]  scan_in[10] -> u_tile1
+      +0.438 ns  func/slow_1p08V_125C  [clk]  scan_in[7] -> u_tile0
+      +0.445 ns  func/slow_1p08V_125C  [clk]  scan_in[3] -> u_tile0
+    hold: worst 5 of 75 listed paths
+      +0.098 ns  func/fast_1p32V_m40C  [clk]  u_queue.input_record[63]$_DFFE_PP_ -> u_queue.u_ram.u_macro
+      +0.116 ns  func/fast_1p32V_m40C  [clk]  u_merge2.result_data[21]$_DFFE_PP_ -> u_merge2.u_bank1.u_macro
+      +0.120 ns  func/fast_1p32V_m40C  [apb_clk]  scan_in[32] -> u_apb_reset_sync.released$_DFF_PN0_
+      +0.122 ns  func/fast_1p32V_m40C  [clk]  u_merge2.u_fifo.g_entry[3].value[12]$_DFF_P_ -> u_merge2.u_fifo.g_entry[5].value[21]$_DFF_P_
+      +0.123 ns  func/fast_1p32V_m40C  [clk]  u_merge0.u_fifo.g_entry[5].value[18]$_DFF_P_ -> u_merge0.u_fifo.g_entry[3].value[0]$_DFF_P_
+
+The mutant check's survivors are those that ``tb/README.rst`` explains:
+8 and 26 of the general draw, 92 and 107 of the control draw. In the
+stopped run of the trial layout top-ae1 the check set mutant 8 aside by
+rule and drew another, and a mutant that top-ae does not hold survived
+there: ``rtl/merge_slice.sv:313``, ``u_merge2.clear_address[4]`` inverted.
+It is listed in ``tb/README.rst`` and not yet analysed.
