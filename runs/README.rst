@@ -689,6 +689,9 @@ Records
   (top-u to top-z).
 - ``raster_tile-row-clones.rst``, ``palmira_rast-row-clones.rst``: the
   clone records that the row clone stage writes.
+- ``release-1.0.rst``: the release runs of release 1.0 from a clean
+  checkout (tile-rel, top-rel), the hand-off read-back and what was left
+  out.
 - ``flat-timing.rst``: both levels timed as one design from their sign-off
   runs, the joined scan output net, the reset bound in shift and the port
   repeaters with the hold reserve (tile-j to tile-l, top-aa to top-ae).
@@ -718,3 +721,10 @@ The top is open on its rtl check and the flat timing fails in shift mode at
 the slow corner on the reset path into the tiles. Both stand in
 ``signoff/pending`` with their figures (``top-signoff.rst``,
 ``flat-timing.rst``).
+
+For release 1.0, ``make signoff SIGNOFF_FLAGS=--release THREADS=14`` ran
+from a clean checkout of commit f01ca40 with an empty build folder, in
+21 minutes 4 seconds: both release runs (tile-rel, top-rel) give SIGNOFF
+PASS with the figures of tile-l and top-ae, and every project check
+passes but the clock report, on the tile's 1.5 ns aim
+(``release-1.0.rst``).

@@ -75,8 +75,8 @@ empty build folder.
 Left open
 ---------
 
-- In the clone, ``lock`` had no shared lock folder beside the project, and
-  was not applicable. It is judged where the project has one.
+- In the clone, ``lock`` found no lock to compare with, and was not
+  applicable. It is judged where the lock is present.
 - The top's placed DEF cannot be read by the sign-off command. Its
   technology LEF names the TopMetal via rules ``viagen56`` and ``viagen67``,
   while the kit's LEF that the flow reads names them ``viaTop1Array`` and
