@@ -408,8 +408,8 @@ flat-timing-bad: $(FLAT_BAD_SPEF)
 # then the project's own checks. After the build every step runs even where
 # an earlier one failed. Its exit status and verdict go to $(VERDICTS), the
 # sign-off command's verdict as it printed it. The target fails if any step
-# exited non-zero, so SIGNOFF OPEN (exit 0) passes and SIGNOFF FAIL (exit 1)
-# fails.
+# exited non-zero or if either level's verdict is other than SIGNOFF PASS,
+# so SIGNOFF OPEN (exit 0) fails it too.
 CHECK_LOGS := $(FLAT_DIR)/checks
 VERDICTS   := $(CHECK_LOGS)/verdicts.txt
 
@@ -431,7 +431,10 @@ signoff:
 	@rm -f $(VERDICTS)
 	@$(call check_step,signoff-tile,$(SIGNOFF) signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS))
 	@$(call check_step,signoff-top,$(SIGNOFF) signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS))
-	@$(MAKE) --no-print-directory project-checks KEEP_VERDICTS=1
+	@$(MAKE) --no-print-directory project-checks KEEP_VERDICTS=1; status=$$?; \
+	  if [ $$(grep -cE '^signoff-(tile|top) +exit 0 +SIGNOFF PASS ' $(VERDICTS)) -ne 2 ]; then \
+	    echo "signoff: not every level gives SIGNOFF PASS"; exit 1; \
+	  fi; exit $$status
 
 # The project's own checks, flat timing, clock latency and scan among them.
 # The floorplan check reads the tile's placement, because its utilization
@@ -448,6 +451,7 @@ project-checks:
 	@$(call check_step,fanout-top,python3 scripts/check_fanout.py $(TOP_DIR)/final.def --lef $(SRAM_LEF) --lef $(TILE_LEF))
 	@$(call check_step,ir-sum,python3 scripts/check_ir_sum.py $(CI_OUT)/$(TILE)/report.json $(CI_OUT)/$(TOP)/report.json)
 	@$(call check_step,clock-report,$(MAKE) --no-print-directory clock-report)
+	@$(call check_step,power-groups,$(MAKE) --no-print-directory power-groups)
 	@! grep -qv ' exit 0 ' $(VERDICTS)
 
 # WORST PATHS
@@ -472,3 +476,4 @@ worst-paths-bad:
 
 include clock.mk
 include handoff.mk
+include power.mk
