@@ -167,10 +167,11 @@ proc centre {iterms} {
 
 # FANOUT TREES
 # A wide net is rebuilt as a tree of clusters from its pins up, with a
-# buffer at the centre of each cluster, stronger towards the root. Repair
-# would size such a tree down to the func-mode slack, in which test-mode
-# paths are not timed, so its cells keep their sizes. Its nets stay open to
-# antenna diodes and repair.
+# buffer at the centre of each cluster, stronger towards the root, from the
+# given list of buffers or else from tree_buffers. Repair would size such a
+# tree down to the func-mode slack, in which test-mode paths are not timed,
+# so its cells keep their sizes. Its nets stay open to antenna diodes and
+# repair.
 set tree_fanout  8
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_reach   500.0   ;# um from a driver to a pin before a repeater
@@ -204,13 +205,16 @@ proc with_kept_nets_open {script} {
   }
 }
 
-proc fanout_tree {root sinks name} {
+proc fanout_tree {root sinks name {buffers {}}} {
+  if {[llength $buffers] == 0} {
+    set buffers $::tree_buffers
+  }
   set level 0
   set added 0
   while {[llength $sinks] > $::tree_fanout} {
     incr level
     set inputs {}
-    set master [[ord::get_db] findMaster [lindex $::tree_buffers [expr {min($level, [llength $::tree_buffers]) - 1}]]]
+    set master [[ord::get_db] findMaster [lindex $buffers [expr {min($level, [llength $buffers]) - 1}]]]
     foreach cluster [clusters $sinks $::tree_fanout] {
       incr added
       set buffer [odb::dbInst_create [block] $master "${name}_$added"]
@@ -230,7 +234,7 @@ proc fanout_tree {root sinks name} {
   }
   # A strong buffer beside the source drives the top of the tree, so that a
   # small driver sees one short wire.
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $::tree_buffers end]] "${name}_root"]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $buffers end]] "${name}_root"]
   set net [odb::dbNet_create [block] "${name}_root_net"]
   [$buffer findITerm X] connect $net
   foreach iterm $sinks {

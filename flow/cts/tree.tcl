@@ -56,7 +56,7 @@ foreach gate [[block] getInsts] {
   if {[llength $enables] > $tree_fanout} {
     set name "[$gate getName]_enable"
     set root [[$gate findITerm GATE] getNet]
-    fanout_tree $root $enables $name
+    fanout_tree $root $enables $name $enable_tree_buffers
     set nets [list $root]
     foreach net [[block] getNets] {
       if {[string match ${name}_* [$net getName]]} {

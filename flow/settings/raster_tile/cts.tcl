@@ -1,7 +1,15 @@
 # TREE
-# Clock gates are copied so that each copy clocks one leaf cluster.
+# Clock gates are copied so that each copy clocks up to eight registers
+# that lie together, the fanout limit, and the builder puts one buffer
+# behind each copy. Copies of four took more power than the gating saved
+# (runs/clock-power.rst).
 set clock_gate_master sg13g2_slgcp_1
-set clock_gate_sinks  4
+set clock_gate_sinks  8
+
+# The enable tree's bottom buffers each drive up to eight copies spread over
+# some 64 registers, so the smallest is a buf_8. In test mode rst_n runs
+# through this tree within the reset's share.
+set enable_tree_buffers {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
 set cluster_size    8      ;# sinks a leaf, the fanout limit
 set buffer_distance 600.0  ;# um between tree buffers on the trunk
 set max_skew        0.15   ;# ns
