@@ -121,7 +121,7 @@ script_5_place_global  = flow/place/global.tcl flow/settings/$(1)/place_global.t
 script_6_scan_stitch   = flow/scan/stitch.tcl flow/settings/$(1)/scan.tcl
 script_7_place_detail  = flow/place/detail.tcl flow/settings/$(1)/place_detail.tcl
 script_8_row_clones    = flow/place/clone.tcl flow/settings/$(1)/clone.tcl
-script_9_cts           = flow/cts/tree.tcl flow/settings/$(1)/cts.tcl
+script_9_cts           = flow/cts/tree.tcl flow/settings/$(1)/cts.tcl flow/scan/reorder.tcl flow/settings/$(1)/scan.tcl
 script_10_route_global = flow/route/global.tcl flow/settings/$(1)/route.tcl
 script_11_route_detail = flow/route/detail.tcl flow/settings/$(1)/route.tcl
 script_12_eco          = flow/route/eco.tcl flow/settings/$(1)/route.tcl
@@ -279,14 +279,15 @@ versions:
 include tools/equiv.mk
 
 # SCAN AND X CHECKS
-# The scan check shifts a random sequence through every chain of the
-# stitched netlist of each level, with the tile's own netlist inside the
-# top, and compares each measured length with the stitch report. The X check
+# The scan check shifts a random sequence through every chain of each
+# level's netlist after the clock tree stage, where the chains take their
+# last order, with the tile's own netlist inside the top, and compares each
+# measured length with that stage's chain report. The X check
 # runs the top from an unknown state through both resets, idle time and the
 # basic case, on the RTL and on the synthesized netlists, and fails on any
 # unknown control output. Logs are kept in build/dft.
 DFT_DIR    := build/dft
-SCAN_STAGE ?= 6_scan_stitch
+SCAN_STAGE ?= 9_cts
 KIT_MODELS := tb/kit_models.f
 X_CASE     ?= tests/cases/basic
 

@@ -660,3 +660,78 @@ proc check_grid {{floorplan 0}} {
   }
 }
 
+# SCAN CHAINS
+# Each chain is followed from its input port through buffers, scan inputs
+# and tile chains, and must reach its own output port. The settings' list
+# of chains is read by the scan stages.
+# The loads that a net reaches through buffers and pairs of inverters, which
+# repair may have put on a chain, and the ports on the way.
+proc reached {net} {
+  set loads {}
+  set ports {}
+  set nets [list [list $net 0]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach item $nets {
+      lassign $item current inverted
+      foreach bterm [$current getBTerms] {
+        if {!$inverted} {
+          lappend ports [$bterm getName]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+          lappend next [list [[$inst findITerm X] getNet] $inverted]
+        } elseif {[string match sg13g2_inv_* $master]} {
+          lappend next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        } elseif {!$inverted} {
+          lappend loads $iterm
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list $loads $ports]
+}
+
+proc write_chain_trace {file} {
+  set trace [open $file w]
+  foreach chain $::scan_chains {
+    set net [[[block] findBTerm [dict get $chain in]] getNet]
+    set flops 0
+    set tiles {}
+    while {1} {
+      lassign [reached $net] loads ports
+      set next ""
+      foreach iterm $loads {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SCD"} {
+          set next [[$inst findITerm Q] getNet]
+          incr flops
+          break
+        }
+        if {[dict exists $chain through] && [$inst getName] eq [lindex [dict get $chain through] 0]
+            && $pin eq [lindex [dict get $chain through] 1]} {
+          set next [[$inst findITerm [lindex [dict get $chain through] 2]] getNet]
+          lappend tiles [$inst getName]/$pin
+          break
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      set net $next
+    }
+    if {[lsearch -exact $ports [dict get $chain out]] < 0} {
+      error "scan: chain from [dict get $chain in] does not reach [dict get $chain out]"
+    }
+    puts $trace [format "%-14s %-15s %5d flops  %s" [dict get $chain in] [dict get $chain out] $flops $tiles]
+  }
+  close $trace
+}

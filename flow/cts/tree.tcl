@@ -181,6 +181,9 @@ if {[llength $detached] > 0} {
   }
 }
 
+source flow/scan/reorder.tcl
+write_chain_trace $build/reports/${stage}_chains.txt
+
 # CONSTRAINTS AFTER THE TREE
 # The constraints are read again with the tree in place, so that the port
 # budgets follow the mean clock arrival at the registers.

@@ -285,69 +285,7 @@ foreach item $plan {
 puts [format "scan: %d flops stitched, %.0f um between neighbours" $stitched $wire]
 
 # CHAIN TRACE
-# Each chain is followed from its input port through buffers, scan inputs
-# and tile chains, and must reach its own output port.
-proc reached {net} {
-  set loads {}
-  set ports {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach current $nets {
-      foreach bterm [$current getBTerms] {
-        lappend ports [$bterm getName]
-      }
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-          lappend next [[$inst findITerm X] getNet]
-        } else {
-          lappend loads $iterm
-        }
-      }
-    }
-    set nets $next
-  }
-  return [list $loads $ports]
-}
-
-set trace [open $build/reports/${stage}_chains.txt w]
-foreach chain $scan_chains {
-  set net [port_net [dict get $chain in]]
-  set flops 0
-  set tiles {}
-  while {1} {
-    lassign [reached $net] loads ports
-    set next ""
-    foreach iterm $loads {
-      set pin [[$iterm getMTerm] getName]
-      set inst [$iterm getInst]
-      if {$pin eq "SCD"} {
-        set next [[$inst findITerm Q] getNet]
-        incr flops
-        break
-      }
-      if {[dict exists $chain through] && [$inst getName] eq [lindex [dict get $chain through] 0]
-          && $pin eq [lindex [dict get $chain through] 1]} {
-        set next [[$inst findITerm [lindex [dict get $chain through] 2]] getNet]
-        lappend tiles [$inst getName]/$pin
-        break
-      }
-    }
-    if {$next eq ""} {
-      break
-    }
-    set net $next
-  }
-  if {[lsearch -exact $ports [dict get $chain out]] < 0} {
-    error "scan: chain from [dict get $chain in] does not reach [dict get $chain out]"
-  }
-  puts $trace [format "%-14s %-15s %5d flops  %s" [dict get $chain in] [dict get $chain out] $flops $tiles]
-}
-close $trace
+write_chain_trace $build/reports/${stage}_chains.txt
 
 report_stage 1
 save_stage
