@@ -49,6 +49,27 @@ proc read_constraints {} {
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
   reserve_port_hold
+  reserve_macro_hold
+}
+
+# MACRO HOLD RESERVE
+# Repair works to a small hold margin everywhere, and to a larger one at the
+# clock pins that the stage's setting macro_hold_reserve names, as a list of
+# pin pattern and hold uncertainty in ns. That uncertainty replaces the
+# clock's at those pins, so only the paths captured there are padded further.
+# The sign-off runs read the constraints as they are.
+proc reserve_macro_hold {} {
+  if {!$::clock_tree_built || ![info exists ::macro_hold_reserve]} {
+    return
+  }
+  foreach {patterns uncertainty} $::macro_hold_reserve {
+    set pins [get_pins -quiet $patterns]
+    if {[llength $pins] == 0} {
+      error "constraints: no clock pin for the macro hold reserve"
+    }
+    set_clock_uncertainty -hold $uncertainty $pins
+    puts [format "macro hold reserve: %.3f ns of hold uncertainty at %d clock pins" $uncertainty [llength $pins]]
+  }
 }
 
 # PORT HOLD RESERVE

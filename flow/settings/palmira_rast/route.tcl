@@ -9,9 +9,12 @@ set layer_adjustments {
 }
 
 # REPAIR
-# The SRAM inputs need up to 1.0 ns of hold at the slow corner.
+# Repair pads hold to 0.03 ns of margin. The SRAM inputs, which need up to
+# 1.0 ns of hold at the slow corner, are padded to 0.1 ns: their clock pins
+# take 0.12 ns of hold uncertainty in place of the constraints' 0.05 ns.
 set setup_margin 0.05
-set hold_margin  0.1
+set hold_margin  0.03
+set macro_hold_reserve {*u_macro/?_CLK 0.12}
 
 # Outputs on clk are repaired to 0.2 ns more hold than the constraints ask.
 # Their budgets count from the register nearest the mean clock arrival,

@@ -20,4 +20,4 @@ set max_leaf_fanout 6
 
 # REPAIR
 set setup_margin 0.05
-set hold_margin  0.1
+set hold_margin  0.03

@@ -11,7 +11,7 @@ set layer_adjustments {
 
 # REPAIR
 set setup_margin 0.05
-set hold_margin  0.1
+set hold_margin  0.03
 
 # The ECO on the routed wires works to a slew limit under the 1.0 ns of the
 # constraints, and keeps a share of each capacitance limit in hand.
