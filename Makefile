@@ -453,6 +453,7 @@ project-checks:
 	@$(call check_step,ir-sum,python3 scripts/check_ir_sum.py $(CI_OUT)/$(TILE)/report.json $(CI_OUT)/$(TOP)/report.json)
 	@$(call check_step,clock-report,$(MAKE) --no-print-directory clock-report)
 	@$(call check_step,power-groups,$(MAKE) --no-print-directory power-groups)
+	@$(call check_step,hold-buffers,$(MAKE) --no-print-directory hold-buffers)
 	@! grep -qv ' exit 0 ' $(VERDICTS)
 
 # WORST PATHS

@@ -91,3 +91,20 @@ tree-estimate: power-estimate
 	  grep -E '^(PASS|FAIL) tree/' $(POWER_DIR)/$(LEVEL)_$(STAGE)_latency.log \
 	  || echo "FAIL tree/$(LEVEL)_$(STAGE): no verdict"; \
 	  grep -q '^PASS tree/' $(POWER_DIR)/$(LEVEL)_$(STAGE)_latency.log
+
+# HOLD BUFFERS
+# The hold buffers of each routed level, counted by the pin that each one
+# serves, with their area. The bad input is the tile's netlist cut short.
+HOLD_LEF := $(STDCELL_LEF)
+
+.PHONY: hold-buffers hold-buffers-bad
+
+hold-buffers:
+	python3 scripts/hold_buffers.py $(TILE_DIR)/final.v --lef $(HOLD_LEF) --pattern '$(HOLD_PATTERN)'
+	python3 scripts/hold_buffers.py $(TOP_DIR)/final.v --lef $(HOLD_LEF) --pattern '$(HOLD_PATTERN)'
+
+hold-buffers-bad:
+	@mkdir -p $(POWER_DIR)/bad
+	head -c 100000 $(TILE_DIR)/final.v > $(POWER_DIR)/bad/$(TILE).v
+	@! python3 scripts/hold_buffers.py $(POWER_DIR)/bad/$(TILE).v --lef $(HOLD_LEF) --pattern '$(HOLD_PATTERN)'
+	@echo "hold-buffers-bad: the cut netlist stopped the script as expected"
