@@ -192,9 +192,10 @@ Scan
   ``scan_in[i]`` through top flops and through chain i mod 8 of tile
   i / 8 to ``scan_out[i]``, 243 or 244 flops each. Chain 32 shifts on
   ``apb_clk`` through the 150 flops of the APB domain. The lengths are in the
-  stitch reports (``build/palmira_rast/reports/6_scan_stitch_chains.txt``)
-  and are checked by ``make scan-check``, which shifts a random sequence
-  through every chain of the stitched netlists.
+  chain reports of the clock tree stage, where the chains take their last
+  order (``build/palmira_rast/reports/9_cts_chains.txt``), and are checked
+  by ``make scan-check``, which shifts a random sequence through every chain
+  of the netlists of that stage.
 - ``scan_en`` selects shift and opens every clock gate through its test
   enable; ``test_mode`` bypasses both reset synchronizers. Both are 0 in functional
   operation and 1 while the chains shift.

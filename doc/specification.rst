@@ -777,7 +777,10 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop. Scan flops are swapped after the floorplan and
-stitched by location after the first global placement, at both levels. Each
+stitched by location after the first global placement, at both levels. Once
+the clock tree is built, the flops between the fixed ends of each chain are
+regrouped by the clock net that reaches them, so that most neighbours on a
+chain share a leaf of the tree. Each
 tile has eight chains (``scan_in[7:0]`` on its west edge, ``scan_out[7:0]`` on
 its east edge). At the top, chains 0 to 31 are in the ``clk`` domain and chain
 8 k + i passes through chain i of tile k, and chain 32 holds the ``apb_clk``
