@@ -15,7 +15,10 @@ if {$port_buffer ne ""} {
 # cells behind each reset source are taken out, and its pins are joined
 # again by trees of clusters, built from the flops up with a buffer at the
 # centre of each cluster. Pins that the old cells reached inverted hang on
-# a tree of their own behind one inverter.
+# a tree of their own behind one inverter. That inverter, and the reset pins
+# of hardened blocks, whose own trees take the rest of the reset's share,
+# hang on the strong buffer beside the source, so that the source's small
+# cell drives no long wire and a block's pin waits for no cluster of flops.
 proc reset_cone {net inverted} {
   set cells {}
   set sinks [dict create 0 {} 1 {}]
@@ -89,12 +92,25 @@ foreach {root cells sinks} $reset_sources {
       odb::dbNet_destroy $net
     }
   }
-  lassign [fanout_tree $root [dict get $sinks 0] reset_tree_$tree_index] added levels
+  set flops {}
+  set blocks {}
+  foreach iterm [dict get $sinks 0] {
+    if {[is_macro [$iterm getInst]]} {
+      lappend blocks $iterm
+    } else {
+      lappend flops $iterm
+    }
+  }
+  lassign [fanout_tree $root $flops reset_tree_$tree_index] added levels
+  set strong [[block] findNet reset_tree_${tree_index}_root_net]
+  foreach iterm $blocks {
+    $iterm connect $strong
+  }
   set inverted [llength [dict get $sinks 1]]
   if {$inverted > 0} {
     set inverter [odb::dbInst_create [block] [[ord::get_db] findMaster $reset_tree_inverter] reset_tree_${tree_index}_inverter]
     set net [odb::dbNet_create [block] reset_tree_${tree_index}_inverted]
-    [$inverter findITerm A] connect $root
+    [$inverter findITerm A] connect $strong
     [$inverter findITerm Y] connect $net
     $inverter setLocation {*}[centre [dict get $sinks 1]]
     $inverter setPlacementStatus PLACED
