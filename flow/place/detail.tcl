@@ -17,8 +17,9 @@ if {$port_buffer ne ""} {
 # centre of each cluster. Pins that the old cells reached inverted hang on
 # a tree of their own behind one inverter. That inverter, and the reset pins
 # of hardened blocks, whose own trees take the rest of the reset's share,
-# hang on the strong buffer beside the source, so that the source's small
-# cell drives no long wire and a block's pin waits for no cluster of flops.
+# hang on a second strong buffer beside the source, so that the source's
+# small cell drives no long wire and a block's pin waits for no cluster of
+# flops.
 proc reset_cone {net inverted} {
   set cells {}
   set sinks [dict create 0 {} 1 {}]
@@ -102,11 +103,21 @@ foreach {root cells sinks} $reset_sources {
     }
   }
   lassign [fanout_tree $root $flops reset_tree_$tree_index] added levels
-  set strong [[block] findNet reset_tree_${tree_index}_root_net]
+  set inverted [llength [dict get $sinks 1]]
+  if {[llength $blocks] > 0 || $inverted > 0} {
+    set branch [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $tree_buffers end]] \
+      reset_tree_${tree_index}_branch]
+    set strong [odb::dbNet_create [block] reset_tree_${tree_index}_branch_net]
+    [$branch findITerm A] connect $root
+    [$branch findITerm X] connect $strong
+    $branch setLocation {*}[centre [list [driver_pin $root]]]
+    $branch setPlacementStatus PLACED
+    lappend tree_cells $branch
+    incr added
+  }
   foreach iterm $blocks {
     $iterm connect $strong
   }
-  set inverted [llength [dict get $sinks 1]]
   if {$inverted > 0} {
     set inverter [odb::dbInst_create [block] [[ord::get_db] findMaster $reset_tree_inverter] reset_tree_${tree_index}_inverter]
     set net [odb::dbNet_create [block] reset_tree_${tree_index}_inverted]
