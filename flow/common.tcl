@@ -153,11 +153,10 @@ proc dbu {microns} {
 
 # CLUSTERS
 # Pins are split in halves across the longer side of their box until each
-# part holds at most limit pins, for clock gate copies and reset trees.
-proc clusters {iterms limit} {
-  if {[llength $iterms] <= $limit} {
-    return [list $iterms]
-  }
+# part holds at most limit pins, for clock gate copies and reset trees. With
+# a span in um, a part whose box is wider and taller than that together is
+# split further.
+proc clusters {iterms limit {span 0}} {
   set points {}
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found x y
@@ -165,14 +164,24 @@ proc clusters {iterms limit} {
   }
   set xs [lsort -real [lmap point $points {lindex $point 0}]]
   set ys [lsort -real [lmap point $points {lindex $point 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 2}]
-  set half [expr {int(ceil([llength $sorted] / double($limit)) / 2) * $limit}]
-  if {$half == 0} {
-    set half $limit
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set wide [expr {$span > 0 && [llength $iterms] > 1 && $width + $height > [dbu $span]}]
+  if {[llength $iterms] <= $limit && !$wide} {
+    return [list $iterms]
   }
-  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-            [clusters [lrange $sorted $half end] $limit]]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 2}]
+  if {[llength $iterms] <= $limit} {
+    set half [expr {([llength $sorted] + 1) / 2}]
+  } else {
+    set half [expr {int(ceil([llength $sorted] / double($limit)) / 2) * $limit}]
+    if {$half == 0} {
+      set half $limit
+    }
+  }
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+            [clusters [lrange $sorted $half end] $limit $span]]
 }
 
 proc centre {iterms} {

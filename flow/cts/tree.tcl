@@ -23,7 +23,7 @@ foreach gate [[block] getInsts] {
       lappend sinks $iterm
     }
   }
-  set clusters [clusters $sinks $clock_gate_sinks]
+  set clusters [clusters $sinks $clock_gate_sinks $clock_gate_span]
   set first 1
   set index 0
   set enables {}
