@@ -38,9 +38,30 @@ foreach inst [[block] getInsts] {
   dict set old_cells [$inst getName] [[$inst getMaster] getName]
 }
 
+# CLOCK EDGES
+# The router may lead a leaf of the tree round a crowded place, and a
+# register at the far end of such a wire then sees a slow clock edge (top-ah:
+# 196 ps at the typical corner against sign-off's 150 ps, where the other
+# pins of that net read 140 ps). A register clock pin slower than the aim
+# here gets a buffer of its own beside it, which the leaf's wire then drives
+# in its place.
+global_route -start_incremental
+set clock_buffers 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_slew_aim} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  incr clock_buffers
+  insert_buffer -buffer_cell $clock_pin_buffer -load_pins [list $pin] \
+    -location [list [microns $x] [microns $y]] -buffer_name clock_edge_$clock_buffers \
+    -net_name clock_edge_${clock_buffers}_net
+}
+puts "eco: $clock_buffers register clock pins slower than $clock_slew_aim ns get a buffer"
+
 # REPAIR
 # Slews, loads, setup and hold are mended on the extracted wires.
-global_route -start_incremental
 repair_design_all $case_ports -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -33,6 +33,11 @@ set port_hold_reserve {clk {rec_ready bmp_valid bmp_last bmp_data[*]} 0.2}
 set eco_max_transition 0.75   ;# ns
 set cap_margin         10     ;# percent
 
+# Sign-off holds every register clock pin to 150 ps at the typical corner,
+# which reads as some 0.2 ns at the slow corner on these wires.
+set clock_slew_aim   0.17          ;# ns
+set clock_pin_buffer sg13g2_buf_4
+
 # Ports held by the functional mode's case analysis, and their values. Their
 # nets are repaired with the case analysis lifted.
 set case_ports {scan_en 0 test_mode 0}
