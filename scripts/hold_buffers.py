@@ -10,6 +10,7 @@ INSTANCE = re.compile(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', re.S | re.M)
 CONNECTION = re.compile(r'\.(\w+)\(\s*([^()]*?)\s*\)')
 DECLARATION = ('module', 'input', 'output', 'inout', 'wire', 'assign')
 OUTPUTS = {'X', 'Y', 'Q', 'Q_N', 'GCLK', 'Z'}
+PASSING = re.compile(r'sg13g2_(buf|dlygate)')
 
 
 def fail(text):
@@ -77,8 +78,8 @@ def main():
     for cell, width, height in re.findall(r'MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', lef, re.S):
         area[cell] = float(width) * float(height)
 
-    # Each buffer is counted once, at the first pin past the hold buffers
-    # that its output reaches.
+    # Each buffer is counted once, at the first pin past the hold buffers,
+    # other buffers and delay cells that its output reaches.
     by_kind = collections.Counter()
     by_unit = collections.Counter()
     cells = collections.Counter()
@@ -95,8 +96,9 @@ def main():
                 continue
             seen.add(net)
             for load, pin in loads.get(net, []):
-                if hold.match(load.lstrip('\\')):
-                    nets.append(output_net[load])
+                if hold.match(load.lstrip('\\')) or PASSING.match(masters[load]):
+                    if load in output_net:
+                        nets.append(output_net[load])
                 else:
                     end = (load, pin)
                     break
