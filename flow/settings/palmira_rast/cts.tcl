@@ -1,12 +1,13 @@
 # TREE
 # Clock gates are copied so that each copy clocks up to eight registers, the
-# fanout limit, that lie within 200 um in width and height together, and the
-# builder puts one buffer behind each copy. Copies of four took more power
-# than the gating saved, and a copy of eight registers spread over 685 um
-# got a subtree of two levels (runs/clock-power.rst).
+# fanout limit, that lie together, and the builder puts one buffer behind
+# each copy. Copies of four took more power than the gating saved. The
+# tile's limit on a copy's span is not set here: with it, 943 copies in
+# place of 868 took the top's tree 0.6 ns later on the same placement
+# (runs/clock-power.rst).
 set clock_gate_master sg13g2_slgcp_1
 set clock_gate_sinks  8
-set clock_gate_span   200.0   ;# um
+set clock_gate_span   0   ;# um, no limit
 
 # The enable tree's bottom buffers each drive up to eight copies spread over
 # some 64 registers, so the smallest is a buf_8. In test mode rst_n runs
