@@ -2,29 +2,29 @@ name,figure,value
 palmira_rast,bench_curved_segments_per_cycle,0.9969
 palmira_rast,bench_cycles,9950
 palmira_rast,bench_segments_per_cycle,0.9874
-palmira_rast,cell_area_um2,905765
+palmira_rast,cell_area_um2,861655
 palmira_rast,core_area_um2,6.81557e+06
 palmira_rast,die_area_um2,6.8483e+06
 palmira_rast,excepted_endpoints,1438
 palmira_rast,exceptions,27
-palmira_rast,hold_slack_ns,0.098124
+palmira_rast,hold_slack_ns,0.086434
 palmira_rast,max_delays_ns,10.342
 palmira_rast,period_ns,7.142
-palmira_rast,power_mw,154.078
-palmira_rast,setup_slack_ns,0.305294
-palmira_rast,synth_cells,27761
-palmira_rast,timed_endpoints,38968
-palmira_rast,wire_length_um,2.67338e+06
-raster_tile,cell_area_um2,595773
+palmira_rast,power_mw,138.9
+palmira_rast,setup_slack_ns,0.334434
+palmira_rast,synth_cells,27769
+palmira_rast,timed_endpoints,37288
+palmira_rast,wire_length_um,2.60753e+06
+raster_tile,cell_area_um2,578218
 raster_tile,core_area_um2,905150
 raster_tile,die_area_um2,917030
-raster_tile,excepted_endpoints,2320
+raster_tile,excepted_endpoints,2096
 raster_tile,exceptions,6
-raster_tile,hold_slack_ns,0.139956
+raster_tile,hold_slack_ns,0.131699
 raster_tile,max_delays_ns,3
 raster_tile,period_ns,7.142
-raster_tile,power_mw,23.4122
-raster_tile,setup_slack_ns,0.120598
+raster_tile,power_mw,20.7626
+raster_tile,setup_slack_ns,0.090143
 raster_tile,synth_cells,35911
-raster_tile,timed_endpoints,17268
-raster_tile,wire_length_um,1.47641e+06
+raster_tile,timed_endpoints,16634
+raster_tile,wire_length_um,1.46693e+06
