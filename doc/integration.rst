@@ -6,7 +6,8 @@ channel, four copies on the chip. These notes give what the chip needs to
 place, connect, time and test them. Ports, registers and outcomes are in
 the interface description, and the arithmetic, resets and floorplan in the
 specification. Figures name the run that made them (``runs/README.rst``):
-tile-l and top-ae, the whole sign-off runs of commit 8fd3264.
+tile-q and top-aj, the whole sign-off runs of the layouts of release 1.1
+(commit 5d2abad).
 
 Views
 -----
@@ -27,34 +28,34 @@ netlists with their parasitics, within 30 ps).
    * - ``palmira_rast.gds``
      - the top's final GDS, with the tiles' layout merged in and the nine
        SRAMs as the kit's own cells (``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-     - top-ae (tile-l inside)
+     - top-aj (tile-q inside)
    * - ``palmira_rast.lef``
      - abstract of the routed top: outline, signal pins, supply pins,
        obstructions by layer
-     - top-ae
+     - top-aj
    * - ``palmira_rast.v``, ``palmira_rast.pg.v``, ``raster_tile.v``,
        ``raster_tile.pg.v``
      - final netlists of both levels, without and with supply connections;
        the top instantiates ``raster_tile`` four times
-     - top-ae, tile-l
+     - top-aj, tile-q
    * - ``palmira_rast_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views, each written in a session with that corner alone,
        from constraints without driving cells or derates, with the tiles'
        views written the same way
-     - top-ae, tile-l
+     - top-aj, tile-q
    * - ``palmira_rast_CORNER.spef``, ``raster_tile_CORNER.spef``
      - the sign-off runs' extractions of each level at each corner
-     - top-ae, tile-l
+     - top-aj, tile-q
    * - ``palmira_rast.func.sdc``, ``palmira_rast.shift.sdc``
      - the constraints of each mode, with the port budgets written out as
        numbers against the ``clk`` and ``apb_clk`` pins
-     - top-ae
+     - top-aj
    * - Clone record
      - ``runs/raster_tile-row-clones-routed.rst``,
        ``runs/palmira_rast-row-clones-routed.rst`` (every row-setup
        candidate with its routed slack), beside the clone stage's own
        records ``runs/*-row-clones.rst``
-     - tile-l, top-ae (``make clone-record``)
+     - tile-q, top-aj (``make clone-record``)
 
 Outline and pins
 ----------------
@@ -90,7 +91,7 @@ Supply and grid
   macro. The chip may route over the macro only on TopMetal2, level, in
   the 24 um gaps between the straps.
 - Static IR drop inside the macro, on the sustained workload's power, fed
-  from the TopMetal2 straps: VDD 0.066% in the tile and 0.081% in the top, 0.147% in all; VSS 0.054% and 0.065%, 0.118% in all (top-ae, tile-l,
+  from the TopMetal2 straps: VDD 0.058% in the tile and 0.072% in the top, 0.130% in all; VSS 0.044% and 0.058%, 0.101% in all (top-aj, tile-q,
   ``scripts/check_ir_sum.py``). The specification gives each level 1.5% of
   the supply and each rail 3% in all, so the chip's grid has 3% less the
   macro's own drop for the path from its supply to the straps.
@@ -101,8 +102,8 @@ Clocks
 - ``clk`` at 140 MHz (7.142 ns) and ``apb_clk`` at 50 MHz are
   asynchronous to each other. Both run at 25 MHz in scan shift.
 - Latency from the macro's ``clk`` pin, the midpoint of early and late
-  arrival, from the final trees (``make clock-report`` on top-ae and
-  tile-l):
+  arrival, from the final trees (``make clock-report`` on top-aj and
+  tile-q):
 
   .. list-table::
      :header-rows: 1
@@ -111,17 +112,17 @@ Clocks
        - Slow corner: least, mean, most
        - Fast corner: least, mean, most
      * - ``clk``, every register, tile registers included
-       - 2.687, 2.836, 2.942 ns
-       - 1.190, 1.274, 1.339 ns
+       - 2.693, 2.799, 2.889 ns
+       - 1.167, 1.267, 1.316 ns
      * - ``clk``, the top's own registers
-       - 2.687, 2.792, 2.904 ns
-       - 1.190, 1.221, 1.252 ns
+       - 2.693, 2.762, 2.889 ns
+       - 1.167, 1.214, 1.291 ns
      * - ``clk`` pins of the four tiles
-       - 1.369 to 1.393 ns
-       - 0.621 to 0.639 ns
+       - 1.342 to 1.343 ns
+       - 0.620 to 0.621 ns
      * - ``apb_clk``, every register
-       - 0.461, 0.465, 0.469 ns
-       - 0.195, 0.199, 0.203 ns
+       - 0.410, 0.414, 0.419 ns
+       - 0.182, 0.185, 0.189 ns
 
 - The Liberty views give the ``clk`` and ``apb_clk`` pins their insertion
   delay and every port arc counted from the pin, so the chip's tree takes
@@ -163,9 +164,10 @@ appear as setup, hold and clock-to-output arcs from the clock pin:
      - 12 ns of the 40 ns period
 
 Every input has a hold budget of 0 ns against the same reference. The
-top's own sign-off run meets them with setup slack +0.305 ns and hold
-slack +0.098 ns at the worst corner (top-ae), and flat timing of
-both levels as one design with setup slack +0.223 ns and hold slack +0.080 ns at the worst mode and corner (``make flat-timing`` on tile-l and top-ae).
+top's own sign-off run meets them with setup slack +0.334 ns and hold
+slack +0.086 ns at the worst corner (top-aj), and flat timing of both
+levels as one design with setup slack +0.108 ns and hold slack +0.068 ns
+at the worst mode and corner (``make flat-timing`` on tile-q and top-aj).
 
 Resets
 ------
@@ -207,9 +209,12 @@ Power
 -----
 
 On the sustained workload (``+test=workload`` of the bench, stripe tiles
-covered once), the sign-off power check gives 154.1 mW for the macro with its four tiles at the typical corner (top-ae;
-23.4 mW of it for each tile, tile-l). Activity comes from a simulation
-without cell delays, so glitch power is left out.
+covered once), the sign-off power check gives 138.9 mW for the macro with
+its four tiles at the typical corner (top-aj; 20.8 mW of it for each tile,
+tile-q). Of the top's own 55.9 mW, the clock network takes 23.7 mW, 9.0 mW
+of it in the registers' clock pins, and the nine SRAMs 21.4 mW
+(``make power-groups``, ``runs/clock-power.rst``). Activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 Software
 --------

@@ -518,6 +518,105 @@ Runs
      - 46,697
      - 905,765
      - 44.1 %
+   * - tile-n
+     - routed ECO
+     - +0.363
+     - 0
+     - +0.136
+     - 11
+     - 0
+     - 0
+     - 40,531
+     - 579,577
+     - 64.0 %
+   * - top-af
+     - routed ECO
+     - +0.481
+     - 0
+     - +0.100
+     - 1,210
+     - 0
+     - 0
+     - 45,998
+     - 872,676
+     - 42.5 %
+   * - tile-o
+     - routed ECO
+     - +0.397
+     - 0
+     - +0.095
+     - 10
+     - 0
+     - 0
+     - 40,337
+     - 579,011
+     - 64.0 %
+   * - top-ag
+     - routed ECO
+     - +0.240
+     - 0
+     - +0.066
+     - 2,393
+     - 0
+     - 0
+     - 43,159
+     - 855,185
+     - 41.6 %
+   * - tile-p
+     - routed ECO
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - 40,231
+     - 576,965
+     - not kept
+   * - top-ah
+     - routed ECO
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - 43,656
+     - not kept
+     - not kept
+   * - tile-q
+     - routed ECO
+     - +0.337
+     - 0
+     - +0.105
+     - 14
+     - 0
+     - 0
+     - 40,257
+     - 578,218
+     - 63.9 %
+   * - top-ai
+     - routed ECO
+     - +0.280
+     - 0
+     - +0.075
+     - not kept
+     - 0
+     - 0
+     - 44,972
+     - 865,561
+     - not kept
+   * - top-aj
+     - routed ECO
+     - +0.193
+     - 0
+     - +0.052
+     - 613
+     - 0
+     - 0
+     - 43,900
+     - 861,655
+     - 41.9 %
 
 The tile's die was 2,498.40 x 363.94 um in tile-a, 2,487.36 x 363.94 um
 in tile-b to tile-d, 2,057.28 x 440.00 um in tile-e and 2,084.16 x
@@ -544,6 +643,19 @@ tile-d900 (trunk buffers 900 um apart), tile-m16, tile-m20 and tile-lr12
 stopped sign-off run), top-ae3 (repeater chains around macros, no hold
 reserve), top-ae4 and top-ae5 (a hold reserve of 0.1 and 0.3 ns with the
 wrong sign) and top-ae6, the layout of top-ae (``flat-timing.rst``).
+
+Tile-n to tile-q and top-af to top-aj redesign the clock gate copies, the
+enable and reset trees, the scan order and the hold margins for power
+(``clock-power.rst``). Tile-q and top-aj are the layouts of release 1.1.
+Tile-p and top-ah were overwritten by the next run before their flow
+reports were copied, so only their sign-off figures are kept. Trials in
+scratch folders at the clock tree stage, whose figures are not those of
+the flow's settings: tile-g8, tile-g16, tile-direct4, -6 and -8,
+tile-trunk, tile-inv8, tile-inv4, tile-mix8 and tile-g8d900 on the tile-l
+placement, tile-skew05 and tile-notiming on the tile-n placement, span
+limits of 60 to 500 um on the tile-p placement, and the top without and
+with a span limit or a leaf diameter on the top-ai placement
+(``clock-power.rst``).
 
 RTL freeze
 ----------
@@ -699,6 +811,11 @@ Records
   limits the tile's latency (tile-k, tile-l, top-ad, top-ae).
 - ``raster_tile-row-clones-routed.rst``, ``palmira_rast-row-clones-routed.rst``:
   every row-setup candidate with its routed slack (tile-l, top-ae).
+- ``clock-power.rst``: power by group, the gate copies, trees and scan
+  order designed for power, the hold buffers at the top and what limits
+  the tile's latency (tile-l to tile-q, top-ae to top-aj).
+- ``release-1.1.rst``: the release runs of release 1.1 from a clean
+  checkout (tile-rel11, top-rel11) and the hand-off read-back.
 
 make signoff
 ------------

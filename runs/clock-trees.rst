@@ -172,3 +172,7 @@ to the tile registers, which meets its 3.5 ns aim with 2.631 ns, would stay
 about the same. That move changes the tile's pin map and both floorplans
 and was not made. The tile's 1.5 ns aim stays open in ``signoff/pending``
 at 1.568 ns.
+
+Release 1.1 replaces the copies of four with copies of eight and redesigns
+the enable and reset trees around them; its trees, their power and the
+trials on the tile's latency are in ``clock-power.rst``.
