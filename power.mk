@@ -108,3 +108,14 @@ hold-buffers-bad:
 	head -c 100000 $(TILE_DIR)/final.v > $(POWER_DIR)/bad/$(TILE).v
 	@! python3 scripts/hold_buffers.py $(POWER_DIR)/bad/$(TILE).v --lef $(HOLD_LEF) --pattern '$(HOLD_PATTERN)'
 	@echo "hold-buffers-bad: the cut netlist stopped the script as expected"
+
+# Bad input for the tree estimate: the tile's stage asked for a clock that
+# reaches none of its registers, on which the script must stop.
+.PHONY: tree-estimate-bad
+tree-estimate-bad:
+	@mkdir -p $(POWER_DIR)/bad
+	@! LABEL=bad LIBERTY="$(tree_latency_libs_tile)" MACRO_LEFS= DATABASE=$(TILE_DIR)/$(STAGE).odb \
+	  SDC_FILE=constraints/$(TILE).func.sdc CLOCK=apb_clk \
+	  $(PLACE_ROUTE) scripts/tree_latency.tcl > $(POWER_DIR)/bad/tree_latency.log 2>&1
+	@grep -q '^FAIL tree/bad: no register on apb_clk' $(POWER_DIR)/bad/tree_latency.log
+	@echo "tree-estimate-bad: the script stopped on a clock without registers as expected"

@@ -35,7 +35,8 @@ read 23.465 mW against the routed 23.412 mW.
 the stage's placement (``scripts/tree_latency.tcl``). It read 1.660 ns at
 the slowest register of the release-1.0 tile, which the routed tile reads
 as 1.568 ns, and the offset stayed within 0.09 to 0.12 ns in the runs
-below.
+below. It stops on a clock that reaches no register (``make
+tree-estimate-bad``) and on a missing input.
 
 Where the power of release 1.0 goes
 -----------------------------------
