@@ -17,7 +17,11 @@ top and tile databases after ``make signoff``; ``make handoff-check`` reads
 them back in fresh sessions (LEF and Liberty together, one instance of the
 macro, 351 signal pins against the port table of the interface description,
 and every port arc of each Liberty view against flat timing of the hand-off
-netlists with their parasitics, within 30 ps).
+netlists with their parasitics, within 30 ps). In release 1.1 the four arcs
+of ``scan_out[0]`` miss that tolerance, up to 41 ps early in the slow view
+against flat timing, and every other arc lies within 4.6 ps
+(``runs/release-1.1.rst``). That port keeps 12 ns of the 40 ns shift
+period.
 
 .. list-table::
    :header-rows: 1
