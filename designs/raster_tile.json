@@ -17,7 +17,7 @@
     "files": ["tb/raster_tile_tb.sv"],
     "inc": [],
     "data": ["tests/cases/tile"],
-    "plusargs": [""]
+    "plusargs": ["", "+test=mid_reset +seed=2", "+test=release", "+test=test_mode"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rast_model.py",

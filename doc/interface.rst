@@ -231,6 +231,13 @@ the clocks, and together with the other. Both clocks must run during a reset.
 The state after each is described in the specification (section *Clocks,
 resets and modes*).
 
+Each raster tile also has a contract of its own at its ports for the cycles
+after its reset, with and without ``test_mode``, and the tile's testbench
+checks it (specification, section *Tile ports*). The tile's synchronizer
+adds its own cycles to the release of ``rst_n``, but these are not seen at
+the block's ports, because the feeder sends no command before the buffer
+clear has finished.
+
 Status and events
 -----------------
 

@@ -124,6 +124,10 @@ synchronizes ``rst_n`` again at its own edge, so that reset removal is timed
 locally. With ``test_mode`` at 1 every reset synchronizer is bypassed and the
 reset follows its port, so that scan controls it.
 
+A tile's own synchronizer releases the tile two ``clk`` edges after the
+tile's ``rst_n`` rises, or at once in test mode. What the tile does with a
+command in that time is given with its ports (section *Tile ports*).
+
 Reset of ``clk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -562,6 +566,47 @@ Every input is registered in stage 1 and every output comes from the stage 14
 register. Outside the tile, each port path is budgeted at 60% of the period
 (4.285 ns), which leaves 2.857 ns less setup, clock-to-output and uncertainty
 inside.
+
+``rst_n`` is asserted asynchronously. It clears every pipeline valid bit at
+once, so every command in flight is lost and ``dose_valid`` is 0 until a new
+command has passed all 14 stages. It also sets every dose-table entry to 0x80
+and every held sum to 0. The release is counted in ``clk`` edges after
+``rst_n`` rises, where edge 1 is the first edge at which ``rst_n`` meets the
+recovery time of the tile's flops. A command is one with ``row_valid`` at 1
+at an edge, and the edge takes it or ignores it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after the release
+     - ``test_mode`` 0
+     - ``test_mode`` 1
+   * - 1 and 2
+     - ignored
+     - taken
+   * - 3 and later
+     - taken
+     - taken
+
+A command is also ignored while ``rst_n`` is low. An ignored command leaves
+no trace. It gives no result, a table write leaves its entry at 0x80 and a
+command with ``row_hold`` leaves the held sums at 0. A table write that
+arrives in an ignored cycle is therefore lost and must be sent again. A
+taken command gives its result 14 edges later, as in normal operation, so
+in functional mode ``dose_valid`` rises after edge 16 at the earliest.
+
+The stage 1 registers follow ``row_valid`` alone and may load a command in
+edges 1 and 2, but the stage 1 valid comes out of reset only at edge 3, so
+such a command goes no further. ``rst_n`` is asynchronous to the tile's clock
+in functional mode. If it rises within the recovery time of an edge, that
+edge may count as edge 1 or not, so the first command is taken at the third
+or the fourth edge after the rise.
+
+With ``test_mode`` at 1 the synchronizer passes ``rst_n`` straight to the
+flops, so that scan controls the reset while the chains shift. In capture
+(``scan_en`` at 0) the tile then works as in functional mode, but takes a
+command from edge 1. The test-mode reset path is timed to meet recovery at
+that edge (section *Reset paths in test mode*).
 
 The RTL keeps ``LANES`` as a parameter (default 4) for trial synthesis. The
 top instantiates it with no override.

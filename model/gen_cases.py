@@ -1110,8 +1110,9 @@ def tile_commands(rng):
             put(any_segment(hold=int(rng.random() < 0.3), add=int(rng.random() < 0.3)), gap)
     stripe_end(gap=0)
 
-    # threshold vectors, from a generator of their own
+    # threshold vectors, and right edges just past boundary 1, each from a generator of its own
     items.extend(threshold_tile_commands())
+    items.extend(past_boundary_commands())
     return items
 
 
@@ -1745,6 +1746,54 @@ def threshold_tile_commands():
             tile_command.tag = THRESHOLD_TAG
             items.append((tile_command, rng.choice([0, 0, 0, 1, 2]), 0))
     items.extend((command, 0, 0) for command in held_sum_commands(rng))
+    return items
+
+
+# EDGE JUST PAST A BOUNDARY
+# A falling right edge that starts 1 to 8 units right of boundary 1 crosses it
+# in the first rows of the command, and G(1) is the triangle below the
+# crossing. Taken as an edge that lies left of the boundary, the same edge
+# would give the trapezoid term h 2^16 - HF, whose rounding differs by a unit
+# or two, so the tile vectors hold one command for each such intercept. A
+# vertical left edge in lane 0 moves that lane in steps of one unit at h = 64
+# and puts it on a rounding threshold or one unit below, whichever side the
+# other G(1) would cross.
+
+PAST_BOUNDARY_SEED = 43
+PAST_BOUNDARY_HEIGHT = 64
+PAST_BOUNDARY_SLOPES = (-1, -5, -3000, -5461, -12288, -16384, -30000, -32767)
+
+
+def past_boundary_commands():
+    """(command, gap, reset) items for the end of the tile vectors."""
+    rng = random.Random(PAST_BOUNDARY_SEED)
+    height = PAST_BOUNDARY_HEIGHT
+    row_height = height << 16
+    items = []
+    for excess, slope in zip(range(1, 9), PAST_BOUNDARY_SLOPES):
+        right = rm.ONE + excess
+        bottom = right + slope * height
+        inverse, shift = rm.inverse_slope(slope)
+        triangle = rm.boundary_areas(right, slope, height, inverse, shift)[1]
+        trapezoid = row_height - ((height * (right + bottom)) >> 7)
+        assert bottom < rm.ONE and triangle != trapezoid, (excess, slope)
+
+        # lane 0 is P_L(0) - G_R(1) + 20, with P_L(0) = h 2^16 - L at h = 64
+        below = 1 if trapezoid < triangle else 0
+        while True:
+            code = rng.randint(1, 63)
+            target = (code << 16) + (1 << 15) - below
+            left = row_height - triangle + rm.COVERAGE_OFFSET - target
+            if 0 <= left < bottom:
+                break
+        command = rm.TileCommand(
+            kind=rm.COMMAND_SEGMENT, bank=rng.randint(0, 1), addr=rng.randint(0, 255),
+            tag=THRESHOLD_TAG, height=height, left_offset=left, right_offset=right,
+            right_slope=slope, right_inverse=inverse, right_shift=shift)
+        lane = rm.lane_coverage(command)[0]
+        assert lane == target
+        assert rm.coverage_code(lane) != rm.coverage_code(lane + triangle - trapezoid)
+        items.append((command, rng.choice([0, 0, 1]), 0))
     return items
 
 
