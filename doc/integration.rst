@@ -208,6 +208,10 @@ Scan
 - Shift runs at 25 MHz on both clocks, with the port budgets above.
 - Every chain stays in one clock domain and ends on no synchronizer's
   first stage.
+- Each ``scan_out`` port is driven through a buffer of its own beside the
+  chain's last flop. Where that flop also drives a tile pin, the tile pin
+  hangs on a second buffer beside it, so the scan-out arcs of the timing
+  views do not depend on how a tile's input load is modelled.
 
 Power
 -----

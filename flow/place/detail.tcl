@@ -176,6 +176,16 @@ foreach bterm [[block] getBTerms] {
 }
 puts "port repeaters: $port_repeaters on the ways to [llength [[block] getBTerms]] ports; $ways_around chains of this stage led around a macro"
 
+# Output branches that the level's setting names are kept from here on with
+# the repeaters, so that repair cannot merge them into functional nets.
+if {[info exists kept_branches]} {
+  foreach inst [[block] getInsts] {
+    if {[string match $kept_branches [$inst getName]]} {
+      lappend tree_cells $inst
+    }
+  }
+}
+
 keep_tree_cells
 detailed_placement
 

@@ -225,13 +225,45 @@ proc drive_net {net source} {
       }
     }
   }
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_1] scan_out_buffer_$::buffers]
-  incr ::buffers
+  set kept [info exists ::scan_out_branch]
+  set master [expr {$kept ? $::scan_out_branch : "sg13g2_buf_1"}]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] scan_out_buffer_$::buffers]
   lassign [[$source getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [$source getNet]
   [$buffer findITerm X] connect $net
+  incr ::buffers
+  if {!$kept} {
+    return
+  }
+
+  # Where the level's setting asks for it, pins of tiles and SRAMs on the
+  # last flop move behind a buffer of their own beside it, which repair
+  # leaves in place. Repair had hung the port path of scan_out[0] on the
+  # buffer of a tile pin in release 1.1. The tile's timing view gives that
+  # pin's load as one lumped capacitance and flat timing as the tile's own
+  # wire, so the top's view of the port arc was 41 ps off flat timing.
+  set block_pins {}
+  foreach iterm [[$source getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_macro [$iterm getInst]]} {
+      lappend block_pins $iterm
+    }
+  }
+  if {[llength $block_pins] > 0} {
+    set split [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_end_split] scan_end_split_$::buffers]
+    set split_net [odb::dbNet_create [block] scan_end_split_net_$::buffers]
+    $split setLocation $x $y
+    $split setPlacementStatus PLACED
+    [$split findITerm A] connect [$source getNet]
+    [$split findITerm X] connect $split_net
+    foreach iterm $block_pins {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $split setDoNotTouch 1
+    incr ::split_ends
+  }
 }
 
 proc link {source_net flops} {
@@ -252,6 +284,7 @@ proc link {source_net flops} {
 }
 
 set buffers 0
+set split_ends 0
 set stitched 0
 set wire 0.0
 foreach item $plan {
@@ -282,7 +315,8 @@ foreach item $plan {
   puts [format "scan: chain %-14s %5d flops before, %5d after" [dict get $chain in] \
     [llength $before] [llength $after]]
 }
-puts [format "scan: %d flops stitched, %.0f um between neighbours" $stitched $wire]
+puts [format "scan: %d flops stitched, %.0f um between neighbours, %d chain ends split from block pins" \
+  $stitched $wire $split_ends]
 
 # CHAIN TRACE
 write_chain_trace $build/reports/${stage}_chains.txt

@@ -19,3 +19,7 @@ set block_power {raster_tile 0.141}
 set reset_pins          {RESET_B}
 set reset_tree_least    32
 set reset_tree_inverter sg13g2_inv_4
+
+# The scan outputs' own buffers beside the chains' last flops, kept from the
+# port repeaters on.
+set kept_branches scan_out_buffer_*

@@ -15,3 +15,10 @@ lappend scan_chains [dict create in scan_in\[32\] out scan_out\[32\] clock apb_c
 # ORDER
 set scan_column 40.0             ;# um, width of one serpentine column
 set sync_first_stage {*.meta$*}  ;# first flop of every synchronizer wrapper
+
+# CHAIN ENDS
+# Each scan output gets a buffer of its own beside the chain's last flop, and
+# block pins on that flop hang on a second buffer, so that the port's arc
+# does not follow a tile pin's load.
+set scan_out_branch sg13g2_buf_2
+set scan_end_split  sg13g2_buf_4
