@@ -186,3 +186,19 @@ clone-record:
 clone-record-bad: $(FLAT_BAD_SPEF)
 	@mkdir -p $(HANDOFF)/logs
 	@$(call clone_record_run,$(TILE),bad,$(HANDOFF)/logs/bad-row-clones-routed.rst,SPEF=$(FLAT_BAD_SPEF),_bad)
+
+# PORT PATH
+# The worst setup path to one output port, timed on the tiles' views and
+# flat, for a run record: make port-path PORT='scan_out[0]' CORNER=slow.
+PORT_PATH_DIR := $(HANDOFF)/path
+
+.PHONY: port-path
+port-path:
+	@mkdir -p $(PORT_PATH_DIR)
+	@for part in views flat; do \
+	  PART=$$part HANDOFF_DIR=$(HANDOFF) CORNER=$(CORNER) PORT='$(PORT)' DESIGN=$(TOP) TILE=$(TILE) \
+	    LIBERTY="$(handoff_liberty_$(CORNER))" SDC_FILE=$(TOP_SDC) \
+	    $(PLACE_ROUTE) scripts/port_path.tcl > $(PORT_PATH_DIR)/$$part.log 2>&1 \
+	    || { tail -n 5 $(PORT_PATH_DIR)/$$part.log; exit 1; }; \
+	  echo "== $$part"; grep -vE '^\[(INFO|WARNING)|^read |^generated-by' $(PORT_PATH_DIR)/$$part.log; \
+	done
