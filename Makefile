@@ -479,3 +479,4 @@ worst-paths-bad:
 include clock.mk
 include handoff.mk
 include power.mk
+include tests/proofs/proofs.mk
