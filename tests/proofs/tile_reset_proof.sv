@@ -1,5 +1,7 @@
-// A tile and its mutant in one miter, from one reset, with no command in the first cycles after it.
-module tile_reset_proof (
+// A tile and its mutant in one miter, from one reset, with no command at the edges that the tile ignores after it.
+module tile_reset_proof #(
+  parameter int FIRST_EDGE = 3            // first edge after the rise of rst_n with a command
+) (
   input logic        clk,
   input logic        rst_n,
   input logic        row_valid,
@@ -23,24 +25,29 @@ module tile_reset_proof (
 );
 
   // COMMANDS
-  // The block sends no command until its buffer clear has ended, 256 cycles
-  // after the release. Here commands may start at the fourth edge.
-  logic [1:0] released_cycles;
+  // Edges are counted after the rise of rst_n, and a command seen at edge N
+  // was presented while the count read N - 1.
+  logic [1:0] edge_count;
   logic       allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      released_cycles <= 2'd0;
-    else if (released_cycles != 2'd3)
-      released_cycles <= released_cycles + 2'd1;
+      edge_count <= 2'd0;
+    else if (edge_count != 2'd3)
+      edge_count <= edge_count + 2'd1;
   end
 
-  assign allowed = released_cycles == 2'd3;
+  assign allowed = edge_count >= 2'(FIRST_EDGE - 1);
 
   // MITER
-  // Every output and every register but the reset synchronizer's and the
-  // clock gates' latches is compared.
+  // Every output, every register with reset, and the input and clock of
+  // every register without reset are compared, but not the synchronizers or
+  // the clock gates' latches.
   logic trigger;
+  logic reference_meta;
+  logic reference_released;
+  logic mutant_meta;
+  logic mutant_released;
 
   tile_miter u_miter (
     .in_row_valid         (row_valid && allowed),
@@ -65,7 +72,11 @@ module tile_reset_proof (
     .in_scan_en           (1'b0),
     .in_test_mode         (1'b0),
     .in_scan_in           (scan_in),
-    .trigger              (trigger)
+    .trigger              (trigger),
+    .reference_meta       (reference_meta),
+    .reference_released   (reference_released),
+    .mutant_meta          (mutant_meta),
+    .mutant_released      (mutant_released)
   );
 
   // CLOCK AND START
@@ -88,6 +99,18 @@ module tile_reset_proof (
     if (steps < 3'd4)
       assume (!rst_n);
     assert (!trigger);
+  end
+
+  // SYNCHRONIZERS
+  // The reference releases at edge 2 and the mutant at edge 1, because its
+  // first stage keeps loading 1 while rst_n is low. These states make the
+  // comparison inductive.
+  always @* begin
+    case (edge_count)
+      2'd0:    assert (!reference_meta && !reference_released && !mutant_released);
+      2'd1:    assert (reference_meta && !reference_released && mutant_meta && mutant_released);
+      default: assert (reference_meta && reference_released && mutant_meta && mutant_released);
+    endcase
   end
 
 endmodule
