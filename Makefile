@@ -437,7 +437,8 @@ signoff:
 	    echo "signoff: not every level gives SIGNOFF PASS"; exit 1; \
 	  fi; exit $$status
 
-# The project's own checks, flat timing, clock latency and scan among them.
+# The project's own checks, flat timing, clock latency and scan among them,
+# and the proofs behind the mutants that survive.
 # The floorplan check reads the tile's placement, because its utilization
 # target is set for the placed tile, before the clock tree and the hold
 # buffers. The top's final DEF needs the macros' LEFs for the fanout check.
@@ -454,6 +455,7 @@ project-checks:
 	@$(call check_step,clock-report,$(MAKE) --no-print-directory clock-report)
 	@$(call check_step,power-groups,$(MAKE) --no-print-directory power-groups)
 	@$(call check_step,hold-buffers,$(MAKE) --no-print-directory hold-buffers)
+	@$(call check_step,proofs,$(MAKE) --no-print-directory proofs check-feeder_start)
 	@! grep -qv ' exit 0 ' $(VERDICTS)
 
 # WORST PATHS

@@ -77,7 +77,7 @@ First review
      - Serious
      - The table is compute-domain state set to 0x80 by ``rst_n``; the
        enable crosses as a synchronized level.
-     - Bench runs ``test=reset_compute``, ``test=reset_apb`` and
+     - Bench runs ``test=compute_reset``, ``test=apb_reset`` and
        ``test=table_hazards``
    * - R8
      - Stripe tile A ends with dose 200 in words 41 to 43 of bank 0, B is
@@ -193,3 +193,56 @@ into the specification before the floorplan was rebuilt.
        deviation depend on them.
      - Floorplan check (outline, utilization, channels); top placement
        record
+
+Test items of release 1.2
+-------------------------
+
+Release 1.1 left four faults of its own tests and views open. They are
+listed in the same form, with the test, proof or run that now covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A tile whose reset synchronizer is bypassed in functional mode
+       takes a row command at the second edge after ``rst_n`` rises, and a
+       tile that ignores ``test_mode`` drops the commands of the first two
+       edges in capture. The tile's bench sent no command in the first
+       cycles after a release and ran in functional mode only, so both
+       ``reset_sync`` mutants survived.
+     - Moderate
+     - The tile's port contract after reset, with and without
+       ``test_mode``, is stated (specification, *Tile ports*), and the
+       tile's bench checks it.
+     - Tile bench runs ``test=mid_reset``, ``test=release`` and
+       ``test=test_mode``
+   * - T2
+     - A falling right edge 1 to 8 units past boundary 1, read as lying
+       left of it, gives the trapezoid term one unit below the triangle,
+       and no tile vector put a lane on a rounding threshold there.
+     - Minor
+     - Eight tile vectors with such edges, each one unit below a
+       threshold.
+     - Tile bench, every run
+   * - T3
+     - A right slope that returns to zero takes a divide slot of its own
+       in the reciprocal unit, one cycle more than the specification
+       gives, and no check counted those cycles.
+     - Minor
+     - The directed run measures the span of four small stripe tiles
+       with one and two new slopes.
+     - Bench run ``test=directed`` (slope slots)
+   * - T4
+     - The top's timing view put ``scan_out[0]`` 41 ps off flat timing,
+       because the port path shared a buffer with a tile pin whose load
+       the tile's view gives as one lumped capacitance.
+     - Moderate
+     - Each scan output keeps a buffer of its own at the chain's last
+       flop, and tile pins on that flop hang on a second buffer.
+     - ``make handoff-check`` at three corners, ``runs/top-scan-out.rst``
