@@ -617,6 +617,17 @@ Runs
      - 43,900
      - 861,655
      - 41.9 %
+   * - top-ak
+     - routed ECO
+     - +0.231
+     - 0
+     - +0.058
+     - 990
+     - 0
+     - 0
+     - 43,934
+     - 862,323
+     - 41.9 %
 
 The tile's die was 2,498.40 x 363.94 um in tile-a, 2,487.36 x 363.94 um
 in tile-b to tile-d, 2,057.28 x 440.00 um in tile-e and 2,084.16 x
@@ -656,6 +667,13 @@ placement, tile-skew05 and tile-notiming on the tile-n placement, span
 limits of 60 to 500 um on the tile-p placement, and the top without and
 with a span limit or a leaf diameter on the top-ai placement
 (``clock-power.rst``).
+
+Top-ak rebuilds the top from the scan stitch with a buffer of its own for
+each scan output and the tile pins on a chain's last flop split off behind
+a second buffer (``top-scan-out.rst``). Its tile is tile-q, rebuilt bit for
+bit by the same ``make all``. Tile-r is no layout run: it names the whole
+sign-off run of the tile-q layout with the tile's testbench of release 1.2.
+Top-ak and tile-r are the layouts and runs of release 1.2.
 
 RTL freeze
 ----------

@@ -8,7 +8,7 @@ path, and slack is the worst setup slack through that output.
 
 A register matching ``u_feeder.g_tile*`` is cloned when its slack is under 0.25 ns or
 it has more than 16 loads. Of 704 candidates, 0 were cloned. The worst
-slack of the level was 0.429 ns before the stage and is 0.429 ns after it.
+slack of the level was 0.381 ns before the stage and is 0.381 ns after it.
 The table lists every clone and the 40 other candidates with the least
 slack.
 
@@ -21,89 +21,83 @@ slack.
      - Slack before (ns)
      - Slack after (ns)
      - Cloned
-   * - ``u_feeder.g_tile[0].tag[3]$_DFF_P_``
-     - 1
-     - 1
-     - 2.740
-     - 2.740
-     - no
    * - ``u_feeder.g_tile[0].addr[0]$_DFF_P_``
      - 1
      - 1
-     - 2.937
-     - 2.937
+     - 2.741
+     - 2.741
+     - no
+   * - ``u_feeder.g_tile[0].tag[3]$_DFF_P_``
+     - 1
+     - 1
+     - 2.742
+     - 2.742
      - no
    * - ``u_feeder.g_tile[0].left_inverse[6]$_DFF_P_``
      - 1
      - 1
-     - 2.952
-     - 2.952
+     - 2.769
+     - 2.769
      - no
    * - ``u_feeder.g_tile[0].left_offset[10]$_DFF_P_``
      - 1
      - 1
-     - 2.981
-     - 2.981
-     - no
-   * - ``u_feeder.g_tile[3].left_offset[18]$_DFF_P_``
-     - 1
-     - 1
-     - 3.595
-     - 3.595
+     - 2.832
+     - 2.832
      - no
    * - ``u_feeder.g_tile[3].right_offset[18]$_DFF_P_``
      - 1
      - 1
-     - 3.606
-     - 3.606
+     - 3.397
+     - 3.397
+     - no
+   * - ``u_feeder.g_tile[3].left_offset[18]$_DFF_P_``
+     - 1
+     - 1
+     - 3.403
+     - 3.403
      - no
    * - ``u_feeder.g_tile[0].tag[1]$_DFF_P_``
      - 1
      - 1
-     - 4.419
-     - 4.419
+     - 4.434
+     - 4.434
      - no
    * - ``u_feeder.g_tile[0].add$_DFF_P_``
      - 1
      - 1
-     - 4.449
-     - 4.449
+     - 4.456
+     - 4.456
      - no
    * - ``u_feeder.g_tile[0].addr[3]$_DFF_P_``
      - 1
      - 1
-     - 4.533
-     - 4.533
+     - 4.497
+     - 4.497
      - no
    * - ``u_feeder.g_tile[0].hold$_DFF_P_``
      - 1
      - 1
-     - 4.597
-     - 4.597
-     - no
-   * - ``u_feeder.g_tile[3].addr[1]$_DFF_P_``
-     - 1
-     - 1
-     - 4.610
-     - 4.610
+     - 4.595
+     - 4.595
      - no
    * - ``u_feeder.g_tile[0].addr[1]$_DFF_P_``
      - 1
      - 1
-     - 4.610
-     - 4.610
+     - 4.611
+     - 4.611
      - no
    * - ``u_feeder.g_tile[3].kind[0]$_DFF_P_``
      - 1
      - 1
-     - 4.651
-     - 4.651
+     - 4.654
+     - 4.654
      - no
    * - ``u_feeder.g_tile[3].tag[1]$_DFF_P_``
      - 1
      - 1
-     - 4.682
-     - 4.682
+     - 4.679
+     - 4.679
      - no
    * - ``u_feeder.g_tile[0].kind[0]$_DFF_P_``
      - 1
@@ -123,65 +117,59 @@ slack.
      - 4.693
      - 4.693
      - no
-   * - ``u_feeder.g_tile[3].height[0]$_DFF_P_``
-     - 1
-     - 1
-     - 4.698
-     - 4.698
-     - no
    * - ``u_feeder.g_tile[1].hold$_DFF_P_``
      - 1
      - 1
-     - 4.698
-     - 4.698
+     - 4.695
+     - 4.695
+     - no
+   * - ``u_feeder.g_tile[3].addr[1]$_DFF_P_``
+     - 1
+     - 1
+     - 4.699
+     - 4.699
+     - no
+   * - ``u_feeder.g_tile[3].height[0]$_DFF_P_``
+     - 1
+     - 1
+     - 4.704
+     - 4.704
      - no
    * - ``u_feeder.g_tile[2].hold$_DFF_P_``
      - 1
      - 1
-     - 4.729
-     - 4.729
-     - no
-   * - ``u_feeder.g_tile[2].tag[1]$_DFF_P_``
-     - 1
-     - 1
-     - 4.731
-     - 4.731
-     - no
-   * - ``u_feeder.g_tile[1].add$_DFF_P_``
-     - 1
-     - 1
-     - 4.740
-     - 4.740
-     - no
-   * - ``u_feeder.g_tile[1].tag[1]$_DFF_P_``
-     - 1
-     - 1
-     - 4.743
-     - 4.743
-     - no
-   * - ``u_feeder.g_tile[3].addr[6]$_DFF_P_``
-     - 1
-     - 1
-     - 4.744
-     - 4.744
-     - no
-   * - ``u_feeder.g_tile[3].hold$_DFF_P_``
-     - 1
-     - 1
-     - 4.746
-     - 4.746
+     - 4.732
+     - 4.732
      - no
    * - ``u_feeder.g_tile[0].height[0]$_DFF_P_``
      - 1
      - 1
-     - 4.748
-     - 4.748
+     - 4.738
+     - 4.738
      - no
-   * - ``u_feeder.g_tile[2].addr[3]$_DFF_P_``
+   * - ``u_feeder.g_tile[1].add$_DFF_P_``
      - 1
      - 1
-     - 4.750
-     - 4.750
+     - 4.739
+     - 4.739
+     - no
+   * - ``u_feeder.g_tile[3].hold$_DFF_P_``
+     - 1
+     - 1
+     - 4.739
+     - 4.739
+     - no
+   * - ``u_feeder.g_tile[2].tag[1]$_DFF_P_``
+     - 1
+     - 1
+     - 4.742
+     - 4.742
+     - no
+   * - ``u_feeder.g_tile[1].tag[1]$_DFF_P_``
+     - 1
+     - 1
+     - 4.744
+     - 4.744
      - no
    * - ``u_feeder.g_tile[2].add$_DFF_P_``
      - 1
@@ -192,50 +180,50 @@ slack.
    * - ``u_feeder.g_tile[3].add$_DFF_P_``
      - 1
      - 1
-     - 4.764
-     - 4.764
+     - 4.758
+     - 4.758
+     - no
+   * - ``u_feeder.g_tile[2].addr[3]$_DFF_P_``
+     - 1
+     - 1
+     - 4.760
+     - 4.760
      - no
    * - ``u_feeder.g_tile[3].addr[3]$_DFF_P_``
      - 1
      - 1
-     - 4.774
-     - 4.774
+     - 4.761
+     - 4.761
      - no
-   * - ``u_feeder.g_tile[1].height[0]$_DFF_P_``
+   * - ``u_feeder.g_tile[0].height[4]$_DFF_P_``
      - 1
      - 1
-     - 4.779
-     - 4.779
+     - 4.780
+     - 4.780
      - no
    * - ``u_feeder.g_tile[2].height[0]$_DFF_P_``
      - 1
      - 1
-     - 4.791
-     - 4.791
+     - 4.792
+     - 4.792
+     - no
+   * - ``u_feeder.g_tile[1].height[0]$_DFF_P_``
+     - 1
+     - 1
+     - 4.794
+     - 4.794
      - no
    * - ``u_feeder.g_tile[1].addr[3]$_DFF_P_``
      - 1
      - 1
-     - 4.804
-     - 4.804
-     - no
-   * - ``u_feeder.g_tile[0].entry_data[3]$_DFF_P_``
-     - 1
-     - 1
-     - 4.808
-     - 4.808
+     - 4.797
+     - 4.797
      - no
    * - ``u_feeder.g_tile[0].entry_data[0]$_DFF_P_``
      - 1
      - 1
-     - 4.813
-     - 4.813
-     - no
-   * - ``u_feeder.g_tile[1].addr[1]$_DFF_P_``
-     - 1
-     - 1
-     - 4.818
-     - 4.818
+     - 4.814
+     - 4.814
      - no
    * - ``u_feeder.g_tile[2].addr[1]$_DFF_P_``
      - 1
@@ -243,21 +231,33 @@ slack.
      - 4.819
      - 4.819
      - no
+   * - ``u_feeder.g_tile[1].addr[1]$_DFF_P_``
+     - 1
+     - 1
+     - 4.820
+     - 4.820
+     - no
+   * - ``u_feeder.g_tile[0].entry_data[3]$_DFF_P_``
+     - 1
+     - 1
+     - 4.823
+     - 4.823
+     - no
    * - ``u_feeder.g_tile[0].tag[5]$_DFF_P_``
      - 1
      - 1
-     - 4.837
-     - 4.837
+     - 4.844
+     - 4.844
+     - no
+   * - ``u_feeder.g_tile[3].right_inverse[9]$_DFF_P_``
+     - 1
+     - 1
+     - 4.852
+     - 4.852
      - no
    * - ``u_feeder.g_tile[0].height[6]$_DFF_P_``
      - 1
      - 1
-     - 4.851
-     - 4.851
-     - no
-   * - ``u_feeder.g_tile[0].addr[6]$_DFF_P_``
-     - 1
-     - 1
-     - 4.887
-     - 4.887
+     - 4.857
+     - 4.857
      - no

@@ -2,19 +2,19 @@ name,figure,value
 palmira_rast,bench_curved_segments_per_cycle,0.9969
 palmira_rast,bench_cycles,9950
 palmira_rast,bench_segments_per_cycle,0.9874
-palmira_rast,cell_area_um2,861655
+palmira_rast,cell_area_um2,862323
 palmira_rast,core_area_um2,6.81557e+06
 palmira_rast,die_area_um2,6.8483e+06
 palmira_rast,excepted_endpoints,1438
 palmira_rast,exceptions,27
-palmira_rast,hold_slack_ns,0.086434
+palmira_rast,hold_slack_ns,0.096361
 palmira_rast,max_delays_ns,10.342
 palmira_rast,period_ns,7.142
-palmira_rast,power_mw,138.9
-palmira_rast,setup_slack_ns,0.334434
+palmira_rast,power_mw,139.451
+palmira_rast,setup_slack_ns,0.420711
 palmira_rast,synth_cells,27769
 palmira_rast,timed_endpoints,37288
-palmira_rast,wire_length_um,2.60753e+06
+palmira_rast,wire_length_um,2.62787e+06
 raster_tile,cell_area_um2,578218
 raster_tile,core_area_um2,905150
 raster_tile,die_area_um2,917030
@@ -23,7 +23,7 @@ raster_tile,exceptions,6
 raster_tile,hold_slack_ns,0.131699
 raster_tile,max_delays_ns,3
 raster_tile,period_ns,7.142
-raster_tile,power_mw,20.7626
+raster_tile,power_mw,20.7718
 raster_tile,setup_slack_ns,0.090143
 raster_tile,synth_cells,35911
 raster_tile,timed_endpoints,16634
