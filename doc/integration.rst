@@ -6,8 +6,8 @@ channel, four copies on the chip. These notes give what the chip needs to
 place, connect, time and test them. Ports, registers and outcomes are in
 the interface description, and the arithmetic, resets and floorplan in the
 specification. Figures name the run that made them (``runs/README.rst``):
-tile-q and top-aj, the whole sign-off runs of the layouts of release 1.1
-(commit 5d2abad).
+tile-r and top-ak, the whole sign-off runs of the layouts of release 1.2
+(commit 1607b9d). Tile-r signs off the tile-q layout of release 1.1.
 
 Views
 -----
@@ -17,11 +17,10 @@ top and tile databases after ``make signoff``; ``make handoff-check`` reads
 them back in fresh sessions (LEF and Liberty together, one instance of the
 macro, 351 signal pins against the port table of the interface description,
 and every port arc of each Liberty view against flat timing of the hand-off
-netlists with their parasitics, within 30 ps). In release 1.1 the four arcs
-of ``scan_out[0]`` miss that tolerance, up to 41 ps early in the slow view
-against flat timing, and every other arc lies within 4.6 ps
-(``runs/release-1.1.rst``). That port keeps 12 ns of the 40 ns shift
-period.
+netlists with their parasitics, within 30 ps). In release 1.2 every arc
+passes at all three corners, the worst 8.9 ps from flat timing
+(``bmp_data[66]``, slow). In release 1.1 the four arcs of ``scan_out[0]``
+had missed the tolerance by up to 11 ps (``runs/top-scan-out.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -32,34 +31,34 @@ period.
    * - ``palmira_rast.gds``
      - the top's final GDS, with the tiles' layout merged in and the nine
        SRAMs as the kit's own cells (``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-     - top-aj (tile-q inside)
+     - top-ak (tile-r inside)
    * - ``palmira_rast.lef``
      - abstract of the routed top: outline, signal pins, supply pins,
        obstructions by layer
-     - top-aj
+     - top-ak
    * - ``palmira_rast.v``, ``palmira_rast.pg.v``, ``raster_tile.v``,
        ``raster_tile.pg.v``
      - final netlists of both levels, without and with supply connections;
        the top instantiates ``raster_tile`` four times
-     - top-aj, tile-q
+     - top-ak, tile-r
    * - ``palmira_rast_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views, each written in a session with that corner alone,
        from constraints without driving cells or derates, with the tiles'
        views written the same way
-     - top-aj, tile-q
+     - top-ak, tile-r
    * - ``palmira_rast_CORNER.spef``, ``raster_tile_CORNER.spef``
      - the sign-off runs' extractions of each level at each corner
-     - top-aj, tile-q
+     - top-ak, tile-r
    * - ``palmira_rast.func.sdc``, ``palmira_rast.shift.sdc``
      - the constraints of each mode, with the port budgets written out as
        numbers against the ``clk`` and ``apb_clk`` pins
-     - top-aj
+     - top-ak
    * - Clone record
      - ``runs/raster_tile-row-clones-routed.rst``,
        ``runs/palmira_rast-row-clones-routed.rst`` (every row-setup
        candidate with its routed slack), beside the clone stage's own
        records ``runs/*-row-clones.rst``
-     - tile-q, top-aj (``make clone-record``)
+     - tile-r, top-ak (``make clone-record``)
 
 Outline and pins
 ----------------
@@ -95,7 +94,7 @@ Supply and grid
   macro. The chip may route over the macro only on TopMetal2, level, in
   the 24 um gaps between the straps.
 - Static IR drop inside the macro, on the sustained workload's power, fed
-  from the TopMetal2 straps: VDD 0.058% in the tile and 0.072% in the top, 0.130% in all; VSS 0.044% and 0.058%, 0.101% in all (top-aj, tile-q,
+  from the TopMetal2 straps: VDD 0.058% in the tile and 0.072% in the top, 0.130% in all; VSS 0.044% and 0.058%, 0.101% in all (top-ak, tile-r,
   ``scripts/check_ir_sum.py``). The specification gives each level 1.5% of
   the supply and each rail 3% in all, so the chip's grid has 3% less the
   macro's own drop for the path from its supply to the straps.
@@ -106,8 +105,8 @@ Clocks
 - ``clk`` at 140 MHz (7.142 ns) and ``apb_clk`` at 50 MHz are
   asynchronous to each other. Both run at 25 MHz in scan shift.
 - Latency from the macro's ``clk`` pin, the midpoint of early and late
-  arrival, from the final trees (``make clock-report`` on top-aj and
-  tile-q):
+  arrival, from the final trees (``make clock-report`` on top-ak and
+  tile-r):
 
   .. list-table::
      :header-rows: 1
@@ -116,17 +115,17 @@ Clocks
        - Slow corner: least, mean, most
        - Fast corner: least, mean, most
      * - ``clk``, every register, tile registers included
-       - 2.693, 2.799, 2.889 ns
-       - 1.167, 1.267, 1.316 ns
+       - 2.781, 2.906, 3.011 ns
+       - 1.153, 1.248, 1.316 ns
      * - ``clk``, the top's own registers
-       - 2.693, 2.762, 2.889 ns
-       - 1.167, 1.214, 1.291 ns
+       - 2.781, 2.876, 2.979 ns
+       - 1.153, 1.189, 1.232 ns
      * - ``clk`` pins of the four tiles
-       - 1.342 to 1.343 ns
-       - 0.620 to 0.621 ns
+       - 1.421 to 1.459 ns
+       - 0.592 to 0.614 ns
      * - ``apb_clk``, every register
-       - 0.410, 0.414, 0.419 ns
-       - 0.182, 0.185, 0.189 ns
+       - 0.430, 0.433, 0.437 ns
+       - 0.188, 0.190, 0.193 ns
 
 - The Liberty views give the ``clk`` and ``apb_clk`` pins their insertion
   delay and every port arc counted from the pin, so the chip's tree takes
@@ -168,10 +167,10 @@ appear as setup, hold and clock-to-output arcs from the clock pin:
      - 12 ns of the 40 ns period
 
 Every input has a hold budget of 0 ns against the same reference. The
-top's own sign-off run meets them with setup slack +0.334 ns and hold
-slack +0.086 ns at the worst corner (top-aj), and flat timing of both
-levels as one design with setup slack +0.108 ns and hold slack +0.068 ns
-at the worst mode and corner (``make flat-timing`` on tile-q and top-aj).
+top's own sign-off run meets them with setup slack +0.421 ns and hold
+slack +0.096 ns at the worst corner (top-ak), and flat timing of both
+levels as one design with setup slack +0.172 ns and hold slack +0.076 ns
+at the worst mode and corner (``make flat-timing`` on tile-r and top-ak).
 
 Resets
 ------
@@ -217,9 +216,9 @@ Power
 -----
 
 On the sustained workload (``+test=workload`` of the bench, stripe tiles
-covered once), the sign-off power check gives 138.9 mW for the macro with
-its four tiles at the typical corner (top-aj; 20.8 mW of it for each tile,
-tile-q). Of the top's own 55.9 mW, the clock network takes 23.7 mW, 9.0 mW
+covered once), the sign-off power check gives 139.5 mW for the macro with
+its four tiles at the typical corner (top-ak; 20.8 mW of it for each tile,
+tile-r). Of the top's own 56.2 mW, the clock network takes 24.2 mW, 9.0 mW
 of it in the registers' clock pins, and the nine SRAMs 21.4 mW
 (``make power-groups``, ``runs/clock-power.rst``). Activity comes from a
 simulation without cell delays, so glitch power is left out.
