@@ -1797,6 +1797,139 @@ def past_boundary_commands():
     return items
 
 
+# STICKY BITS OF THE TRIANGLE UNITS
+# Each triangle unit rounds ceil(P / 2^21) as ceil(ceil(P / 2^12) / 2^9).
+# The sticky bit of the low half changes t only where floor(P / 2^12) is a
+# multiple of 2^9 and P / 2^12 is not whole, which a random edge meets about
+# once in 512 crossings. For each unit of each edge in each tile, one
+# trapezoid is searched whose lane lands on a rounding threshold on the side
+# from which the lost sticky bit moves its code.
+
+STICKY_SEED = 47
+STICKY_ATTEMPTS = 4000
+
+
+def unsticky_area(distance, inverse, shift, height):
+    shifted = (distance << shift) & MASK_24
+    crossing = min(height << 16, rm.ceil_div((shifted * inverse) >> 12, 1 << 9))
+    return rm.ceil_div(distance * crossing, 1 << 23)
+
+
+def unsticky_terms(terms, offset, slope, height, inverse, shift, unit):
+    """The edge's terms with the sticky bit of one unit lost."""
+    bottom = offset + slope * height
+    complement = -(bottom if slope < 0 else offset) & (rm.ONE - 1)
+    changed = list(terms)
+    if unit == "near":
+        changed[1] = unsticky_area(complement or rm.ONE, inverse, shift, height)
+    else:
+        changed[2] = unsticky_area(complement | rm.ONE, inverse, shift, height)
+    return changed
+
+
+def command_edges(command):
+    return {
+        "left": (command.left_offset, command.left_slope, command.left_inverse, command.left_shift),
+        "right": (command.right_offset, command.right_slope, command.right_inverse,
+                  command.right_shift),
+    }
+
+
+def sticky_caught(trapezoid, tile, edge, unit):
+    """True when the lost sticky bit of the unit changes a code of the tile."""
+    feeder = rm.Feeder()
+    for command in feeder.trapezoid(trapezoid):
+        tile_command = feeder.tile_command(command, tile)
+        height = tile_command.height
+        terms = {name: edge_terms(offset, slope, height, inverse, shift)
+                 for name, (offset, slope, inverse, shift) in command_edges(tile_command).items()}
+        codes = lane_codes(terms["left"], terms["right"], height)
+        offset, slope, inverse, shift = command_edges(tile_command)[edge]
+        changed = dict(terms)
+        changed[edge] = unsticky_terms(terms[edge], offset, slope, height, inverse, shift, unit)
+        if lane_codes(changed["left"], changed["right"], height) != codes:
+            return True
+    return False
+
+
+def sticky_candidate(rng, edge, unit):
+    """A trapezoid in the window frame whose lane the lost sticky bit moves, or None."""
+    drawn = draw_edge(rng, unit)
+    if drawn is None:
+        return None
+    slope, height, boundary, dy, _ = drawn
+    inverse, shift = rm.inverse_slope(slope)
+    low, high = crossing_range(boundary, slope, height, unit)
+    first = rm.ceil_div(low - slope * dy, 1 << 14)
+    last = (high - slope * dy) >> 14
+    for x in range(first, last + 1):
+        offset = (x << 14) + slope * dy
+        terms = edge_terms(offset, slope, height, inverse, shift)
+        changed = unsticky_terms(terms, offset, slope, height, inverse, shift, unit)
+        if changed == terms:
+            continue
+
+        if edge == "right" and unit == "far":
+            # as in the threshold search, a vertical left edge at the first
+            # pixel and every lane beside the crossing tried
+            if dy:
+                continue
+            shape = local_trapezoid(edge, x, slope, 0, 0, height, 0)
+            if fits_window(shape) and sticky_caught(shape, 0, edge, unit):
+                return shape
+            continue
+
+        lane = boundary if edge == "left" else boundary - 1
+        change = edge_part(changed, lane, height) - edge_part(terms, lane, height)
+        if edge == "right":
+            change = -change
+        if not change:
+            continue
+        polarity = 1 if change < 0 else -1
+        other = "right" if edge == "left" else "left"
+        part = edge_part(terms, lane, height)
+        for other_x, other_slope in tune_other_edge(rng, lane, part, height, dy, other, polarity):
+            shape = local_trapezoid(edge, x, slope, other_x, other_slope, height, dy)
+            if fits_window(shape) and sticky_caught(shape, 0, edge, unit):
+                return shape
+    return None
+
+
+def case_triangle_sticky():
+    case = Case("triangle_sticky")
+    rng = random.Random(STICKY_SEED)
+    windows = WindowMap()
+    placed = []
+    missing = []
+    for tile in range(rm.TILES):
+        for edge in EDGES:
+            for unit in ("near", "far"):
+                for _ in range(STICKY_ATTEMPTS):
+                    shape = sticky_candidate(rng, edge, unit)
+                    if shape is None:
+                        continue
+                    index, row, pixel, cells = windows.place(shape, [tile])
+                    final = translate(shape, row, pixel)
+                    if sticky_caught(final, tile, edge, unit):
+                        placed.append((index, final))
+                        break
+                    windows.release(index, cells)
+                else:
+                    missing.append(f"{unit} unit of the {edge} edge in tile {tile}")
+    for index in range(len(windows.stripes)):
+        for stripe, shape in placed:
+            if stripe == index:
+                case.shape(shape)
+        case.stripe_end()
+    case.notes = [f"sticky search, seed {STICKY_SEED}: {len(placed)} trapezoids for "
+                  f"{len(placed) + len(missing)} units"]
+    case.notes += [f"  not reached: {name}" for name in missing]
+    return case
+
+
+CASES["triangle_sticky"] = case_triangle_sticky
+
+
 # MAIN
 
 def main():
