@@ -7,7 +7,7 @@ place, connect, time and test them. Ports, registers and outcomes are in
 the interface description, and the arithmetic, resets and floorplan in the
 specification. Figures name the run that made them (``runs/README.rst``):
 tile-r and top-ak, the whole sign-off runs of the layouts of release 1.2
-(commit 1607b9d). Tile-r signs off the tile-q layout of release 1.1.
+(commit 5747947). Tile-r signs off the tile-q layout of release 1.1.
 
 Views
 -----
