@@ -4,7 +4,7 @@
 # mutant of the same place or an input that the unit's contract rules out.
 # Work folders are kept in build/proofs.
 PROOF_DIR := build/proofs
-PROOFS    := clear drain fifo lane tile_reset
+PROOFS    := clear drain edge fifo lane queue tile_reset
 
 proof_tasks = $(if $(filter clear,$(1)),reference mutant,mutant)
 
