@@ -184,10 +184,13 @@ Not run
   ran the full deck of 862 rules and passed, with density not checked.
 - The typical corner in flat timing, and coupling between a tile's wires
   and the top's, since each level is extracted alone.
-- The survivors of the seed-2 probe draw other than the FIFO compare have
-  a written reason in ``tb/README.rst`` but no proof, and one of them
-  (``u_queue.read_high`` never reset) would show with ``test_mode`` at 1
-  and a reset shorter than a clock period, which no bench drives at the
-  top.
+- Of the five survivors of the seed-2 probe draw, the FIFO compare is
+  proved in the release. The edge unit's shift bit and the queue's
+  ``read_high`` were proved after the release commit (``make proof-edge``,
+  ``make proof-queue``), the first up to the edge unit's outputs. The
+  feeder's clamp constant and ``stage3_hold`` rest on written reasons in
+  ``tb/README.rst``. ``read_high`` without reset would show with
+  ``test_mode`` at 1 and a reset shorter than a clock period, which no
+  bench drives at the top.
 - No analysis of why the top's hold buffers rose from 1,429 (top-aj) to
   1,622 (top-ak).
