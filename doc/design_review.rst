@@ -246,3 +246,13 @@ listed in the same form, with the test, proof or run that now covers each.
      - Each scan output keeps a buffer of its own at the chain's last
        flop, and tile pins on that flop hang on a second buffer.
      - ``make handoff-check`` at three corners, ``runs/top-scan-out.rst``
+   * - T5
+     - A second mutant draw of the top (seed 2) caught 25 of 30. A stored
+       left slope that loses a bit makes a kept falling slope look new and
+       costs a cycle, and a triangle unit that drops its sticky bit rounds
+       a height down on a rounding threshold. No case reached either.
+     - Minor
+     - Two slope-slot cases with a falling left slope kept, and the
+       generated case ``triangle_sticky``. Three other survivors are
+       proved to change nothing and two rest on written reasons.
+     - Bench run ``test=directed``; ``make proofs``
