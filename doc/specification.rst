@@ -398,7 +398,7 @@ The offset of 20 units is explained under *Known deviation*.
 Inverse slope
 ~~~~~~~~~~~~~
 
-For a slope s with magnitude a = |s| * 2^14 (1 to 32768, 16 bits), let z be
+For a slope s with magnitude a = \|s\| * 2^14 (1 to 32768, 16 bits), let z be
 the number of leading zeros of a in 16 bits (0 to 15) and a_n = a << z, so
 that 2^15 <= a_n < 2^16. Then ``m = ceil(2^37 / a_n)``, with 2^21 < m <= 2^22
 (23 bits). A zero slope gives m = 0 and z = 0, which are never used, because
@@ -429,7 +429,7 @@ rounded up, so its error e lies in [0, 10) units:
 
 - the trapezoid case rounds HF down, so e < 1;
 - in the triangle case, m exceeds 2^37 / a_n by less than 1, and
-  (d_int << z) < 2^24 because d < |s| h, so t exceeds the exact height by
+  (d_int << z) < 2^24 because d < \|s\| h, so t exceeds the exact height by
   less than 2^24 / 2^21 + 1 = 9 units, and T exceeds the exact area by less
   than (d / 2) 9 + 1 <= 10 units, since d < 2.
 
