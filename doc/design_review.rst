@@ -256,3 +256,151 @@ listed in the same form, with the test, proof or run that now covers each.
        generated case ``triangle_sticky``. Three other survivors are
        proved to change nothing and two rest on written reasons.
      - Bench run ``test=directed``; ``make proofs``
+
+Revision B review
+-----------------
+
+Revision B adds ``BMP_STALLS`` at 0x020. The change was reviewed by one
+reviewer who saw only the specification and the plan of the change, and
+each finding was shown with its failing case. The decisions were worked into
+revision B of the specification and into the integration notes. B2 stays
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The count takes ``bmp_valid`` and ``bmp_ready`` as at the pins, on
+       the east edge, while the register block sits in the north-west
+       corner. ``bmp_ready`` has 3.6 ns of the 7.142 ns period outside the
+       block, so a counter near the register block misses setup. The
+       specification's budgets had no row for the bitmap input.
+     - Serious
+     - The RTL is unchanged, so the count stays exact, with no offset of a
+       cycle. The ECO places the stall count beside the drain's
+       ``bmp_valid`` register on the east edge and carries the count to its
+       snapshot word in the north-west corner over a full ``clk`` cycle.
+       The bitmap input budget and the placement are stated
+       (specification, *Budgets* and *Floorplan*).
+     - Sign-off timing of release 1.3, func and shift, slow and fast
+       corners; the paths from ``bmp_ready`` into the count are listed in
+       ``runs/eco-bmp-stalls.rst``
+   * - B2
+     - ``rst_n`` falls while the register block waits with its request high
+       and the acknowledge already in its synchronizer. The compute reset
+       clears the acknowledge at once, so the snapshot words, which have no
+       reset, reload with the cleared counts at every ``clk`` edge while
+       the request is seen high, and the register block still copies them
+       at one of the two ``apb_clk`` edges in which it sees the old
+       acknowledge. The copy can take words that change within the
+       crossing bound, which gives a mixed count and a false event. The
+       specification said that ``rst_n`` clears the compute half of every
+       crossing and that the handshake stops after any copy already under
+       way.
+     - Moderate
+     - Open: a fix needs a change of the handshake on both sides, because
+       a compute side that waits for the request to fall after its reset
+       would wait for ever while the register block waits for the
+       acknowledge. The RTL is unchanged in revision B. The specification
+       states that the 113 snapshot bits have no reset, describes the
+       handshake during a compute reset, and gives the hazard as a known
+       limitation of revisions A and B. The first copy after the release
+       is coherent (specification, *Status snapshot*).
+     - Bench runs ``compute_reset`` and ``reset_sweep`` check every count
+       read against the counts at the ports within the age bound
+       (zero-delay simulation cannot show a mixed copy); listed as an open
+       weakness in the README
+   * - B3
+     - ``ID`` is the same in both revisions, and the rule for telling them
+       apart was only in the integration notes. Software that looks at the
+       data of a read of 0x020 takes revision A for revision B with a count
+       of 0.
+     - Moderate
+     - The rule is stated in the register map. A read of 0x020 ends with
+       ``apb_pslverr`` in revision A and without it in revision B, and the
+       data alone do not tell (specification, *Register map*).
+     - Bench run ``bmp_stalls`` (a read of 0x020 in the first cycle after
+       each reset ends without error, without wait states after ``rst_n``
+       and at the fourth ``apb_clk`` edge after ``apb_rst_n`` rises, as
+       *Reset of apb_clk alone* states; 0x024 ends with an error)
+   * - B4
+     - The register map did not say whether ``apb_paddr[1:0]`` is
+       decoded, whether an access outside the map waits, or what a write
+       to 0x020 does. A block that decoded only three index bits would take
+       a write of 0xFFFFFFFF to 0x020 as a write to ``CTRL`` and start
+       accepting records.
+     - Moderate
+     - The register map states that ``apb_paddr[1:0]`` is not decoded (so
+       0x021 to 0x023 read ``BMP_STALLS``), that register and out-of-map
+       accesses complete without wait states, and that a write to 0x020
+       changes nothing (specification, *Register map*).
+     - Bench run ``bmp_stalls`` (write of 0xFFFFFFFF to 0x020 leaves
+       ``CTRL``, ``IRQ_ENABLE``, ``EVENTS`` and ``rec_ready`` unchanged;
+       accesses to 0x024, 0x03C, 0x040, 0x07C, 0x080, 0x0FC end with an
+       error; 0x01C and 0x100 unchanged)
+   * - B5
+     - The count wraps after 2^32 ``clk`` cycles of stall (30.67 s at
+       140 MHz), and a compute reset sets it back to 0. Software that takes
+       differences less often loses whole wraps, and it cannot tell a
+       compute reset from a wrap by the count alone.
+     - Moderate
+     - The wrap period is stated with the count (specification, *Status
+       snapshot*). The integration notes (*Software*) tell software to
+       read at least once every 30 s and how to recognize a compute reset,
+       by ``STATUS.READY`` falling, by ``RECORD_COUNT`` dropping or by
+       owning the resets.
+     - Formal proof ``make proof-stalls`` (counts by one modulo 2^32
+       exactly on a stall, holds otherwise); model test of the wrap
+   * - B6
+     - Software reads ``STRIPE_COUNT`` and then ``BMP_STALLS``, a copy edge
+       falls between the two reads, and the pair comes from different
+       snapshots.
+     - Minor
+     - Stated in the specification (*Status snapshot*). The integration
+       notes (*Software*) give the recipe: read ``STRIPE_COUNT``,
+       ``BMP_STALLS`` and ``STRIPE_COUNT`` again, and repeat if it changed.
+     - Specification text; no test (a property of the handshake, not of
+       ``BMP_STALLS``)
+   * - B7
+     - A snapshot loaded at edge N holds the count as it stood in the cycle
+       that edge N ends, that is the stalls seen at edges up to N - 1. The
+       age bound named only a ``clk`` edge, so a check could count the
+       stall seen at edge N into that snapshot and be one off.
+     - Minor
+     - The age bound is stated for the cycle whose count is read, together
+       with the edges whose stalls a snapshot includes (specification,
+       *Status snapshot*).
+     - Bench run ``bmp_stalls`` (exact counts after K stall cycles for
+       several K, and stalls never set ``EVENTS`` or ``apb_irq``) and every
+       read checked against the counts at the ports
+   * - B8
+     - The plan of the change patched the signed-off top without saying
+       what is signed off again, and without a rule for placing the new
+       flops on the scan chains. A flop stitched anywhere on a chain can
+       break the regrouping by clock leaf or mix domains.
+     - Moderate
+     - The release run signs off the ECO'd top in full: equivalence with
+       the resynthesized revision B netlist, RTL check against revision B,
+       timing in func and shift at both corners, DRC, LVS, IR and cell
+       count, and the project's scan check on the ECO'd chains. New flops
+       are stitched next to a flop of the same clock leaf where one lies on
+       a chain, between the fixed ends of a chain of their clock (chain 32
+       for ``apb_clk``), as stated in the specification (*Scan and clock
+       gating*).
+     - Sign-off run of release 1.3; ``make scan-check`` on the ECO'd
+       database
+   * - B9
+     - The wrap from 0xFFFFFFFF to 0 needs 2^32 stall cycles, about 30.7 s
+       of ``clk``, which no simulation reaches.
+     - Minor
+     - The wrap is proved on the RTL's count against a shadow count, from
+       any start state in which they agree, and the proof is checked to
+       fail on a count that saturates.
+     - Formal proof ``make proof-stalls``, with a bad input on which it
+       fails

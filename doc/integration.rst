@@ -231,3 +231,36 @@ Software
 - The dose table returns to 0x80 after ``rst_n`` and keeps its values across
   ``apb_rst_n``. Table writes take effect between two trapezoids.
 - A table access ends with ``apb_pslverr`` while ``STATUS.READY`` is 0.
+- Software that takes differences of ``BMP_STALLS`` must read it at least
+  once every 30 s, because the count wraps after 2^32 cycles of stall
+  (specification, section *Status snapshot*). A compute reset also sets it
+  back to 0, and the count alone does not tell that from a wrap.
+  ``STATUS.READY`` reads 0 during the reset and the buffer clear that
+  follows, and ``RECORD_COUNT`` drops unless it was 0, so software can tell
+  from these, or from owning ``rst_n``.
+- Two counts read one after the other can come from different snapshots. To
+  pair ``BMP_STALLS`` with ``STRIPE_COUNT``, software reads ``STRIPE_COUNT``,
+  ``BMP_STALLS`` and ``STRIPE_COUNT`` again, and repeats the three reads if
+  the two ``STRIPE_COUNT`` values differ.
+- A snapshot copied just as ``rst_n`` falls can leave a mixed count and a
+  false event bit (specification, section *Status snapshot*). Software that
+  resets the compute side should hold ``CTRL.ENABLE`` at 0 across the reset,
+  and clear ``EVENTS`` once ``STATUS.READY`` has returned to 1, before it
+  sets ``CTRL.ENABLE`` again.
+
+Revisions A and B
+-----------------
+
+Release 1.2 implements revision A of the specification. Revision B adds
+``BMP_STALLS`` at 0x020, the ``clk`` cycles in which the bitmap port waited
+on ``bmp_ready``, and changes nothing else that software sees. ``ID`` reads
+0x52415354 in both.
+
+- Software tells them apart by one read of 0x020, which ends with
+  ``apb_pslverr`` only in revision A (specification, section *Register
+  map*).
+- The read changes no state in either revision and needs no wait for the
+  compute side, so it may be made at any time after the register block's
+  reset has been released, also while ``STATUS.READY`` is 0.
+- The chip's bus must pass ``apb_pslverr`` on to software, as an error
+  response or a bus fault that the probe can catch.

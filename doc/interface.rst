@@ -5,7 +5,8 @@ This note describes what is seen at the ports and registers of
 ``palmira_rast``, fully enough to verify the block from outside. The
 arithmetic, the record rules and the register map are those of the
 specification (sections *Record format*, *Geometry and arithmetic* and
-*Register map*); they are not repeated here.
+*Register map*); they are not repeated here. This note follows revision B of
+the specification, which adds ``BMP_STALLS`` at 0x020.
 
 Ports
 -----
@@ -133,6 +134,11 @@ bank fills and closes, the feeder waits for a free bank, the queue fills and
 ``rec_ready`` falls. No data is lost, and the stream continues when
 ``bmp_ready`` rises.
 
+``BMP_STALLS`` counts every ``clk`` cycle in which ``bmp_valid`` is 1 and
+``bmp_ready`` is 0 at the edge that ends it, so that it grows by one for each
+cycle that a word offered on the port waits. It wraps from 0xFFFFFFFF to 0,
+and ``rst_n`` clears it.
+
 APB
 ---
 
@@ -142,7 +148,9 @@ A register access completes in its first access cycle (``apb_pready`` 1 with
 completes with ``apb_pready`` when the entry has been written or read in every
 tile. ``apb_prdata`` is valid in the completing cycle of a read. An access to
 an address outside the map completes at once with ``apb_pslverr`` and reads 0;
-a write to it changes nothing.
+a write to it changes nothing. The addresses in and outside the map, the
+undecoded address bits and writes to read-only registers are given in the
+specification (section *Register map*).
 
 While ``apb_rst_n`` is low, and until its synchronizer releases the register
 block (two ``apb_clk`` cycles after it rises), ``apb_pready`` is 0 and no
@@ -241,11 +249,17 @@ clear has finished.
 Status and events
 -----------------
 
-``STATUS`` and the counts are copies taken by a continuous handshake and can
-be a few microseconds old. An event bit in ``EVENTS`` is set when its count
-changes to a nonzero value, and is cleared by writing 1 to it. ``apb_irq`` is
-1 while any enabled event bit is set. After a compute reset the counts read 0
-and no event is set by that change.
+``STATUS.ACTIVE`` and the counts, ``BMP_STALLS`` included, are copies taken
+together by a continuous handshake, and a read returns a compute-side value
+of bounded age (specification, section *Status snapshot*). An event bit in
+``EVENTS`` is set when its count changes to a nonzero value, and is cleared
+by writing 1 to it. ``BMP_STALLS`` has no event bit. ``apb_irq`` is 1 while
+any enabled event bit is set. After a compute reset the counts read 0 and no
+event is set by that change, except when a copy is under way as ``rst_n``
+falls, which can give a mixed count and a false event bit (specification,
+section *Status snapshot*, a known limitation). After an APB reset the counts
+read 0 until the first snapshot, which shows the compute-side counts again,
+unchanged by the reset, and sets no event bit.
 
 Throughput
 ----------

@@ -17,6 +17,12 @@ order, the RTL, the reference model and the testbench follow it exactly. What
 is visible at the ports and registers is restated for verification in the
 interface description (``doc/interface.rst``).
 
+This is revision B of the specification. Revision A is release 1.2 (commit
+``5747947``). Revision B adds one register, ``BMP_STALLS`` at 0x020, which
+counts the ``clk`` cycles in which the bitmap port waits on ``bmp_ready``
+(sections *Register map* and *Status snapshot*). Ports, pins, clocks, modes,
+the tile and every other register are as in revision A.
+
 Levels and units
 ----------------
 
@@ -134,8 +140,10 @@ Reset of ``clk`` alone
 ``rst_n`` clears the record queue, the decoder, the reciprocal unit, the
 trapezoid FIFO, the feeder, every pipeline valid bit, the held partial sums,
 the merge slices, the drain and its FIFO, the compute-side counters and the
-compute half of every crossing. It sets every dose-table entry to 0x80 (a
-factor of 1.0). It leaves every APB register as it was, including ``CTRL``.
+control registers of every crossing. It sets every dose-table entry to 0x80
+(a factor of 1.0). It leaves every APB register as it was, including
+``CTRL``. What it does to the copies of the counts is given in section
+*Status snapshot*.
 
 After the internal reset is released, the merge slices write zero to every
 word of both banks (256 cycles, both banks at once on port B). During the
@@ -152,7 +160,9 @@ Reset of ``apb_clk`` alone
 ``apb_rst_n`` returns every APB register to its reset value. ``CTRL.ENABLE``
 becomes 0, so ``rec_ready`` falls within four ``clk`` cycles, and the work
 already accepted (queued records, trapezoids in flight, closed banks) finishes
-and drains. The dose table is left alone. While ``apb_regs`` is in reset
+and drains. The dose table and the compute-side counts are left alone, and
+the copies of the counts are filled again by the first snapshot after the
+reset (section *Status snapshot*). While ``apb_regs`` is in reset
 ``apb_pready`` is 0, and an access that starts in the first cycle after
 ``apb_rst_n`` rises waits (``apb_pready`` low) until the internal reset has
 been released, then completes normally.
@@ -729,8 +739,9 @@ Crossings
      - level, two-stage synchronizer
    * - status snapshot
      - ``clk`` to ``apb_clk``
-     - four-phase handshake, repeated continuously; snapshot held while its
-       acknowledge is high
+     - four-phase handshake, repeated continuously; snapshot of 113 bits
+       (``STATUS.ACTIVE``, ``RECORD_COUNT``, ``STRIPE_COUNT``,
+       ``ERROR_COUNT`` and ``BMP_STALLS``) held while its acknowledge is high
 
 Every path from a crossing's source register to its first destination
 register is bounded by one ``clk`` period (7.142 ns). The held command and the
@@ -744,10 +755,18 @@ new request only when the acknowledge is low and ``READY`` is high.
 Register map
 ------------
 
-The registers are 32 bits wide at byte addresses on ``apb_paddr``. Writes to
-read-only bits are ignored. An address outside the map reads 0 and ends with
-``apb_pslverr``. Accesses to registers complete without wait states; accesses
-to the table window wait for the compute side.
+The registers are 32 bits wide and word aligned at byte addresses on
+``apb_paddr``. Bits [1:0] of the address are not decoded, so that 0x021 to
+0x023, for example, address ``BMP_STALLS``. The registers lie at 0x000 to
+0x020 and the table window at 0x100 to 0x1FC. Every other word (0x024 to
+0x0FC and 0x200 to 0xFFC) is outside the map. An access outside the map
+reads 0, ends with ``apb_pslverr`` and changes nothing. Accesses to registers
+and outside the map complete without wait states, and accesses to the table
+window wait for the compute side. A write to a read-only register,
+``BMP_STALLS`` among them, completes without error and changes nothing, and
+writes to read-only bits are ignored. A register access is taken at the
+``apb_clk`` edge that ends its setup phase, and a read returns the value that
+the register holds in the cycle which that edge ends.
 
 .. list-table::
    :header-rows: 1
@@ -807,6 +826,13 @@ to the table window wait for the compute side.
      - RO
      - 0x52415354
      - block identifier
+   * - 0x020
+     - ``BMP_STALLS``
+     - [31:0]
+     - RO
+     - 0
+     - ``clk`` cycles in which ``bmp_valid`` was 1 and ``bmp_ready`` 0,
+       wraps (revision B)
    * - 0x100 to 0x1FC
      - ``DOSE[i]``
      - [7:0]
@@ -814,9 +840,89 @@ to the table window wait for the compute side.
      - 0x80 (by ``rst_n``)
      - dose-table entry i = (address - 0x100) / 4
 
-The counts are compute-side values, copied into the register block by the
-status snapshot, and are at most a few microseconds old. A compute reset
-clears them. ``apb_irq`` comes from a register.
+The counts and ``STATUS.ACTIVE`` are copies of compute-side values, taken by
+the status snapshot. ``apb_irq`` comes from a register.
+
+Software tells the revisions apart by a read of 0x020, which ends with
+``apb_pslverr`` in revision A and without it in revision B. The data do not
+tell them apart, because ``ID`` is the same in both and ``BMP_STALLS`` can
+read 0.
+
+Status snapshot
+~~~~~~~~~~~~~~~
+
+The compute side keeps the counts in ``clk``: ``RECORD_COUNT``,
+``STRIPE_COUNT``, the two fields of ``ERROR_COUNT`` and ``BMP_STALLS``. A cycle
+is counted in ``BMP_STALLS`` when the ``clk`` edge that ends it sees
+``bmp_valid`` at 1 and ``bmp_ready`` at 0, as at the ports, and the count
+wraps to 0 after 2^32 such cycles (about 30.7 s of stall at 140 MHz). A
+four-phase handshake, repeated continuously, copies the counts and
+``STATUS.ACTIVE`` (113 bits) into the register block:
+
+1. The register block raises the request at an ``apb_clk`` edge.
+2. The request passes two synchronizer stages in ``clk``, and at the next
+   ``clk`` edge the compute side loads every snapshot word, all from the same
+   compute cycle, and raises the acknowledge.
+3. The acknowledge passes two synchronizer stages in ``apb_clk``, and at the
+   next ``apb_clk`` edge the register block loads its copies from the
+   snapshot words, sets the bits of ``EVENTS`` whose counts changed to a
+   nonzero value, and lowers the request.
+4. The fall of the request passes the same two stages, and the compute side
+   lowers the acknowledge at the next ``clk`` edge. The fall of the
+   acknowledge passes two stages in ``apb_clk``, and the register block
+   raises the request again at the next ``apb_clk`` edge.
+
+Each count read, ``BMP_STALLS`` included, is the compute-side count in a
+``clk`` cycle that ends at most 12 ``apb_clk`` periods plus 8 ``clk`` periods
+(297 ns at 50 and 140 MHz) before the ``apb_clk`` edge that ends the read's
+setup phase, when both domains have been out of reset for that whole time.
+The snapshot loaded at ``clk`` edge N holds the counts of the cycle that edge
+N ends, so it includes the stalls seen at edges up to N - 1 and not one seen
+at edge N. Each crossing of the handshake takes at most four periods of its
+destination clock: its path is held to one ``clk`` period (section
+*Crossings*), no longer than a period of either clock, so the first edge that
+takes a change comes at most two periods after the source edge, and the
+second synchronizer stage and the acting register add one period each. A read
+returns the copies loaded at the last copy edge before the edge that ends its
+setup phase, and the next copy edge comes at or after that edge. From the
+snapshot of the former to the copy edge of the latter lie three crossings
+into ``apb_clk`` (the acknowledge rises, falls and rises) and two into
+``clk`` (the request falls and rises).
+
+After an APB reset the copies, ``BMP_STALLS`` included, read 0 until the
+first snapshot after the reset has been copied. The reset synchronizer
+releases the register block at most three ``apb_clk`` periods after
+``apb_rst_n`` rises (the path from the port is held to one ``clk`` period,
+and the synchronizer has two stages). The acknowledge has fallen during the
+reset, whose minimum length covers it, so the request rises at the next
+edge, and the two crossings that follow take at most 4 ``clk`` periods and 4
+``apb_clk`` periods. With the compute side out of reset, the first snapshot
+is therefore copied at most 8 ``apb_clk`` periods plus 4 ``clk`` periods
+(189 ns at 50 and 140 MHz) after ``apb_rst_n`` rises, the release of the
+reset synchronizer included. A read whose setup phase ends at that copy edge
+or earlier reads 0. That first snapshot only fills the copies and sets no
+event bit, so that counts taken before the reset raise no event.
+
+Every copy edge loads all the copies, but a read returns only one register,
+so two counts read one after the other can come from different snapshots.
+
+The 113 snapshot bits have no reset, the word of ``BMP_STALLS`` like the
+others. A compute reset clears the compute-side counts and the acknowledge at
+once. While it lasts, the compute side loads the snapshot words at every
+``clk`` edge that sees the request high, so that they take the cleared
+counts, but it does not raise the acknowledge. A copy is still made if the
+register block has a request high and its synchronizer shows the old
+acknowledge high at one of the two ``apb_clk`` edges after it has fallen.
+Apart from that copy, the copies keep the last snapshot. When the compute
+side is released, a waiting request is answered at the first ``clk`` edge,
+and the handshake goes on as before.
+
+That copy is a known limitation of revisions A and B. It can take the
+snapshot words while they change from the old counts to the cleared ones, so
+that a count can read a value that it never held, and an event bit can be set
+by that value. The mixed value stays until the first copy after the release,
+which comes within the age bound and is coherent. A false event bit stays set
+until software clears it.
 
 Scan and clock gating
 ---------------------
@@ -830,6 +936,9 @@ tile has eight chains (``scan_in[7:0]`` on its west edge, ``scan_out[7:0]`` on
 its east edge). At the top, chains 0 to 31 are in the ``clk`` domain and chain
 8 k + i passes through chain i of tile k, and chain 32 holds the ``apb_clk``
 domain. No chain mixes domains or ends on a synchronizer's first stage.
+Flops added by an ECO are stitched between the fixed ends of a chain of
+their own clock (chain 32 for ``apb_clk``), next to a flop of the same clock
+leaf where one lies on a chain, so that the regrouping still holds.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 ``scan_en`` on the test enable. The tile's pipeline stages are gated by their
@@ -883,7 +992,10 @@ the bitmap leaves on the east edge and APB sits on the north edge.
   both pin edges face the merge channel between them. The channel is
   440 - 2 x 136.97 = 166 um tall and holds merge slice k and its drain FIFO.
   The drain control sits at the middle of the east column, and ``bmp_data``
-  bits 32k+31:32k leave beside pair k.
+  bits 32k+31:32k leave beside pair k. The stall count is placed beside the
+  drain's ``bmp_valid`` register, because ``bmp_ready`` cannot reach the
+  north-west corner within its budget, and the count travels to its snapshot
+  word there in a full ``clk`` cycle.
 - Layers: the tiles route signals on Metal1 to Metal4 and build their grid on
   Metal4 and Metal5, with supply pins on Metal5. The top routes signals up to
   Metal5 and builds its grid on TopMetal1 and TopMetal2. The SRAMs' Metal4
@@ -945,6 +1057,9 @@ Budgets
    * - Record input to first register
      - about 3.3 ns
      - 7.142 ns less 3.2 ns, uncertainty and setup
+   * - Bitmap input to first register
+     - about 2.9 ns
+     - 7.142 ns less 3.6 ns, uncertainty and setup
    * - Register to bitmap output
      - about 2.8 ns
      - 7.142 ns less 3.6 ns, uncertainty and clock-to-output

@@ -589,6 +589,128 @@ class Chip:
             tile.command(TileCommand(kind=COMMAND_STRIPE_END))
 
 
+# REGISTERS
+# The register map of each revision of the specification. Revision A is
+# release 1.2; revision B adds BMP_STALLS at 0x020 and changes nothing else.
+
+REVISIONS = ("A", "B")
+REVISION = "B"
+ID_VALUE = 0x52415354
+COUNT_BITS = 32
+COUNT_MASK = (1 << COUNT_BITS) - 1
+TABLE_BASE = 0x100
+TABLE_END = 0x1FC
+ADDRESS_BITS = 12
+
+
+@dataclass(frozen=True, slots=True)
+class Register:
+    name: str
+    address: int
+    bits: int                    # the value's width, from bit 0
+    access: str                  # "RW", "RO" or "W1C"
+    reset: int
+    revision: str                # the first revision that has it
+
+
+REGISTERS = (
+    Register("CTRL", 0x000, 1, "RW", 0, "A"),
+    Register("STATUS", 0x004, 2, "RO", 0, "A"),
+    Register("EVENTS", 0x008, 3, "W1C", 0, "A"),
+    Register("IRQ_ENABLE", 0x00C, 3, "RW", 0, "A"),
+    Register("RECORD_COUNT", 0x010, 32, "RO", 0, "A"),
+    Register("STRIPE_COUNT", 0x014, 32, "RO", 0, "A"),
+    Register("ERROR_COUNT", 0x018, 16, "RO", 0, "A"),
+    Register("ID", 0x01C, 32, "RO", ID_VALUE, "A"),
+    Register("BMP_STALLS", 0x020, 32, "RO", 0, "B"),
+)
+
+
+def registers(revision=REVISION):
+    """The registers that a revision of the specification has, by address."""
+    if revision not in REVISIONS:
+        raise ValueError(f"no revision {revision!r}")
+    return tuple(r for r in REGISTERS if REVISIONS.index(r.revision) <= REVISIONS.index(revision))
+
+
+def register_named(name, revision=REVISION):
+    for register in registers(revision):
+        if register.name == name:
+            return register
+    raise KeyError(f"revision {revision} has no register {name}")
+
+
+def decode_address(address, revision=REVISION):
+    """The register, the table entry index, or None for an address outside the map.
+
+    Addresses are bytes on the 12 address bits; the two low bits do not
+    select a register."""
+    if not 0 <= address < (1 << ADDRESS_BITS):
+        raise ValueError(f"address 0x{address:X} has more than {ADDRESS_BITS} bits")
+    word = address & ~3
+    for register in registers(revision):
+        if register.address == word:
+            return register
+    if TABLE_BASE <= word <= TABLE_END:
+        return (word - TABLE_BASE) // 4
+    return None
+
+
+def outside_response(address, revision=REVISION):
+    """(data, pslverr) of a read outside the map, or None for an address in it."""
+    return None if decode_address(address, revision) is not None else (0, 1)
+
+
+def revision_from_probe(pslverr):
+    """The revision that a read of 0x020 identifies by its error response."""
+    return "A" if pslverr else "B"
+
+
+# BITMAP STALLS
+
+def bmp_stall_counts(trace, count=0):
+    """BMP_STALLS on the compute side after each clk edge of a trace.
+
+    Each item is (bmp_valid, bmp_ready, reset) for one clk cycle, as seen at
+    the edge that ends it; reset is true while the compute reset holds the
+    count at 0. The count grows by one in a cycle with bmp_valid at 1 and
+    bmp_ready at 0, and wraps from 0xFFFFFFFF to 0. count is its value before
+    the first edge (0 after a reset)."""
+    counts = []
+    for valid, ready, reset in trace:
+        if reset:
+            count = 0
+        elif valid and not ready:
+            count = (count + 1) & COUNT_MASK
+        counts.append(count)
+    return counts
+
+
+def bmp_stalls(trace, count=0):
+    """BMP_STALLS after the last edge of a trace (see bmp_stall_counts)."""
+    counts = bmp_stall_counts(trace, count)
+    return counts[-1] if counts else count & COUNT_MASK
+
+
+# STATUS SNAPSHOT
+# A count read is the compute-side count at a clk edge at most this many
+# apb_clk and clk periods before the apb_clk edge that ends the read's setup
+# phase, while both domains have been out of reset that long. After an APB
+# reset the copies read 0 until the first snapshot is copied, at most
+# FIRST_SNAPSHOT periods after apb_rst_n rises (specification, section
+# Status snapshot).
+
+SNAPSHOT_AGE = (12, 8)           # (apb_clk periods, clk periods)
+FIRST_SNAPSHOT = (8, 4)
+APB_PERIOD_NS = 20.0
+CLK_PERIOD_NS = 7.142
+
+
+def periods_ns(periods, apb_period=APB_PERIOD_NS, clk_period=CLK_PERIOD_NS):
+    apb_periods, clk_periods = periods
+    return apb_periods * apb_period + clk_periods * clk_period
+
+
 # RECORD ENCODING
 
 def encode_top(y_top, y_bottom, x_left, tag=0, continuation=0, reserved=0):

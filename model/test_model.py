@@ -390,6 +390,96 @@ def array_copies_wrap_and_skip():
     assert copies[2].x_left == rm.wrap16(rm.q8(-120) + 3 * rm.q8(127)) == rm.q8(5)
 
 
+# REGISTERS
+
+@test
+def register_map_of_each_revision():
+    names_a = [r.name for r in rm.registers("A")]
+    names_b = [r.name for r in rm.registers("B")]
+    assert names_b == names_a + ["BMP_STALLS"], names_b
+    assert [r.address for r in rm.registers("B")] == list(range(0x000, 0x024, 4))
+    stalls = rm.register_named("BMP_STALLS")
+    assert (stalls.address, stalls.bits, stalls.access, stalls.reset, stalls.revision) == \
+        (0x020, 32, "RO", 0, "B")
+    for revision in rm.REVISIONS:
+        assert rm.register_named("ID", revision).reset == 0x52415354
+    assert rm.registers() == rm.registers(rm.REVISION) == rm.registers("B")
+    try:
+        rm.register_named("BMP_STALLS", "A")
+    except KeyError:
+        pass
+    else:
+        raise AssertionError("revision A has no BMP_STALLS")
+
+
+@test
+def addresses_outside_the_map():
+    for revision in rm.REVISIONS:
+        for address in range(0x000, 0x020, 4):
+            assert isinstance(rm.decode_address(address, revision), rm.Register)
+        for address in list(range(0x024, 0x100, 4)) + list(range(0x200, 0x1000, 4)):
+            assert rm.decode_address(address, revision) is None, (revision, hex(address))
+            assert rm.outside_response(address, revision) == (0, 1)
+        assert rm.decode_address(0x100, revision) == 0
+        assert rm.decode_address(0x1FC, revision) == 63
+        assert rm.outside_response(0x01C, revision) is None
+    assert rm.decode_address(0x020, "A") is None
+    assert rm.decode_address(0x020, "B").name == "BMP_STALLS"
+    assert rm.decode_address(0x023, "B").name == "BMP_STALLS"
+    assert rm.decode_address(0x024, "B") is None
+
+
+@test
+def probe_of_0x020_tells_the_revisions_apart():
+    for revision in rm.REVISIONS:
+        response = rm.outside_response(0x020, revision)
+        pslverr = response[1] if response else 0
+        assert rm.revision_from_probe(pslverr) == revision
+    assert rm.outside_response(0x020, "A") == (0, 1)
+
+
+# BITMAP STALLS
+
+@test
+def stalls_count_valid_without_ready():
+    trace = [(0, 0, 0), (1, 0, 0), (1, 0, 0), (1, 1, 0), (0, 1, 0), (1, 0, 0), (0, 0, 0),
+             (1, 1, 0)]
+    assert rm.bmp_stall_counts(trace) == [0, 1, 2, 2, 2, 3, 3, 3]
+    assert rm.bmp_stalls(trace) == 3
+    assert rm.bmp_stalls([]) == 0
+
+
+@test
+def stalls_wrap_from_all_ones_to_zero():
+    trace = [(1, 0, 0), (1, 1, 0), (1, 0, 0), (1, 0, 0)]
+    assert rm.bmp_stall_counts(trace, 0xFFFFFFFE) == [0xFFFFFFFF, 0xFFFFFFFF, 0, 1]
+    assert rm.bmp_stalls([(1, 0, 0)], 0xFFFFFFFF) == 0
+
+
+@test
+def compute_reset_clears_the_stalls():
+    trace = [(1, 0, 0), (1, 0, 1), (1, 0, 1), (0, 0, 1), (1, 0, 0), (1, 1, 0)]
+    assert rm.bmp_stall_counts(trace, 0x1234) == [0x1235, 0, 0, 0, 1, 1]
+    assert rm.bmp_stalls([(1, 0, 1)], 0xFFFFFFFF) == 0
+
+
+@test
+def stalls_match_a_random_trace():
+    rng = random.Random(17)
+    trace = [(rng.randint(0, 1), rng.randint(0, 1), int(rng.random() < 0.01))
+             for _ in range(5000)]
+    count = 0xFFFFFF00
+    for (valid, ready, reset), value in zip(trace, rm.bmp_stall_counts(trace, count)):
+        count = 0 if reset else (count + (valid and not ready)) % (1 << 32)
+        assert value == count
+
+
+@test
+def snapshot_bounds_in_nanoseconds():
+    assert abs(rm.periods_ns(rm.SNAPSHOT_AGE) - 297.136) < 1e-9
+    assert abs(rm.periods_ns(rm.FIRST_SNAPSHOT) - 188.568) < 1e-9
+
+
 # RUNNER
 
 def main():
