@@ -34,7 +34,7 @@
     "files": ["tb/palmira_port_checks.sv", "tb/palmira_rast_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=directed", "+test=tables", "+test=random +seed=1", "+test=stalls +seed=2", "+test=workload", "+test=compute_reset +seed=3", "+test=apb_reset +seed=4", "+test=table_hazards +seed=5", "+test=reset_sweep +seed=6"]
+    "plusargs": ["+test=directed", "+test=tables", "+test=random +seed=1", "+test=stalls +seed=2", "+test=workload", "+test=compute_reset +seed=3", "+test=apb_reset +seed=4", "+test=table_hazards +seed=5", "+test=reset_sweep +seed=6", "+test=bmp_stalls +seed=7"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rast_model.py",

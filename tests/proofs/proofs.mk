@@ -2,11 +2,13 @@
 # Each proof reads the RTL, applies one mutant with Yosys, and must pass with
 # SBY. Its bad input, on which the proof must fail (status 2), is another
 # mutant of the same place or an input that the unit's contract rules out.
+# The stall proof has no mutant. It holds the RTL's count against a shadow
+# count, and its bad input is a count that saturates.
 # Work folders are kept in build/proofs.
 PROOF_DIR := build/proofs
-PROOFS    := clear drain edge fifo lane queue tile_reset
+PROOFS    := clear drain edge fifo lane queue stalls tile_reset
 
-proof_tasks = $(if $(filter clear,$(1)),reference mutant,mutant)
+proof_tasks = $(if $(filter clear,$(1)),reference mutant,$(if $(filter stalls,$(1)),wrap,mutant))
 
 # $(call proof_run,PROOF,TASK)
 proof_run = sby -f -d $(PROOF_DIR)/$(1)_$(2) tests/proofs/$(1).sby $(2) > $(PROOF_DIR)/$(1)_$(2).log 2>&1; \
