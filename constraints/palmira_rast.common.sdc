@@ -83,7 +83,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_bridge.st
 set_false_path -hold -from [get_cells u_bridge.status_ack*] -to [get_clocks apb_clk]
 
 set snapshot [get_cells {u_bridge.status_active* u_bridge.status_record_count* u_bridge.status_stripe_count*
-                         u_bridge.status_unknown_count* u_bridge.status_malformed_count*}]
+                         u_bridge.status_unknown_count* u_bridge.status_malformed_count*
+                         u_bridge.status_bmp_stalls*}]
 # The snapshot words are held while their acknowledge is high and are copied
 # two synchronizer stages after it rose.
 set_max_delay $crossing_bound -ignore_clock_latency -from $snapshot -to [get_clocks apb_clk]
