@@ -126,7 +126,29 @@ HANDOFF_CHECKS := $(addprefix handoff-check-,$(HANDOFF_CORNERS))
 
 .PHONY: handoff-check handoff-check-bad $(HANDOFF_CHECKS)
 
-handoff-check: $(HANDOFF_CHECKS)
+handoff-check: $(HANDOFF_CHECKS) lef-pins
+
+# PINS AGAINST THE START
+# The ECO keeps every pin of release 1.2's top, so the final LEF is
+# compared pin by pin, shape by shape, with one written from the ECO's
+# start. The bad input moves one shape of rec_valid by one grid step.
+HANDOFF_START_LEF := $(HANDOFF)/start/$(TOP).lef
+
+$(HANDOFF_START_LEF): $(call handoff_input,$(TOP_DIR)/$(ROUTED).odb) $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) HANDOFF_DIR=$(@D) DATABASE=$(TOP_DIR)/$(ROUTED).odb VIEW=lef \
+	  $(PLACE_ROUTE) flow/handoff/write.tcl > $(HANDOFF)/logs/lef_start.log 2>&1
+
+.PHONY: lef-pins lef-pins-bad
+lef-pins: $(HANDOFF_START_LEF) $(HANDOFF_LEF)
+	@python3 scripts/compare_lef_pins.py $^
+
+$(HANDOFF_CHECK)/bad/pins.lef: $(HANDOFF_LEF)
+	@mkdir -p $(@D)
+	awk '/^ *PIN rec_valid$$/ {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 0.005; done = 1} {print}' $< > $@
+
+lef-pins-bad: $(HANDOFF_START_LEF) $(HANDOFF_CHECK)/bad/pins.lef
+	@python3 scripts/compare_lef_pins.py $^
 
 $(HANDOFF_CHECKS): handoff-check-%: $(HANDOFF_CHECK)/flat_%.txt $(HANDOFF_LEF) $(HANDOFF)/$(TOP)_%.lib
 	@$(call handoff_views_run,$*,$(HANDOFF_LEF),$(HANDOFF)/$(TOP)_$*.lib,$(HANDOFF_CHECK))

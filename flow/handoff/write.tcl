@@ -146,8 +146,9 @@ proc open_supply_layer {lef} {
 switch $view {
   lef {
     # LEF
+    # DATABASE names another layout of the top, such as the ECO's start.
     read_libraries
-    read_db $build/final.odb
+    read_db [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/final.odb"}]
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
     open_supply_layer $out/$design.lef
   }
