@@ -189,14 +189,20 @@ proc nearest_net {nets x y} {
 
 # NEW NETS AND CELLS
 # The revised netlist's cells keep their masters. New registers take the
-# scan twin of their master, as the scan swap stage does.
+# scan twin of their master, as the scan swap stage does. Brackets in new
+# names are escaped, as in the names that the netlist reader gives, so that
+# the DEF, the netlist and the parasitics name them alike.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set db [ord::get_db]
 foreach name $plan_new_nets {
-  odb::dbNet_create [block] $name
+  odb::dbNet_create [block] [db_name $name]
 }
 
 set new_cells {}
@@ -213,7 +219,7 @@ foreach register $plan_new_registers {
   if {![dict exists $scan_twins $master]} {
     error "eco: no scan twin for [dict get $register name] ($master)"
   }
-  set flop [odb::dbInst_create [block] [$db findMaster [dict get $scan_twins $master]] [dict get $register name]]
+  set flop [odb::dbInst_create [block] [$db findMaster [dict get $scan_twins $master]] [db_name [dict get $register name]]]
   lappend new_registers $flop
   lappend new_cells $flop
 }
