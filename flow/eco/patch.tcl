@@ -457,9 +457,22 @@ foreach inst $new_cells {
 
 # NEAREST NETS
 # A pin joins the nearest net of the start that carries its value and has
-# room for another load within value_reach. Pins left over get a fanout
-# tree of their own, hung on the net with room nearest to them, so that no
-# net of the start takes more than tree_fanout loads.
+# room for another load within value_reach, each buffer or inverter ahead
+# of a net counting as depth_penalty of distance. Pins left over get a
+# fanout tree of their own, hung on the net with room nearest to them, so
+# that no net of the start takes more than tree_fanout loads.
+proc buffer_depth {net} {
+  set depth 0
+  while {1} {
+    set driver [driver_pin $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf_|inv_|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      return $depth
+    }
+    incr depth
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 proc nearest_with_room {nets x y reach} {
   set best ""
   set best_distance 1e18
@@ -469,7 +482,11 @@ proc nearest_with_room {nets x y reach} {
     }
     lassign [driver_location $net] net_x net_y
     set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$distance < $best_distance && ($reach < 0 || $distance <= [dbu $reach])} {
+    if {$reach >= 0 && $distance > [dbu $reach]} {
+      continue
+    }
+    set distance [expr {$distance + [buffer_depth $net] * [dbu $::depth_penalty]}]
+    if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
@@ -565,6 +582,10 @@ foreach net [lsort -unique $far_nets] {
   incr repeaters [repeat_far_pins $net eco_far_[incr far_index]]
 }
 note "eco: $repeaters repeaters on long new wires"
+
+# The repeaters and the new fanout trees keep their sizes, as the layout
+# stages' trees do: a repair on estimated wires sizes them down.
+keep_tree_cells
 
 # CONSTANTS
 # Each constant pin gets a tie cell of its own beside it.
@@ -828,57 +849,84 @@ write_db $build/${stage}_patched.odb
 
 # REPAIR
 # Only the patch's cells and the nets whose pins changed may be repaired;
-# every other cell and net of the start is held as it is. Scan paths are
-# repaired for hold with scan_en held at 1, which times every link of the
-# chains at the clock's own edge.
+# every other cell and net of the start is held as it is, and every start
+# cell is locked in place. The first round mends slews and loads on
+# estimated wires. Timing is repaired in a second round, on the extracted
+# wires of the first route: on estimated wires the start's own paths read
+# up to 0.1 ns short, and the repair, which goes by the worst end, took
+# back every change to the patch on their account. Scan paths are repaired
+# for hold with scan_en held at 1, which times every link of the chains at
+# the clock's own edge.
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set_max_transition $eco_max_transition [current_design]
 
-proc touched_nets {} {
+proc net_state {} {
+  set state [dict create]
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      dict set state [$net getName] [net_pins $net]
+    }
+  }
+  return $state
+}
+
+proc changed_nets {before} {
   set nets {}
   foreach net [[block] getNets] {
     if {[$net isSpecial]} {
       continue
     }
     set name [$net getName]
-    if {![dict exists $::old_nets $name] || [dict get $::old_nets $name] ne [net_pins $net]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
       lappend nets $net
     }
   }
   return $nets
 }
 
-set touched [touched_nets]
-set held_nets {}
-set held_cells {}
-foreach net [[block] getNets] {
-  if {![$net isDoNotTouch] && $net ni $touched} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+proc hold_start {open} {
+  set ::held_nets {}
+  set ::held_cells {}
+  set ::locked {}
+  set open_names [dict create]
+  foreach net $open {
+    dict set open_names [$net getName] 1
+  }
+  foreach net [[block] getNets] {
+    if {![$net isDoNotTouch] && ![dict exists $open_names [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend ::held_nets $net
+    }
+  }
+  foreach inst [[block] getInsts] {
+    if {![dict exists $::old_cells [$inst getName]]} {
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend ::held_cells $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::locked $inst
+    }
   }
 }
-set locked {}
-foreach inst [[block] getInsts] {
-  if {![dict exists $old_cells [$inst getName]]} {
-    continue
-  }
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-note "eco: [llength $touched] nets open to repair"
 
-# The repair may size, buffer and pad the patch, but takes out no buffer,
-# copies no gate and leaves the clock trees alone. A hook adds what keeps
-# a repair tool from moving cells or rebuilding logic.
-set held_moves {-skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -skip_vt_swap}
-hook eco_repair
+proc release_start {} {
+  foreach net $::held_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $::held_cells {
+    $inst setDoNotTouch 0
+  }
+  detailed_placement -max_displacement $::legal_displacement
+  foreach inst $::locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc moved_start_cells {} {
   set moved 0
   foreach inst [[block] getInsts] {
@@ -890,31 +938,56 @@ proc moved_start_cells {} {
   return $moved
 }
 
+# Every net whose pins changed or moved since the given state loses its
+# wires and is routed again.
+proc route_changes {before round} {
+  set nets [changed_nets $before]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  note "eco: round $round, [llength $nets] nets to route"
+  global_route -end_incremental
+  set ::route_options {}
+  hook route_options
+  detailed_route -output_drc $::reports/${::stage}_route_drc.rpt -droute_end_iter $::route_iterations \
+    {*}$::route_options -verbose 1
+}
+
+# The repair may size, buffer and pad the patch, but takes out no buffer,
+# copies no gate and leaves the clock trees alone. A hook adds what keeps
+# a repair tool from moving cells or rebuilding logic.
+set held_moves {-skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -skip_vt_swap}
+hook eco_repair
+
+# FIRST ROUND
+set open [changed_nets $old_nets]
+note "eco: [llength $open] nets open to repair"
+hold_start $open
+estimate_parasitics -placement
 repair_design_all $case_ports -cap_margin $cap_margin
+release_start
 note "eco: after design repair [moved_start_cells] start cells moved"
-repair_timing -setup -setup_margin $setup_margin {*}$held_moves
-note "eco: after setup repair [moved_start_cells] start cells moved"
+route_changes $old_nets 1
+
+# SECOND ROUND
+extract_wires $build/${stage}_first.spef
+set first [net_state]
+global_route -start_incremental
+hold_start [changed_nets $old_nets]
+repair_timing -setup -setup_margin $eco_setup_margin {*}$held_moves
 repair_timing -hold -hold_margin $hold_margin {*}$held_moves
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin {*}$held_moves
 set_case_analysis 0 [get_ports scan_en]
-note "eco: after hold repair [moved_start_cells] start cells moved"
-
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-
-detailed_placement -max_displacement $legal_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+release_start
+note "eco: after timing repair [moved_start_cells] start cells moved"
+route_changes $first 2
 
 # MOVED CELLS
-# No start cell may have moved or changed its master but by repair of its
-# own nets; the sign-off comparison counts the rest.
+# No start cell may have moved or changed its master, and none may be gone
+# but those swept; the sign-off comparison counts the rest.
 set moved 0
 set resized 0
 set lost 0
@@ -941,26 +1014,14 @@ if {$moved > 0 || $resized > 0 || $lost > 0} {
   error "eco: start cells changed"
 }
 
-# ROUTE
-# Every net whose pins changed or moved loses its wires and is routed again.
-set touched [touched_nets]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-note "eco: [llength $touched] nets to route"
-global_route -end_incremental
-
-set route_options {}
-hook route_options
-detailed_route -output_drc $reports/${stage}_route_drc.rpt -droute_end_iter $route_iterations {*}$route_options -verbose 1
+# FILL AND CHECKS
 filler_placement $fill_cells
 check_placement -verbose
 set check_report $reports/${stage}_route_drc.rpt
 hook route_check
 set violations [route_violations $check_report]
 set antennas [check_antennas -report_file $reports/${stage}_antennas.txt]
+note "eco: $violations router violations, $antennas antenna violations"
 check_macros
 check_grid
 write_chain_trace $reports/${stage}_chains.txt

@@ -31,8 +31,12 @@ set place_pitch_y 3.78   ;# um, one row
 
 # VALUES FROM THE START
 # A new pin joins a net of the start within this reach; farther pins get a
-# fanout tree of their own.
-set value_reach 100.0   ;# um
+# fanout tree of their own. A buffer or inverter ahead of a net counts as
+# this much distance, so that a late copy deep in a repair's buffers, such
+# as the drain's stall term behind four of them, is taken only when it is
+# far nearer.
+set value_reach   100.0   ;# um
+set depth_penalty 150.0   ;# um
 
 # SCAN CHAINS
 # New flops per chain, at most: the longest clk chain then grows from 244
@@ -48,3 +52,9 @@ set eco_picture_areas {
   northwest {380 1400 780 1875}
 }
 set eco_picture_resolution 0.5   ;# um a pixel
+
+# REPAIR
+# Only the patch's cells can change, so its setup repair aims further than
+# the layout stages' 0.05 ns: the sign-off extraction reads the new count's
+# carry chain some 0.1 ns slower than the stage's wires do.
+set eco_setup_margin 0.3   ;# ns
