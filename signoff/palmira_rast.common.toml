@@ -3,11 +3,6 @@ design = "designs/palmira_rast.json"
 # The flat top holds about 190,000 cells with its tiles.
 patience = 3
 
-[files]
-synth = "build/palmira_rast/1_synth.v"
-def = "build/palmira_rast/final.def"
-gds = "build/palmira_rast/final.gds"
-
 # MODES
 [[mode]]
 name = "func"
@@ -91,7 +86,7 @@ reason = "the table result is held while the acknowledge is high, and is read tw
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.status_active*", "u_bridge.status_record_count*", "u_bridge.status_stripe_count*", "u_bridge.status_unknown_count*", "u_bridge.status_malformed_count*"]
+from = ["u_bridge.status_active*", "u_bridge.status_record_count*", "u_bridge.status_stripe_count*", "u_bridge.status_unknown_count*", "u_bridge.status_malformed_count*", "u_bridge.status_bmp_stalls*"]
 reason = "the snapshot words are held while their acknowledge is high, and are copied two stages after it"
 
 # STRUCTURE
