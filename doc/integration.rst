@@ -195,12 +195,14 @@ Scan
 
 - 33 chains. Chains 0 to 31 shift on ``clk``: chain i runs from
   ``scan_in[i]`` through top flops and through chain i mod 8 of tile
-  i / 8 to ``scan_out[i]``, 243 or 244 flops each. Chain 32 shifts on
-  ``apb_clk`` through the 150 flops of the APB domain. The lengths are in the
-  chain reports of the clock tree stage, where the chains take their last
-  order (``build/palmira_rast/reports/9_cts_chains.txt``), and are checked
-  by ``make scan-check``, which shifts a random sequence through every chain
-  of the netlists of that stage.
+  i / 8 to ``scan_out[i]``, 243 or 244 flops each, and 258 to 260 on
+  chains 11, 12, 27 and 31, which took the 64 ``clk`` flops of revision B.
+  Chain 32 shifts on ``apb_clk`` through the 182 flops of the APB domain
+  (150 in release 1.2). The lengths are in the chain report of the ECO
+  stage (``build/palmira_rast/reports/13_func_eco_chains.txt``), and are
+  checked by ``make scan-check``, which shifts a random sequence through
+  every chain of the ECO'd netlist. The chains' ends are those of release
+  1.2, so test patterns must be generated again for the new lengths.
 - ``scan_en`` selects shift and opens every clock gate through its test
   enable; ``test_mode`` bypasses both reset synchronizers. Both are 0 in functional
   operation and 1 while the chains shift.
