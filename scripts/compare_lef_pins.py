@@ -40,7 +40,13 @@ def main():
     final_size, final = read_pins(arguments.final)
     if not start or not final:
         sys.exit('FAIL lef-pins: no pins read')
+    # The antenna figures describe the wires inside behind a pin, which a
+    # rerouted net changes; they are listed but do not fail the check.
+    def pin_lines(body):
+        return [line for line in body if not line.startswith('ANTENNA')]
+
     faults = []
+    antennas = []
     if start_size != final_size:
         faults.append(f'macro size {start_size} against {final_size}')
     for name in sorted(set(start) | set(final)):
@@ -48,10 +54,14 @@ def main():
             faults.append(f'{name}: missing in {arguments.final}')
         elif name not in start:
             faults.append(f'{name}: not in {arguments.start}')
-        elif start[name] != final[name]:
+        elif pin_lines(start[name]) != pin_lines(final[name]):
             faults.append(f'{name}: differs')
+        elif start[name] != final[name]:
+            antennas.append(name)
     shapes = sum(sum(1 for line in body if re.match(r'(RECT|POLYGON)\b', line)) for body in start.values())
     print(f'pins {len(start)} start, {len(final)} final; {shapes} port shapes compared')
+    if antennas:
+        print(f'antenna figures of the wires inside differ on {len(antennas)} pins: {" ".join(antennas)}')
     for fault in faults[:20]:
         print(f'  {fault}')
     if faults:
