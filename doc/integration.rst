@@ -6,8 +6,9 @@ channel, four copies on the chip. These notes give what the chip needs to
 place, connect, time and test them. Ports, registers and outcomes are in
 the interface description, and the arithmetic, resets and floorplan in the
 specification. Figures name the run that made them (``runs/README.rst``):
-tile-r and top-ak, the whole sign-off runs of the layouts of release 1.2
-(commit 5747947). Tile-r signs off the tile-q layout of release 1.1.
+tile-s and top-al, the whole sign-off runs of the layouts of release 1.3.
+Tile-s signs off the tile-q layout of release 1.1, and top-al release
+1.2's routed top with revision B put in by a functional ECO.
 
 Views
 -----
@@ -17,10 +18,21 @@ top and tile databases after ``make signoff``; ``make handoff-check`` reads
 them back in fresh sessions (LEF and Liberty together, one instance of the
 macro, 351 signal pins against the port table of the interface description,
 and every port arc of each Liberty view against flat timing of the hand-off
-netlists with their parasitics, within 30 ps). In release 1.2 every arc
-passes at all three corners, the worst 8.9 ps from flat timing
-(``bmp_data[66]``, slow). In release 1.1 the four arcs of ``scan_out[0]``
-had missed the tolerance by up to 11 ps (``runs/top-scan-out.rst``).
+netlists with their parasitics, within 30 ps). In release 1.3 every arc
+passes at all three corners, the worst 9.0 ps from flat timing
+(``bmp_data[66]``, slow; 8.9 ps in release 1.2). In release 1.1 the four
+arcs of ``scan_out[0]`` had missed the tolerance by up to 11 ps
+(``runs/top-scan-out.rst``).
+
+Release 1.3 changes these views against release 1.2: the top's GDS, LEF,
+netlists, timing views, parasitics and SDC. Every pin of the LEF keeps its
+name, direction, layer and shape (``make lef-pins`` compares all 353 pins
+and their 413 shapes with a LEF written from release 1.2's routed top);
+only the antenna figures of the wires behind ``bmp_ready`` and
+``scan_in[24]`` differ, because the ECO routed those nets again. The
+timing views carry the same arcs with new values, and the SDC of each mode
+names the new snapshot word among the crossing paths. The tile's views are
+those of release 1.2, from the same tile-q layout.
 
 .. list-table::
    :header-rows: 1
@@ -31,34 +43,34 @@ had missed the tolerance by up to 11 ps (``runs/top-scan-out.rst``).
    * - ``palmira_rast.gds``
      - the top's final GDS, with the tiles' layout merged in and the nine
        SRAMs as the kit's own cells (``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-     - top-ak (tile-r inside)
+     - top-al (tile-s inside)
    * - ``palmira_rast.lef``
      - abstract of the routed top: outline, signal pins, supply pins,
        obstructions by layer
-     - top-ak
+     - top-al
    * - ``palmira_rast.v``, ``palmira_rast.pg.v``, ``raster_tile.v``,
        ``raster_tile.pg.v``
      - final netlists of both levels, without and with supply connections;
        the top instantiates ``raster_tile`` four times
-     - top-ak, tile-r
+     - top-al, tile-s
    * - ``palmira_rast_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views, each written in a session with that corner alone,
        from constraints without driving cells or derates, with the tiles'
        views written the same way
-     - top-ak, tile-r
+     - top-al, tile-s
    * - ``palmira_rast_CORNER.spef``, ``raster_tile_CORNER.spef``
      - the sign-off runs' extractions of each level at each corner
-     - top-ak, tile-r
+     - top-al, tile-s
    * - ``palmira_rast.func.sdc``, ``palmira_rast.shift.sdc``
      - the constraints of each mode, with the port budgets written out as
        numbers against the ``clk`` and ``apb_clk`` pins
-     - top-ak
+     - top-al
    * - Clone record
      - ``runs/raster_tile-row-clones-routed.rst``,
        ``runs/palmira_rast-row-clones-routed.rst`` (every row-setup
        candidate with its routed slack), beside the clone stage's own
        records ``runs/*-row-clones.rst``
-     - tile-r, top-ak (``make clone-record``)
+     - tile-r, top-ak (``make clone-record``; the ECO added no clone)
 
 Outline and pins
 ----------------
@@ -94,7 +106,7 @@ Supply and grid
   macro. The chip may route over the macro only on TopMetal2, level, in
   the 24 um gaps between the straps.
 - Static IR drop inside the macro, on the sustained workload's power, fed
-  from the TopMetal2 straps: VDD 0.058% in the tile and 0.072% in the top, 0.130% in all; VSS 0.044% and 0.058%, 0.101% in all (top-ak, tile-r,
+  from the TopMetal2 straps: VDD 0.058% in the tile and 0.072% in the top, 0.130% in all; VSS 0.044% and 0.058%, 0.101% in all (top-al, tile-s,
   ``scripts/check_ir_sum.py``). The specification gives each level 1.5% of
   the supply and each rail 3% in all, so the chip's grid has 3% less the
   macro's own drop for the path from its supply to the straps.
@@ -105,8 +117,8 @@ Clocks
 - ``clk`` at 140 MHz (7.142 ns) and ``apb_clk`` at 50 MHz are
   asynchronous to each other. Both run at 25 MHz in scan shift.
 - Latency from the macro's ``clk`` pin, the midpoint of early and late
-  arrival, from the final trees (``make clock-report`` on top-ak and
-  tile-r):
+  arrival, from the final trees (``make clock-report`` on top-al and
+  tile-s):
 
   .. list-table::
      :header-rows: 1
@@ -115,17 +127,17 @@ Clocks
        - Slow corner: least, mean, most
        - Fast corner: least, mean, most
      * - ``clk``, every register, tile registers included
-       - 2.781, 2.906, 3.011 ns
-       - 1.153, 1.248, 1.316 ns
+       - 2.789, 2.909, 3.012 ns
+       - 1.154, 1.249, 1.316 ns
      * - ``clk``, the top's own registers
-       - 2.781, 2.876, 2.979 ns
-       - 1.153, 1.189, 1.232 ns
+       - 2.789, 2.882, 2.987 ns
+       - 1.154, 1.191, 1.270 ns
      * - ``clk`` pins of the four tiles
-       - 1.421 to 1.459 ns
-       - 0.592 to 0.614 ns
+       - 1.423 to 1.461 ns
+       - 0.593 to 0.614 ns
      * - ``apb_clk``, every register
-       - 0.430, 0.433, 0.437 ns
-       - 0.188, 0.190, 0.193 ns
+       - 0.450, 0.467, 0.511 ns
+       - 0.194, 0.203, 0.221 ns
 
 - The Liberty views give the ``clk`` and ``apb_clk`` pins their insertion
   delay and every port arc counted from the pin, so the chip's tree takes
@@ -167,10 +179,10 @@ appear as setup, hold and clock-to-output arcs from the clock pin:
      - 12 ns of the 40 ns period
 
 Every input has a hold budget of 0 ns against the same reference. The
-top's own sign-off run meets them with setup slack +0.421 ns and hold
-slack +0.096 ns at the worst corner (top-ak), and flat timing of both
+top's own sign-off run meets them with setup slack +0.355 ns and hold
+slack +0.097 ns at the worst corner (top-al), and flat timing of both
 levels as one design with setup slack +0.172 ns and hold slack +0.076 ns
-at the worst mode and corner (``make flat-timing`` on tile-r and top-ak).
+at the worst mode and corner (``make flat-timing`` on tile-s and top-al).
 
 Resets
 ------
@@ -218,10 +230,10 @@ Power
 -----
 
 On the sustained workload (``+test=workload`` of the bench, stripe tiles
-covered once), the sign-off power check gives 139.5 mW for the macro with
-its four tiles at the typical corner (top-ak; 20.8 mW of it for each tile,
-tile-r). Of the top's own 56.2 mW, the clock network takes 24.2 mW, 9.0 mW
-of it in the registers' clock pins, and the nine SRAMs 21.4 mW
+covered once), the sign-off power check gives 140.1 mW for the macro with
+its four tiles at the typical corner (top-al; 20.8 mW of it for each tile,
+tile-s). Of the top's own 56.9 mW, the clock network takes 24.4 mW, 9.0 mW
+of it in the registers' clock pins, and the nine SRAMs 21.3 mW
 (``make power-groups``, ``runs/clock-power.rst``). Activity comes from a
 simulation without cell delays, so glitch power is left out.
 

@@ -628,6 +628,17 @@ Runs
      - 43,934
      - 862,323
      - 41.9 %
+   * - top-al
+     - functional ECO
+     - +0.231
+     - 0
+     - +0.058
+     - see below
+     - 0
+     - 0
+     - 44,801
+     - 885,868
+     - 43.1 %
 
 The tile's die was 2,498.40 x 363.94 um in tile-a, 2,487.36 x 363.94 um
 in tile-b to tile-d, 2,057.28 x 440.00 um in tile-e and 2,084.16 x
@@ -674,6 +685,16 @@ a second buffer (``top-scan-out.rst``). Its tile is tile-q, rebuilt bit for
 bit by the same ``make all``. Tile-r is no layout run: it names the whole
 sign-off run of the tile-q layout with the tile's testbench of release 1.2.
 Top-ak and tile-r are the layouts and runs of release 1.2.
+
+Top-al is release 1.2's routed top (top-ak, rebuilt bit for bit from
+revision A) with revision B put in by the functional ECO stage
+(``eco-bmp-stalls.rst``). Its global routes were incremental, so the
+overflow column does not apply: the router printed 1,589 and 248 tracks
+before its rerouting passes and not what was left after them, and the
+detailed route closed clean. Tile-s is no layout run: it names the whole
+sign-off run of the tile-q layout with the testbench of release 1.3, which
+the tile shares with release 1.2. Top-al and tile-s are the layouts and
+runs of release 1.3.
 
 RTL freeze
 ----------
@@ -834,6 +855,9 @@ Records
   the tile's latency (tile-l to tile-q, top-ae to top-aj).
 - ``release-1.1.rst``: the release runs of release 1.1 from a clean
   checkout (tile-rel11, top-rel11) and the hand-off read-back.
+- ``eco-bmp-stalls.rst``: the functional ECO of revision B on release
+  1.2's routed top: the netlist difference, the stage, the comparison with
+  the start, timing and power before and after (top-al, tile-s).
 
 make signoff
 ------------

@@ -1,20 +1,20 @@
 name,figure,value
 palmira_rast,bench_curved_segments_per_cycle,0.9969
-palmira_rast,bench_cycles,9950
+palmira_rast,bench_cycles,9962
 palmira_rast,bench_segments_per_cycle,0.9874
-palmira_rast,cell_area_um2,862323
+palmira_rast,cell_area_um2,885868
 palmira_rast,core_area_um2,6.81557e+06
 palmira_rast,die_area_um2,6.8483e+06
-palmira_rast,excepted_endpoints,1438
+palmira_rast,excepted_endpoints,1694
 palmira_rast,exceptions,27
-palmira_rast,hold_slack_ns,0.096361
+palmira_rast,hold_slack_ns,0.097009
 palmira_rast,max_delays_ns,10.342
 palmira_rast,period_ns,7.142
-palmira_rast,power_mw,139.451
-palmira_rast,setup_slack_ns,0.420711
-palmira_rast,synth_cells,27769
-palmira_rast,timed_endpoints,37288
-palmira_rast,wire_length_um,2.62787e+06
+palmira_rast,power_mw,140.109
+palmira_rast,setup_slack_ns,0.354789
+palmira_rast,synth_cells,28168
+palmira_rast,timed_endpoints,37800
+palmira_rast,wire_length_um,2.83636e+06
 raster_tile,cell_area_um2,578218
 raster_tile,core_area_um2,905150
 raster_tile,die_area_um2,917030
