@@ -855,6 +855,9 @@ Records
   the tile's latency (tile-l to tile-q, top-ae to top-aj).
 - ``release-1.1.rst``: the release runs of release 1.1 from a clean
   checkout (tile-rel11, top-rel11) and the hand-off read-back.
+- ``release-1.3.rst``: the release runs of release 1.3 from a clean
+  checkout (tile-rel13, top-rel13) and the hand-off read-back with the LEF
+  pins against release 1.2.
 - ``eco-bmp-stalls.rst``: the functional ECO of revision B on release
   1.2's routed top: the netlist difference, the stage, the comparison with
   the start, timing and power before and after (top-al, tile-s).
