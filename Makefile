@@ -38,25 +38,6 @@ WRAPPERS := rtl/clock_gate.sv rtl/reset_sync.sv rtl/sync_bit.sv
 TILE_RTL ?= rtl/raster_tile.sv $(wildcard rtl/tile_*.sv) $(WRAPPERS)
 TOP_RTL  ?= $(wildcard rtl/*.sv)
 
-# REVISIONS
-# rtl/ holds revision B of the specification. The top's layout is built
-# from revision A (release 1.2) and changed to revision B by the ECO stage
-# on its routed database. Revision A's RTL and top constraints are restored
-# into build/ by applying rtl/revision_b.patch in reverse to copies of rtl/
-# and constraints/, and the copies must match the checksums of release
-# 1.2's files (scripts/revision_patch.sh writes both from the history).
-REVISION_A      := build/revision_a
-TOP_START_RTL   := $(patsubst rtl/%,$(REVISION_A)/rtl/%,$(TOP_RTL))
-TOP_START_SDCS  := $(addprefix $(REVISION_A)/,$(wildcard constraints/palmira_rast.*.sdc))
-TOP_START_SDC   := $(REVISION_A)/constraints/palmira_rast.func.sdc
-
-$(TOP_START_RTL) $(TOP_START_SDCS) &: $(call stamp,$(TOP_RTL) $(wildcard constraints/palmira_rast.*.sdc) \
-                                       rtl/revision_b.patch rtl/revision_a.md5)
-	rm -rf $(REVISION_A) && mkdir -p $(REVISION_A)/rtl $(REVISION_A)/constraints
-	cp $(TOP_RTL) $(REVISION_A)/rtl/
-	cp constraints/palmira_rast.*.sdc $(REVISION_A)/constraints/
-	patch --quiet -R -p1 -d $(REVISION_A) < rtl/revision_b.patch
-	cd $(REVISION_A) && grep -v '^#' $(CURDIR)/rtl/revision_a.md5 | md5sum --quiet -c -
 # The drain and the merge slices are kept as modules, so that every one of
 # their cells carries the instance name and global placement can hold them
 # east of the tiles.
@@ -93,8 +74,7 @@ $(1): FORCE
 endef
 
 $(eval $(call settings_file,$(TILE_DIR)/synth.settings,"$(TILE_RTL)" "$(TILE_SDC)" "$(TILE_PARAMETERS)"))
-$(eval $(call settings_file,$(TOP_DIR)/synth.settings,"$(TOP_START_RTL)" "$(TOP_START_SDC)" "$(TOP_KEEP_MODULES)"))
-$(eval $(call settings_file,$(TOP_DIR)/revision_b/synth.settings,"$(TOP_RTL)" "$(TOP_SDC)" "$(TOP_KEEP_MODULES)"))
+$(eval $(call settings_file,$(TOP_DIR)/synth.settings,"$(TOP_RTL)" "$(TOP_SDC)" "$(TOP_KEEP_MODULES)"))
 
 .PHONY: FORCE
 FORCE:
@@ -108,25 +88,14 @@ $(TILE_DIR)/1_synth.v: $(call stamp,$(TILE_RTL) $(TILE_SDCS) $(SYNTH_COMMON) $(T
 	  PARAMETERS="$(TILE_PARAMETERS)" \
 	  $(SYNTHESIZE) > $(TILE_DIR)/logs/1_synth.log 2>&1
 
-# The top's layout starts from revision A; revision B is synthesized with
-# the same script and settings into a folder of its own, for the ECO.
-$(TOP_DIR)/1_synth.v: $(call stamp,$(TOP_START_RTL) $(TOP_START_SDCS) $(SYNTH_COMMON) $(TOP_DIR)/synth.settings \
+$(TOP_DIR)/1_synth.v: $(call stamp,$(TOP_RTL) $(TOP_SDCS) $(SYNTH_COMMON) $(TOP_DIR)/synth.settings \
                       $(TILE_LEF) $(firstword $(TILE_LIBS)))
 	@mkdir -p $(@D)/logs
-	DESIGN=$(TOP) OUT_DIR=$(TOP_DIR) RTL_FILES="$(TOP_START_RTL)" SDC_FILE=$(TOP_START_SDC) \
+	DESIGN=$(TOP) OUT_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_SDC) \
 	  BLACKBOXES=$(TILE) KEEP_MODULES="$(TOP_KEEP_MODULES)" \
 	  MACRO_LIBS="$(firstword $(TILE_LIBS)) $(SRAM_LIB)" \
 	  MACRO_LEFS="$(TILE_LEF) $(SRAM_LEF)" \
 	  $(SYNTHESIZE) > $(TOP_DIR)/logs/1_synth.log 2>&1
-
-$(TOP_DIR)/revision_b/1_synth.v: $(call stamp,$(TOP_RTL) $(TOP_SDCS) $(SYNTH_COMMON) \
-                      $(TOP_DIR)/revision_b/synth.settings $(TILE_LEF) $(firstword $(TILE_LIBS)))
-	@mkdir -p $(@D)/logs
-	DESIGN=$(TOP) OUT_DIR=$(@D) RTL_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_SDC) \
-	  BLACKBOXES=$(TILE) KEEP_MODULES="$(TOP_KEEP_MODULES)" \
-	  MACRO_LIBS="$(firstword $(TILE_LIBS)) $(SRAM_LIB)" \
-	  MACRO_LEFS="$(TILE_LEF) $(SRAM_LEF)" \
-	  $(SYNTHESIZE) > $(@D)/logs/1_synth.log 2>&1
 
 # Cell counts of the tile at other lane counts, in scratch folders.
 LANES_TRIALS := 3 4 5
@@ -142,9 +111,9 @@ build/flow/lanes%/1_synth.v: $(call stamp,$(TILE_RTL) $(TILE_SDCS) $(SYNTH_COMMO
 # Each stage reads the database of the one before and writes its own, with
 # a DEF beside it.
 STAGES := 2_floorplan 3_scan_swap 4_grid 5_place_global 6_scan_stitch 7_place_detail 8_row_clones \
-          9_cts 10_route_global 11_route_detail 12_eco
+          9_spares 10_cts 11_route_global 12_route_detail 13_eco
 PLACED := 8_row_clones
-ROUTED := 12_eco
+ROUTED := 13_eco
 
 script_2_floorplan     = flow/floorplan/$(1).tcl flow/settings/$(1)/floorplan.tcl
 script_3_scan_swap     = flow/scan/swap.tcl
@@ -153,10 +122,11 @@ script_5_place_global  = flow/place/global.tcl flow/settings/$(1)/place_global.t
 script_6_scan_stitch   = flow/scan/stitch.tcl flow/settings/$(1)/scan.tcl
 script_7_place_detail  = flow/place/detail.tcl flow/settings/$(1)/place_detail.tcl
 script_8_row_clones    = flow/place/clone.tcl flow/settings/$(1)/clone.tcl
-script_9_cts           = flow/cts/tree.tcl flow/settings/$(1)/cts.tcl flow/scan/reorder.tcl flow/settings/$(1)/scan.tcl
-script_10_route_global = flow/route/global.tcl flow/settings/$(1)/route.tcl
-script_11_route_detail = flow/route/detail.tcl flow/settings/$(1)/route.tcl
-script_12_eco          = flow/route/eco.tcl flow/settings/$(1)/route.tcl
+script_9_spares        = flow/spares/place.tcl flow/settings/$(1)/spares.tcl
+script_10_cts          = flow/cts/tree.tcl flow/cts/feed.tcl flow/settings/$(1)/cts.tcl flow/scan/reorder.tcl flow/settings/$(1)/scan.tcl
+script_11_route_global = flow/route/global.tcl flow/settings/$(1)/route.tcl
+script_12_route_detail = flow/route/detail.tcl flow/settings/$(1)/route.tcl
+script_13_eco          = flow/route/eco.tcl flow/settings/$(1)/route.tcl
 
 input_2_floorplan      = 1_synth.v
 input_3_scan_swap      = 2_floorplan.odb
@@ -165,13 +135,14 @@ input_5_place_global   = 4_grid.odb
 input_6_scan_stitch    = 5_place_global.odb
 input_7_place_detail   = 6_scan_stitch.odb
 input_8_row_clones     = 7_place_detail.odb
-input_9_cts            = 8_row_clones.odb
-input_10_route_global  = 9_cts.odb
-input_11_route_detail  = 10_route_global.odb
-input_12_eco           = 11_route_detail.odb
+input_9_spares         = 8_row_clones.odb
+input_10_cts           = 9_spares.odb
+input_11_route_global  = 10_cts.odb
+input_12_route_detail  = 11_route_global.odb
+input_13_eco           = 12_route_detail.odb
 
 TILE_ENV = DESIGN=$(TILE) BUILD_DIR=$(TILE_DIR) SDC_FILE=$(TILE_SDC) PLACED=$(PLACED) ROUTED=$(ROUTED)
-TOP_ENV  = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_START_SDC) ROUTED=$(ROUTED) \
+TOP_ENV  = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) ROUTED=$(ROUTED) \
            MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" MACRO_LIBS="$(SRAM_LIB) $(word 1,$(TILE_LIBS))" \
            MACRO_LIBS_TYP="$(SRAM_LIB_TYP) $(word 2,$(TILE_LIBS))" \
            MACRO_LIBS_FAST="$(SRAM_LIB_FAST) $(word 3,$(TILE_LIBS))"
@@ -185,73 +156,10 @@ $(foreach s,$(STAGES),$(TILE_DIR)/$(s).odb): $(TILE_DIR)/%.odb: \
 	  > $(@D)/logs/$*.log 2>&1
 
 $(foreach s,$(STAGES),$(TOP_DIR)/$(s).odb): $(TOP_DIR)/%.odb: \
-    $$(call stage_inputs,$$*,$(TOP_DIR),$(TOP),$(TOP_START_SDCS) $(TILE_LEF) $(TILE_LIBS))
+    $$(call stage_inputs,$$*,$(TOP_DIR),$(TOP),$(TOP_SDCS) $(TILE_LEF) $(TILE_LIBS))
 	@mkdir -p $(@D)/logs $(@D)/reports
 	$(TOP_ENV) STAGE=$* $(PLACE_ROUTE) $(firstword $(call script_$*,$(TOP))) \
 	  > $(@D)/logs/$*.log 2>&1
-
-# FUNCTIONAL ECO
-# Revision B goes onto the top's routed database as a patch: the cones of
-# the registers whose logic changed are copied in from the revised
-# netlist, the dead gates are swept, and only the new cells are placed and
-# the changed nets routed. flow/eco/diff.py compares the routed start with
-# the revised netlist and writes the plan, which the stage applies.
-ECO_STAGE := 13_func_eco
-ECO_DIR   := $(TOP_DIR)/eco
-ECO_PLAN  := $(ECO_DIR)/plan.tcl
-
-$(ECO_DIR)/plan.json: $(call stamp,$(TOP_DIR)/$(ROUTED).v $(TOP_DIR)/revision_b/1_synth.v flow/eco/diff.py)
-	@mkdir -p $(@D)
-	python3 flow/eco/diff.py --start $(TOP_DIR)/$(ROUTED).v --revised $(TOP_DIR)/revision_b/1_synth.v \
-	  --liberty $(STDCELL_LIB_TYP) --liberty $(SRAM_LIB_TYP) --liberty $(word 2,$(TILE_LIBS)) \
-	  --lef $(TILE_LEF) --plan $@ --report $(ECO_DIR)/diff.txt > $(ECO_DIR)/diff.log 2>&1
-
-$(ECO_PLAN): $(call stamp,$(ECO_DIR)/plan.json flow/eco/plan_tcl.py)
-	python3 flow/eco/plan_tcl.py $(ECO_DIR)/plan.json > $@
-
-$(TOP_DIR)/$(ROUTED).v: $(TOP_DIR)/$(ROUTED).odb ;
-
-$(TOP_DIR)/$(ECO_STAGE).odb: $(call stamp,$(TOP_DIR)/$(ROUTED).odb $(ECO_PLAN) flow/eco/patch.tcl \
-    flow/settings/$(TOP)/eco.tcl flow/settings/$(TOP)/route.tcl flow/settings/$(TOP)/scan.tcl flow/common.tcl \
-    $(LAYOUT_HOOK_FILES) $(TOP_SDCS) $(TILE_LEF) $(TILE_LIBS))
-	@mkdir -p $(@D)/logs $(@D)/reports
-	$(TOP_ENV) SDC_FILE=$(TOP_SDC) STAGE=$(ECO_STAGE) ECO_PLAN=$(ECO_PLAN) $(PLACE_ROUTE) flow/eco/patch.tcl \
-	  > $(@D)/logs/$(ECO_STAGE).log 2>&1
-
-eco-top: $(TOP_DIR)/$(ECO_STAGE).odb
-
-# The names that the sign-off comparison with the start may find changed:
-# the new clock sinks and leaf buffers, and the cells that the ECO removed.
-# The list is generated from the stage's reports and committed, so a
-# changed ECO shows as a changed file.
-.PHONY: frozen-except
-frozen-except: $(TOP_DIR)/$(ECO_STAGE).odb
-	python3 scripts/frozen_except.py --plan $(ECO_DIR)/plan.json \
-	  --removed $(TOP_DIR)/reports/$(ECO_STAGE)_removed.txt --def $(TOP_DIR)/$(ECO_STAGE).def \
-	  --out signoff/palmira_rast.frozen.toml
-
-# START CHECK
-# The ECO's start must be release 1.2's routed top (run top-ak) bit for bit,
-# and the tile must stay tile-q's layout: their DEFs' checksums are kept in
-# runs/top-ak.def.md5 and runs/tile-q.def.md5. The bad input is a copy of
-# the top's DEF with one cell moved along its row.
-.PHONY: start-check start-check-bad eco-top
-START_DEF ?= $(TOP_DIR)/$(ROUTED).def
-
-start-check: $(TOP_DIR)/$(ROUTED).odb $(TILE_DIR)/final.def
-	@md5sum $(START_DEF) | cut -d' ' -f1 | cmp -s - runs/top-ak.def.md5 \
-	  && echo "PASS start: $(START_DEF) equals top-ak's DEF" \
-	  || { echo "FAIL start: $(START_DEF) differs from top-ak's DEF (runs/top-ak.def.md5)"; exit 1; }
-	@md5sum $(TILE_DIR)/final.def | cut -d' ' -f1 | cmp -s - runs/tile-q.def.md5 \
-	  && echo "PASS start: $(TILE_DIR)/final.def equals tile-q's DEF" \
-	  || { echo "FAIL start: $(TILE_DIR)/final.def differs from tile-q's DEF (runs/tile-q.def.md5)"; exit 1; }
-
-$(ECO_DIR)/bad/start.def: $(TOP_DIR)/$(ROUTED).def
-	@mkdir -p $(@D)
-	awk '/ PLACED \( [0-9]+ [0-9]+ \)/ && !done {sub(/PLACED \( [0-9]+/, "&0"); done = 1} {print}' $< > $@
-
-start-check-bad: $(ECO_DIR)/bad/start.def
-	@$(MAKE) --no-print-directory start-check START_DEF=$<
 
 # FINAL VIEWS
 # The sign-off command reads the DEF of the last stage and a GDS in which
@@ -260,10 +168,6 @@ MERGE := klayout -zz -r flow/final/merge.py
 
 %/final.def: %/$(ROUTED).odb flow/final/write.tcl
 	DESIGN=$(notdir $*) BUILD_DIR=$* STAGE=$(ROUTED) $(PLACE_ROUTE) flow/final/write.tcl > $*/logs/final.log 2>&1
-
-# The top's final views are those of the ECO'd database.
-$(TOP_DIR)/final.def: $(TOP_DIR)/$(ECO_STAGE).odb flow/final/write.tcl
-	DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) STAGE=$(ECO_STAGE) $(PLACE_ROUTE) flow/final/write.tcl > $(TOP_DIR)/logs/final.log 2>&1
 
 $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def flow/final/merge.py
 	DEF=$< GDS=$@ LEFS="$(TECH_LEF) $(STDCELL_LEF)" CELL_GDS="$(STDCELL_GDS)" $(MERGE) > $(TILE_DIR)/logs/gds.log 2>&1
@@ -299,21 +203,7 @@ DRAW := openroad -no_init -no_splash -exit
 	QT_QPA_PLATFORM=offscreen DESIGN=$(notdir $*) BUILD_DIR=$* STAGE=final VIEW=routed IMAGE=$(abspath $@) \
 	  MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" $(DRAW) flow/picture.tcl > $*/logs/picture_routed.log 2>&1
 
-# The ECO's pictures show the cells that it added, over the whole top and
-# in the two places where most of them stand.
-ECO_IMAGES := $(foreach view,top east northwest,$(ECO_DIR)/images/eco_$(view).png)
-
-$(ECO_IMAGES) &: $(call stamp,$(TOP_DIR)/final.def flow/eco/picture.tcl flow/settings/$(TOP)/eco.tcl)
-	@mkdir -p $(ECO_DIR)/images
-	QT_QPA_PLATFORM=offscreen DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) IMAGES=$(abspath $(ECO_DIR)/images) \
-	  MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" $(DRAW) flow/eco/picture.tcl > $(TOP_DIR)/logs/picture_eco.log 2>&1
-
-doc/images/eco_%.png: $(ECO_DIR)/images/eco_%.png
-	@mkdir -p $(@D)
-	cp $< $@
-
-IMAGES := $(foreach level,$(TILE) $(TOP),doc/images/$(level)_placed.png doc/images/$(level)_routed.png) \
-          $(patsubst $(ECO_DIR)/images/%,doc/images/%,$(ECO_IMAGES))
+IMAGES := $(foreach level,$(TILE) $(TOP),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
 doc/images/%_placed.png: build/%/placed.png
 	@mkdir -p $(@D)
@@ -327,8 +217,8 @@ doc/images/%_routed.png: build/%/routed.png
 %/$(PLACED).def: %/$(PLACED).odb ;
 
 # TARGETS
-.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile abstract-tile picture-tile
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top picture-top
+.PHONY: synth-tile floorplan-tile place-tile spares-tile cts-tile route-tile final-tile abstract-tile picture-tile
+.PHONY: synth-top floorplan-top place-top spares-top cts-top route-top final-top picture-top
 .PHONY: tile top all lanes model ci versions images
 .PHONY: $(addprefix tile-,$(STAGES)) $(addprefix top-,$(STAGES))
 
@@ -339,7 +229,8 @@ $(addprefix top-,$(STAGES)): top-%: $(TOP_DIR)/%.odb
 synth-tile:     $(TILE_DIR)/1_synth.v
 floorplan-tile: $(TILE_DIR)/2_floorplan.odb
 place-tile:     $(TILE_DIR)/$(PLACED).odb
-cts-tile:       $(TILE_DIR)/9_cts.odb
+spares-tile:    $(TILE_DIR)/9_spares.odb
+cts-tile:       $(TILE_DIR)/10_cts.odb
 route-tile:     $(TILE_DIR)/$(ROUTED).odb
 final-tile:     $(TILE_DIR)/final.def $(TILE_DIR)/final.gds
 abstract-tile:  $(TILE_LEF) $(TILE_LIBS)
@@ -349,7 +240,8 @@ tile:           final-tile abstract-tile picture-tile
 synth-top:      $(TOP_DIR)/1_synth.v
 floorplan-top:  $(TOP_DIR)/2_floorplan.odb
 place-top:      $(TOP_DIR)/$(PLACED).odb
-cts-top:        $(TOP_DIR)/9_cts.odb
+spares-top:     $(TOP_DIR)/9_spares.odb
+cts-top:        $(TOP_DIR)/10_cts.odb
 route-top:      $(TOP_DIR)/$(ROUTED).odb
 final-top:      $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 picture-top:    $(TOP_DIR)/placed.png $(TOP_DIR)/routed.png
@@ -383,8 +275,8 @@ ci:
 	python3 scripts/check_floorplan.py $(TILE) $(TILE_DIR)/$(PLACED).def flow/common.tcl
 	python3 scripts/check_fanout.py $(TILE_DIR)/$(PLACED).def
 	$(SIGNOFF) signoff/$(TILE).toml --early $(TILE_DIR)/$(PLACED).def --out $(CI_OUT)/ci_$(TILE).early -j $(THREADS)
-	$(MAKE) abstract-tile floorplan-top $(TOP_DIR)/revision_b/1_synth.v
-	$(SIGNOFF) signoff/$(TOP).toml --early $(TOP_DIR)/revision_b/1_synth.v --out $(CI_OUT)/ci_$(TOP).early -j $(THREADS)
+	$(MAKE) abstract-tile floorplan-top
+	$(SIGNOFF) signoff/$(TOP).toml --early $(TOP_DIR)/1_synth.v --out $(CI_OUT)/ci_$(TOP).early -j $(THREADS)
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -400,17 +292,14 @@ include tools/equiv.mk
 # basic case, on the RTL and on the synthesized netlists, and fails on any
 # unknown control output. Logs are kept in build/dft.
 DFT_DIR    := build/dft
-SCAN_STAGE ?= 9_cts
-# The top's chains gain the ECO's flops, so the top is checked on the ECO'd
-# database and its chain report.
-SCAN_TOP_STAGE ?= $(ECO_STAGE)
+SCAN_STAGE ?= 10_cts
 KIT_MODELS := tb/kit_models.f
 X_CASE     ?= tests/cases/basic
 
 SCAN_TILE_NETLIST := $(DFT_DIR)/$(TILE)/$(SCAN_STAGE).v
-SCAN_TOP_NETLIST  := $(DFT_DIR)/$(TOP)/$(SCAN_TOP_STAGE).v
+SCAN_TOP_NETLIST  := $(DFT_DIR)/$(TOP)/$(SCAN_STAGE).v
 TILE_CHAINS       := $(TILE_DIR)/reports/$(SCAN_STAGE)_chains.txt
-TOP_CHAINS        := $(TOP_DIR)/reports/$(SCAN_TOP_STAGE)_chains.txt
+TOP_CHAINS        := $(TOP_DIR)/reports/$(SCAN_STAGE)_chains.txt
 
 $(DFT_DIR)/%.v: build/%.odb flow/netlist.tcl
 	@mkdir -p $(@D)
@@ -432,7 +321,7 @@ x_run = $(call simulate,xcheck_tb,$(call sim_files,$(KIT_MODELS)) $(1) tb/xcheck
 scan-check-tile: $(SCAN_TILE_NETLIST) $(TILE_DIR)/$(SCAN_STAGE).odb
 	$(call scan_run,0,$(SCAN_TILE_NETLIST),+chains=$(TILE_CHAINS),$(DFT_DIR)/$(TILE)/scan_shift.log)
 
-scan-check-top: $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(TOP_DIR)/$(SCAN_TOP_STAGE).odb
+scan-check-top: $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(TOP_DIR)/$(SCAN_STAGE).odb
 	$(call scan_run,1,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST),+chains=$(TOP_CHAINS) +tile_chains=$(TILE_CHAINS),$(DFT_DIR)/$(TOP)/scan_shift.log)
 
 scan-check: scan-check-tile scan-check-top
@@ -441,9 +330,9 @@ xcheck-rtl:
 	@mkdir -p $(DFT_DIR)/xcheck
 	$(call x_run,$(TOP_RTL),$(DFT_DIR)/xcheck/rtl.log)
 
-xcheck-netlist: $(TILE_DIR)/1_synth.v $(TOP_DIR)/revision_b/1_synth.v
+xcheck-netlist: $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
 	@mkdir -p $(DFT_DIR)/xcheck
-	$(call x_run,$(SIM_NETLIST) $(TILE_DIR)/1_synth.v $(TOP_DIR)/revision_b/1_synth.v,$(DFT_DIR)/xcheck/netlist.log)
+	$(call x_run,$(SIM_NETLIST) $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v,$(DFT_DIR)/xcheck/netlist.log)
 
 xcheck: xcheck-rtl xcheck-netlist
 
@@ -572,7 +461,6 @@ project-checks:
 	@$(call check_step,power-groups,$(MAKE) --no-print-directory power-groups)
 	@$(call check_step,hold-buffers,$(MAKE) --no-print-directory hold-buffers)
 	@$(call check_step,proofs,$(MAKE) --no-print-directory proofs check-feeder_start)
-	@$(call check_step,start-check,$(MAKE) --no-print-directory start-check)
 	@$(call check_step,lef-pins,$(MAKE) --no-print-directory lef-pins)
 	@! grep -qv ' exit 0 ' $(VERDICTS)
 

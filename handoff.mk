@@ -128,18 +128,19 @@ HANDOFF_CHECKS := $(addprefix handoff-check-,$(HANDOFF_CORNERS))
 
 handoff-check: $(HANDOFF_CHECKS) lef-pins
 
-# PINS AGAINST THE START
-# The ECO keeps every pin of release 1.2's top, so the final LEF is
-# compared pin by pin, shape by shape, with one written from the ECO's
-# start. The bad input moves one shape of rec_valid by one grid step.
-HANDOFF_START_LEF := $(HANDOFF)/start/$(TOP).lef
+# PINS AGAINST RELEASE 1.3
+# Every pin of the top keeps release 1.3's name, direction, layer and shape.
+# Its pins stand in runs/release-1.3.pins, which scripts/lef_pin_list.py
+# wrote from that release's hand-off LEF. The bad input moves one shape of
+# rec_valid by one grid step.
+HANDOFF_START_LEF := runs/release-1.3.pins
 
-$(HANDOFF_START_LEF): $(call handoff_input,$(TOP_DIR)/$(ROUTED).odb) $(HANDOFF_SCRIPTS)
-	@mkdir -p $(@D) $(HANDOFF)/logs
-	DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) HANDOFF_DIR=$(@D) DATABASE=$(TOP_DIR)/$(ROUTED).odb VIEW=lef \
-	  $(PLACE_ROUTE) flow/handoff/write.tcl > $(HANDOFF)/logs/lef_start.log 2>&1
+# The list of a release is written once, from its own hand-off LEF, as
+# make lef-pin-list PIN_LIST_LEF=LEF PIN_LIST_LABEL="release ..." PIN_LIST=runs/release-N.pins
+.PHONY: lef-pin-list lef-pins lef-pins-bad
+lef-pin-list:
+	python3 scripts/lef_pin_list.py $(PIN_LIST_LEF) --label "$(PIN_LIST_LABEL)" > $(PIN_LIST)
 
-.PHONY: lef-pins lef-pins-bad
 lef-pins: $(HANDOFF_START_LEF) $(HANDOFF_LEF)
 	@python3 scripts/compare_lef_pins.py $^
 

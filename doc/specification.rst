@@ -985,8 +985,12 @@ the bitmap leaves on the east edge and APB sits on the north edge.
   pins, the decoder, reciprocal unit and feeder below it, and the register
   block in the north-west corner under the APB pins.
 - Tile column: four tiles stacked south to north (``u_tile0`` at the bottom),
-  each 440 um tall, 25 um apart. Each tile takes its commands on its west
-  edge and delivers its doses on its east edge.
+  each 440 um tall, 25 um apart, all in orientation R0. Each tile takes its
+  commands on its west edge and delivers its doses on its east edge. Its
+  ``clk`` pin stands at the middle of its north edge, so that the tile's
+  tree reaches both ends of the tile in equal steps, and the top feeds it
+  along the channel above the tile (for ``u_tile3`` the band along the north
+  die edge).
 - East column: one macro pair for each tile row, level with its tile, bank 1
   on top with orientation N and bank 0 below it with orientation FS, so that
   both pin edges face the merge channel between them. The channel is

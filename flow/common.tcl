@@ -524,18 +524,36 @@ proc repair_design_all {ports args} {
 }
 
 # REPORTS
+# Spare cells carry the name prefix that the spare stage keeps in the
+# block's property spare_prefix. They are counted apart, and the
+# utilization is that of the design's own cells.
+proc spare_prefix {} {
+  set property [odb::dbStringProperty_find [block] spare_prefix]
+  return [expr {$property eq "NULL" ? "" : [$property getValue]}]
+}
+
 proc report_stage {{placed 0}} {
   if {$placed} {
     estimate_parasitics -placement
   }
   set file $::build/reports/$::stage.txt
+  set prefix [spare_prefix]
   set cells 0
+  set spares 0
+  set spare_area 0.0
   foreach inst [[block] getInsts] {
-    if {![is_macro $inst] && ![is_filler $inst]} {
+    if {[is_macro $inst] || [is_filler $inst]} {
+      continue
+    }
+    if {$prefix ne "" && [string match $prefix* [$inst getName]]} {
+      incr spares
+      set master [$inst getMaster]
+      set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    } else {
       incr cells
     }
   }
-  set area [std_cell_area]
+  set area [expr {[std_cell_area] - $spare_area}]
   set rows [row_area]
   set die [[block] getDieArea]
   set lines {}
@@ -545,6 +563,10 @@ proc report_stage {{placed 0}} {
   lappend lines [format "cell_area    %.0f" $area]
   if {$rows > 0} {
     lappend lines [format "utilization  %.1f %%" [expr {100.0 * $area / $rows}]]
+  }
+  if {$spares > 0} {
+    lappend lines [format "spare_cells  %d" $spares]
+    lappend lines [format "spare_area   %.0f (%.2f %% of the rows)" $spare_area [expr {100.0 * $spare_area / $rows}]]
   }
   if {[llength [all_clocks]] > 0} {
     lappend lines [format "setup_slack  %.3f" [sta::worst_slack -max]]
@@ -588,7 +610,8 @@ proc report_ir_drop {net file} {
 # Unconstrained endpoints, unclocked registers, loops and clocks without a
 # master stop the stage. An input port that drives nothing is left out,
 # because the timer lists an unread input as an endpoint once its delay
-# counts from a register of the tree.
+# counts from a register of the tree, and so is the clock pin of a spare
+# flop, which its tie cell holds low.
 proc unread_input {name} {
   set bterm [[block] findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
@@ -602,23 +625,39 @@ proc check_constraints {} {
   with_output_to_variable report {
     check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock -verbose
   }
+  set prefix [spare_prefix]
   set kept {}
   set unread 0
-  set listing 0
+  set spare_clocks 0
+  set listing ""
   foreach line [split $report \n] {
     if {[regexp {unconstrained endpoints} $line]} {
-      set listing 1
+      set listing endpoints
       continue
     }
-    if {$listing && [regexp {^\s+(\S+)\s*$} $line -> name]} {
-      if {[unread_input $name]} {
+    if {$prefix ne "" && [regexp {unclocked register/latch pins} $line]} {
+      set listing unclocked
+      continue
+    }
+    if {$listing ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      if {$listing eq "endpoints" && [unread_input $name]} {
         incr unread
+      } elseif {$listing eq "unclocked" && [string match $prefix* $name]} {
+        incr spare_clocks
+      } elseif {$listing eq "unclocked"} {
+        lappend kept "  $name is unclocked"
       } else {
         lappend kept "  $name"
       }
       continue
     }
-    set listing 0
+    set listing ""
+    # Two tile inputs fed by registers of equal logic are timed one by one
+    # in the tile's view, and the timer only notes it.
+    if {[regexp {STA-3792} $line]} {
+      puts $line
+      continue
+    }
     if {[string trim $line] ne ""} {
       lappend kept $line
     }
@@ -627,7 +666,8 @@ proc check_constraints {} {
     puts [join $kept \n]
     error "constraints: check_setup found gaps"
   }
-  puts "constraints: every endpoint is constrained and every register clocked ($unread unread inputs)"
+  puts "constraints: every endpoint is constrained and every register clocked ($unread unread inputs,\
+    $spare_clocks spare clock pins tied low)"
 }
 
 # Every macro must be placed and fixed, lie inside the core and overlap no

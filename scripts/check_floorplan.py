@@ -11,7 +11,8 @@ from layout_views import (KIT_CELL_LEF, KIT_LIBERTY, KIT_SRAM_LEF, KIT_TECH_LEF,
 # TARGETS
 LEVELS = {
     "raster_tile": {
-        "sides": [("row_*", "west"), ("dose_*", "east"), ("scan_in*", "west"), ("scan_out*", "east")],
+        "sides": [("row_*", "west"), ("dose_*", "east"), ("scan_in*", "west"), ("scan_out*", "east"),
+                  ("clk", "north")],
         "utilization": (58.0, 3.0),  # target and tolerance in percent of the core
         "top_layer": "Metal4",
         "chains": 8,
@@ -31,6 +32,7 @@ LEVELS = {
 TILE_MASTER = "raster_tile"
 SRAM_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 EDGE_TOLERANCE_UM = 2.0
+SPARE_PREFIX = "spare_"
 FIRST_STAGE = re.compile(r"(^|[./])meta($|[$\[.])")
 
 
@@ -56,17 +58,24 @@ def check_utilization(report, design, library, target):
     if core == 0.0:
         report.result(False, "utilization", "the DEF has no rows")
         return
+    # Spare cells are counted apart, beside the design's own.
     cells = 0.0
-    for entry in design.instances.values():
+    spares = 0.0
+    for name, entry in design.instances.items():
         macro = library.macros[entry["master"]]
-        if "SPACER" not in macro.kind:
+        if "SPACER" in macro.kind:
+            continue
+        if name.startswith(SPARE_PREFIX):
+            spares += macro.width * macro.height
+        else:
             cells += macro.width * macro.height
     x0, y0, x1, y1 = design.die
     percent = 100.0 * cells / core
     goal, tolerance = target
     report.result(abs(percent - goal) <= tolerance, "utilization",
                   f"{percent:.1f}% of the core ({cells:.0f} of {core:.0f} um2), target {goal:.0f} +/- {tolerance:.0f}; "
-                  f"{100.0 * cells / ((x1 - x0) * (y1 - y0)):.1f}% of the die")
+                  f"{100.0 * cells / ((x1 - x0) * (y1 - y0)):.1f}% of the die; "
+                  f"spare cells {spares:.0f} um2 ({100.0 * spares / core:.1f}% of the core) beside them")
 
 
 def side_of(design, port):
@@ -197,7 +206,10 @@ def check_scan(report, design, library, registers, chains):
     flops, scan_flops, latches = registers
     plain = sorted(name for name, entry in design.instances.items()
                    if entry["master"] in flops and entry["master"] not in scan_flops)
-    scan = {name for name, entry in design.instances.items() if entry["master"] in scan_flops}
+    scan = {name for name, entry in design.instances.items()
+            if entry["master"] in scan_flops and not name.startswith(SPARE_PREFIX)}
+    spare_flops = {name for name, entry in design.instances.items()
+                   if entry["master"] in flops and name.startswith(SPARE_PREFIX)}
     report.result(not plain, "scan/flops",
                   f"all {len(scan)} flops are scan flops" if not plain
                   else f"{len(plain)} flops are no scan flops, such as {', '.join(plain[:5])}")
@@ -251,6 +263,10 @@ def check_scan(report, design, library, registers, chains):
         report.result(problem is None, f"chain/{chain}",
                       f"{start} to {finish} through {length} flops" + "".join(f" and {block}" for block in blocks)
                       if problem is None else problem)
+    stitched_spares = sorted(spare_flops & set(on_chain))
+    report.result(not stitched_spares, "scan/spares",
+                  f"{len(spare_flops)} spare flops, none on a chain" if not stitched_spares
+                  else f"{len(stitched_spares)} spare flops are on a chain, such as {', '.join(stitched_spares[:5])}")
     missing = sorted(scan - set(on_chain))
     report.result(not missing, "scan/stitched",
                   f"every scan flop is on a chain" if not missing

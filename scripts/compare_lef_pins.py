@@ -56,7 +56,7 @@ def main():
             faults.append(f'{name}: not in {arguments.start}')
         elif pin_lines(start[name]) != pin_lines(final[name]):
             faults.append(f'{name}: differs')
-        elif start[name] != final[name]:
+        elif any(line.startswith('ANTENNA') for line in start[name]) and start[name] != final[name]:
             antennas.append(name)
     shapes = sum(sum(1 for line in body if re.match(r'(RECT|POLYGON)\b', line)) for body in start.values())
     print(f'pins {len(start)} start, {len(final)} final; {shapes} port shapes compared')
@@ -67,7 +67,7 @@ def main():
     if faults:
         print(f'FAIL lef-pins: {len(faults)} differences')
         return 1
-    print('PASS lef-pins: every pin as in the start')
+    print(f'PASS lef-pins: every pin as in {arguments.start}')
     return 0
 
 

@@ -1,7 +1,8 @@
 source flow/common.tcl
+source flow/cts/feed.tcl
 source flow/settings/$design/cts.tcl
 
-open_stage 8_row_clones {slow fast}
+open_stage 9_spares {slow fast}
 estimate_parasitics -placement
 
 # CLOCK GATE CLONES
@@ -97,11 +98,17 @@ foreach inst [[block] getInsts] {
   }
 }
 puts "clock pins taken off before the tree: [expr {[llength $detached] / 2}]"
+set feed_pins [feed_detach $feed_pin_patterns]
+puts "tile clock pins taken off for the feed: [llength $feed_pins]"
 
 # TREE
 # The fanout limit of 8 binds the tree too, so no cluster holds more sinks.
+set tree_options {}
+if {[info exists tree_buffer_list]} {
+  lappend tree_options -buf_list $tree_buffer_list
+}
 clock_tree_synthesis -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance \
-  -max_skew $max_skew
+  -max_skew $max_skew {*}$tree_options
 
 # Each detached pin joins the nearest leaf net of its own clock's register
 # tree that has room under the fanout limit. A leaf behind a clock gate
@@ -181,6 +188,11 @@ if {[llength $detached] > 0} {
   }
 }
 
+if {[llength $feed_pins] > 0} {
+  set feed_root [feed_build $feed_pins]
+  [$feed_root findITerm A] connect [[[block] findBTerm $feed_clock] getNet]
+}
+
 source flow/scan/reorder.tcl
 write_chain_trace $build/reports/${stage}_chains.txt
 
@@ -190,6 +202,13 @@ write_chain_trace $build/reports/${stage}_chains.txt
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+if {[llength $feed_pins] > 0} {
+  set feed_target [feed_tap $feed_root $feed_pins $feed_clock $feed_tile_latency]
+  feed_pad $feed_root $feed_pins $feed_target
+  keep_tree_cells
+  detailed_placement
+}
 
 # REPAIR
 # Setup and hold are repaired at the slow and the fast corner together.
@@ -207,13 +226,13 @@ estimate_parasitics -placement
 
 # REPORTS
 set reports $build/reports
-report_cts -out_file $reports/9_cts_tree.txt
-report_clock_latency -digits 3 > $reports/9_cts_clock.txt
-report_clock_skew -digits 3 >> $reports/9_cts_clock.txt
-report_clock_skew -hold -digits 3 >> $reports/9_cts_clock.txt
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/9_setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/9_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_design_rules.txt
+report_cts -out_file $reports/10_cts_tree.txt
+report_clock_latency -digits 3 > $reports/10_cts_clock.txt
+report_clock_skew -digits 3 >> $reports/10_cts_clock.txt
+report_clock_skew -hold -digits 3 >> $reports/10_cts_clock.txt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/10_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/10_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_design_rules.txt
 
 report_stage
 save_stage

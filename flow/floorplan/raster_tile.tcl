@@ -60,9 +60,16 @@ proc port_names {patterns} {
   return $names
 }
 
+# The clock enters at the middle of the north edge, so that the tree reaches
+# both ends of the long tile in equal steps. Metal4 crosses the edge there
+# between two supply stripes.
+set clock_x [expr {round($width / 2 / 0.48) * 0.48}]
+place_pin -pin_name clk -layer Metal4 -location [list $clock_x $tile_height] \
+  -pin_size {0.2 0.72} -force_to_die_boundary
+
 # Commands come in on the west edge. The doses leave on the east edge beside
 # the merge channel that sits between the tile's two SRAMs at the top.
-set west_pins [port_names {row_* clk rst_n scan_en test_mode}]
+set west_pins [port_names {row_* rst_n scan_en test_mode}]
 set east_pins [port_names {dose_*}]
 set channel_low  [expr {$sram_height + 4}]
 set channel_high [expr {$sram_height + $merge_channel - 4}]
@@ -70,6 +77,24 @@ set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $east_pins -region right:$channel_low-$channel_high
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 2 \
   -min_distance 2 -min_distance_in_tracks
+
+# RESET SYNCHRONIZER
+# The synchronizer stands beside rst_n, because in test mode the reset runs
+# from the pin through its bypass to the farthest flop within a share of
+# 3.0 ns. Left to itself, the placer put it by the clock pin in the middle
+# of the tile, a millimetre from rst_n (tile-t1). The region only guides
+# global placement, which removes it.
+set reset_pin [lindex [[[block] findBTerm rst_n] getBPins] 0]
+set reset_y [microns [[$reset_pin getBBox] yMin]]
+set region [odb::dbRegion_create [block] reset_sync]
+odb::dbBox_create $region [dbu $margin_x] [dbu [expr {max($margin_y, $reset_y - $reset_guide / 2)}]] \
+  [dbu [expr {$margin_x + $reset_guide}]] [dbu [expr {min($tile_height - $margin_y, $reset_y + $reset_guide / 2)}]]
+set group [odb::dbGroup_create $region reset_sync]
+foreach inst [[block] getInsts] {
+  if {[string match u_reset.* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
 
 check_macros
 report_stage

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/settings/$design/route.tcl
 
 set ::clock_tree_built 1
-open_stage 11_route_detail {slow fast}
+open_stage 12_route_detail {slow fast}
 remove_fillers
 
 # The sign-off extraction at the slow corner takes the maximum RC, which
@@ -13,7 +13,7 @@ set_max_transition $eco_max_transition [current_design]
 extract_wires $build/$stage.spef
 
 set reports $build/reports
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_before_rules.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/13_before_rules.txt
 set before [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
   [sta::total_negative_slack -min]]
 
@@ -101,22 +101,22 @@ global_route -end_incremental
 # ROUTE AND FILL
 set route_options {}
 hook route_options
-detailed_route -output_drc $reports/12_route_drc.rpt -droute_end_iter $route_iterations {*}$route_options -verbose 1
+detailed_route -output_drc $reports/13_route_drc.rpt -droute_end_iter $route_iterations {*}$route_options -verbose 1
 filler_placement $fill_cells
 check_placement -verbose
-set check_report $reports/12_route_drc.rpt
+set check_report $reports/13_route_drc.rpt
 hook route_check
 set violations [route_violations $check_report]
-set antennas [check_antennas -report_file $reports/12_antennas.txt]
+set antennas [check_antennas -report_file $reports/13_antennas.txt]
 check_macros
 check_grid
 save_stage
 
 # TIMING ON EXTRACTED WIRES
 extract_wires $build/$stage.spef
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/12_setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/12_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_design_rules.txt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/13_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/13_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/13_design_rules.txt
 report_stage
 set out [open $reports/$stage.txt a]
 puts $out [format "before_eco   setup %.3f (%.3f), hold %.3f (%.3f)" {*}$before]

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/settings/$design/route.tcl
 
 set ::clock_tree_built 1
-open_stage 9_cts {slow fast}
+open_stage 10_cts {slow fast}
 
 # DIODES AT BLOCK PINS
 # A hardened block's abstract carries no antenna values, so a net across its
@@ -68,7 +68,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set reports $build/reports
-global_route -congestion_iterations 100 -congestion_report_file $reports/10_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/11_congestion.rpt -verbose
 
 # REPAIR ON THE ROUTES
 global_route -start_incremental
@@ -83,7 +83,7 @@ global_route -end_incremental
 with_kept_nets_open {
   repair_antennas $diode_cell -ratio_margin $antenna_margin
 }
-check_antennas -report_file $reports/10_antennas.txt
+check_antennas -report_file $reports/11_antennas.txt
 
 check_placement -verbose
 check_macros
@@ -92,9 +92,9 @@ check_constraints
 estimate_parasitics -global_routing
 
 # REPORTS
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/10_setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/10_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_design_rules.txt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/11_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/11_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_design_rules.txt
 
 report_stage
 save_stage

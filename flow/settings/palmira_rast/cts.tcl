@@ -16,6 +16,12 @@ set enable_tree_buffers {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
 # The tiles' clock pins are sinks with the insertion delay of their timing
 # view, which the builder allows for.
 set cluster_size    6      ;# sinks a leaf, leaving room for SRAM clock pins
+
+# Left to its own choice of cells, the builder kept to small buffers and
+# reached the top's registers in 16 levels at 3.0 to 3.14 ns on the
+# placement of top-am1; with strong buffers it took 14 levels and 2.34 to
+# 2.45 ns, with less skew (runs/clock-entry.rst).
+set tree_buffer_list {sg13g2_buf_8 sg13g2_buf_16}
 set buffer_distance 600.0  ;# um between tree buffers on the trunk
 set max_skew        0.15   ;# ns
 
@@ -26,6 +32,24 @@ set detached_clock_pins {
   {RM_IHPSG13_2P_* B_CLK}
 }
 set max_leaf_fanout 7
+
+# TILE CLOCK FEED
+# The tiles' registers lie 1.232 ns behind their clock pin on average at the
+# slow corner (clock report of the routed tile, run tile-t). Once routed and
+# extracted, the top's registers came 0.12 ns earlier and the tile pins
+# 0.07 ns later than this stage's estimates (top-am), so the feed aims that
+# much earlier.
+set feed_pin_patterns {u_tile*/clk}
+set feed_clock        clk
+set feed_tile_latency 1.232   ;# ns
+set feed_aim_offset   -0.19   ;# ns
+set feed_trunk_x      764.0   ;# um, along the west region's east edge
+set feed_clearance    8.0     ;# um into the channel above the pin
+set feed_repeat       350.0   ;# um between repeaters along a channel
+set feed_buffer       sg13g2_buf_16
+set feed_pad_buffer   sg13g2_buf_4
+set feed_pad_step     0.08    ;# ns, about one pad buffer
+set feed_pad_limit    12
 
 # REPAIR
 # Repair pads hold to 0.03 ns of margin. The SRAM inputs, which need up to

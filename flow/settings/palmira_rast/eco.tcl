@@ -1,6 +1,6 @@
 # FUNCTIONAL ECO
 # The patch goes onto the routed database of the last layout stage.
-set start_stage 12_eco
+set start_stage 13_eco
 
 # LONG WIRES
 # A net with more pins than this belongs to a tree of the start, which has

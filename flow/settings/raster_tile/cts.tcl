@@ -23,3 +23,6 @@ set max_leaf_fanout 6
 # REPAIR
 set setup_margin 0.05
 set hold_margin  0.03
+
+# TILE CLOCK FEED
+set feed_pin_patterns {}

@@ -4,3 +4,4 @@
 set tile_height  440.0
 set utilization  0.58
 set scan_growth  14.5   ;# um2 that a flop gains as its scan twin
+set reset_guide  40.0   ;# um, side of the square that holds the reset synchronizer
