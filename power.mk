@@ -49,9 +49,9 @@ power-groups-top:
 
 # An estimate of a stage before routing, with wires from the placement and
 # the activity of the level's last sign-off run, as make power-estimate
-# LEVEL=tile STAGE=9_cts.
+# LEVEL=tile STAGE=10_cts.
 LEVEL ?= tile
-STAGE ?= 9_cts
+STAGE ?= 10_cts
 level_tile := $(TILE_DIR)
 level_top  := $(TOP_DIR)
 level_name_tile := $(TILE)
@@ -108,6 +108,34 @@ hold-buffers-bad:
 	head -c 100000 $(TILE_DIR)/final.v > $(POWER_DIR)/bad/$(TILE).v
 	@! python3 scripts/hold_buffers.py $(POWER_DIR)/bad/$(TILE).v --lef $(HOLD_LEF) --pattern '$(HOLD_PATTERN)'
 	@echo "hold-buffers-bad: the cut netlist stopped the script as expected"
+
+# HOLD TABLE
+# The top's hold buffers by start unit, end unit and clock branch. The
+# Liberty files give the pin directions, the timing checks and the clock
+# pins that they relate to. The bad input is the netlist with the first hold
+# buffer's output moved to a net that reaches nothing.
+HOLD_TABLE_NETLIST ?= $(TOP_DIR)/final.v
+HOLD_TABLE_LIBERTY ?= $(STDCELL_LIB) $(SRAM_LIB) $(firstword $(TILE_LIBS))
+HOLD_TABLE_BAD     := $(POWER_DIR)/bad/hold_open.v
+
+hold_table = python3 scripts/hold_table.py $(1) $(addprefix --liberty ,$(HOLD_TABLE_LIBERTY)) \
+               --pattern '$(HOLD_PATTERN)'
+
+.PHONY: hold-table hold-table-bad
+
+hold-table:
+	$(call hold_table,$(HOLD_TABLE_NETLIST))
+
+$(HOLD_TABLE_BAD): $(HOLD_TABLE_NETLIST)
+	@mkdir -p $(@D)
+	awk '/ hold[0-9]+ \(/ && !done {found = 1} found && /\.X\(/ {sub(/\.X\([^)]*\)/, ".X(hold_open)"); \
+	  found = 0; done = 1} {print}' $< > $@
+
+hold-table-bad: $(HOLD_TABLE_BAD)
+	@! $(call hold_table,$<) > $(POWER_DIR)/bad/hold_table.log
+	@grep '^FAIL hold_table: ' $(POWER_DIR)/bad/hold_table.log
+	@grep -q '^FAIL hold_table: hold[0-9]* leads nowhere' $(POWER_DIR)/bad/hold_table.log
+	@echo "hold-table-bad: the open buffer output stopped the script as expected"
 
 # Bad input for the tree estimate: the tile's stage asked for a clock that
 # reaches none of its registers, on which the script must stop.
