@@ -404,3 +404,114 @@ open.
        fail on a count that saturates.
      - Formal proof ``make proof-stalls``, with a bad input on which it
        fails
+
+Release 1.4: tile clock entry, spare cells and hold buffers
+-----------------------------------------------------------
+
+The move of the tile's clock pin to the middle of its north edge, the spare
+cells and the top's hold buffers were reviewed before the layout work by one
+reviewer who saw only the specification and the plan of the change. The table
+gives each finding in short, with what was done and the run or check that
+shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Four feeds of about 1,040 um compete for the channel rows with the
+       repeaters of nets that cross the tile column, and the band above
+       ``u_tile3`` holds only three rows.
+     - Serious
+     - Not mirrored. The feed has its own cells, placed by rule in the
+       channel rows, one every 350 um. Spares stay on the grid.
+     - top-am: detailed route with 0 violations, routing and drc checks
+       PASS.
+   * - C2
+     - In R0 the ways to the four tile pins differ in length, which spends
+       the flat skew aim of 0.256 ns.
+     - Serious
+     - Open. A feed of equal branches from a trunk on the west region's
+       edge replaced the builder's branches, but its upper pair arrives
+       0.11 ns later once routed. Mirrored pairs were not laid out.
+     - Clock report on top-am: tile pins 1.289 to 1.400 ns, flat skew
+       0.434 ns (missed, signoff/pending).
+   * - C3
+     - A tree balanced at the slow corner is skewed at the fast corner,
+       where hold at the tile boundary is checked.
+     - Moderate
+     - The clock report measures both corners.
+     - top-am: flat skew 0.195 ns at the fast corner, flat hold +0.013 ns.
+   * - C4
+     - The tile's port budgets count from the mean arrival, and the top's
+       balance must use the same figure.
+     - Moderate
+     - The feed aims at the tile's mean latency from its clock report
+       (1.232 ns, tile-t), set in the top's tree settings.
+     - Clock report of tile-t, flat timing on the row and dose paths.
+   * - C5
+     - A feed that parts from the top's tree at the root leaves more clock
+       path outside the common part, which costs hold margin at the tile
+       inputs.
+     - Serious
+     - The feed is tapped from the deepest net of the register tree that
+       still lets it meet its aim. In top-am that is the clock port, so
+       the shared part is short.
+     - Flat timing hold at both corners; hold table of top-am (one hold
+       buffer at a tile input).
+   * - C6
+     - Tile views written without derates leave the tile's input checks
+       without a derate at the top, about 0.07 ns of optimism at the slow
+       corner.
+     - Serious
+     - Kept the derates in the views. In the slow view of release 1.3 the
+       clock-to-output arcs came out equal with and without derates (for
+       ``dose_valid`` 1.740 ns), and only the check arcs carry the tile's
+       derate (hold of ``row_valid`` 0.509 against 0.419 ns). The top
+       derates cell delays, not checks, so each arc is derated once.
+     - Comparison of the two views (runs/hold-buffers.rst), flat timing.
+   * - C7
+     - A view written in func mode has no scan arcs, so the top's shift
+       mode does not time hold at ``scan_in`` of the tiles.
+     - Serious
+     - Open in the views. Flat timing times these paths.
+     - Flat timing in shift mode at the fast corner, hold +0.013 ns
+       (top-am, tile-t).
+   * - C8
+     - The test-mode reset share rests on the tile's setup arc of
+       ``rst_n``, which moves with the tile's latency.
+     - Moderate
+     - The tile's reset synchronizer is guided beside ``rst_n``; in
+       tile-t1 it had followed the clock pin and missed by 0.83 ns.
+     - tile-t slack in shift mode; flat timing in shift mode.
+   * - C9
+     - The hold-buffer causes were named without a split by end.
+     - Moderate
+     - Split by start unit, end unit and clock branch (``make
+       hold-table``), with a cause study on release 1.3's placement.
+     - runs/hold-buffers.rst.
+   * - C10
+     - The spare mix has no clock gate, and ``apb_clk`` spares by the
+       bridge leave no ``clk`` spares there.
+     - Moderate
+     - Open. Grid clusters carry ``clk`` flops in the north-west corner
+       too. No spare clock gate.
+     - runs/spare-cells.rst.
+   * - C11
+     - Spare flops may fail structure, equiv, rtl and the constraint
+       checks, and a metal-only change cannot add antenna diodes.
+     - Moderate
+     - Spares are tied and held in reset. The sign-off checks passed with
+       them without an entry. No diodes in the clusters (open).
+     - tile-t and top-am: structure, equiv, rtl, constrained, clocks,
+       lvs, antenna PASS.
+   * - C12
+     - The plan gave no spare count or area.
+     - Minor
+     - Derived in runs/spare-cells.rst.
+     - runs/spare-cells.rst.

@@ -278,3 +278,32 @@ on ``bmp_ready``, and changes nothing else that software sees. ``ID`` reads
   reset has been released, also while ``STATUS.READY`` is 0.
 - The chip's bus must pass ``apb_pslverr`` on to software, as an error
   response or a bus fault that the probe can catch.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a fix in the metal layers alone. The
+tile has 24 clusters on an 8 x 3 grid over its core, and the top 35: nine
+down the middle of the west region, fifteen in the channels and bands
+across the tile column, nine in the east column and one each beside the
+register block (``u_regs``) and the APB bridge (``u_bridge``) in the
+north-west corner. A cluster holds two ``sg13g2_sdfrbp_1`` flops meant for
+``clk`` (four for ``apb_clk`` beside the APB units), four each of NAND2,
+NOR2 and INV, two each of MUX2, AND2, OR2, XOR2 and BUF2, one BUF8 and a
+spare tie-high cell. Every spare instance and tie net is named
+``spare_<cluster>_...``, and ``reports/9_spares.txt`` of each level lists
+every cluster with its place. In the spares' own state every input is tied
+low, every output is open and each flop is held in reset with its clock pin
+low, so they are in no clock tree, scan chain or reset tree, and they
+change neither the macro's pins nor its timing views. In the scratch runs
+tile-sp1 and top-sp1 on release 1.3's placement they took 1.1 % and 0.7 %
+of the row area and leaked 0.13 and 0.19 uW at the typical corner.
+
+A metal-only change takes the cells of the cluster nearest the fault. Each
+input that it uses is taken off its tie net and joined to the design net,
+and the output is joined to its load. A flop's ``CLK`` goes to a nearby
+leaf net of its clock's tree, ``RESET_B`` to the reset tree of that clock
+and ``SCE`` to ``scan_en`` where the flop joins a scan chain. Only the
+changed nets are routed again, so the base layers and every cell's place
+stay those of the release, and a new GDS differs in the metal and via
+layers alone.

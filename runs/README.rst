@@ -696,6 +696,17 @@ sign-off run of the tile-q layout with the testbench of release 1.3, which
 the tile shares with release 1.2. Top-al and tile-s are the layouts and
 runs of release 1.3.
 
+Tile-t and top-am are the layout of commit f4bf933, both levels from
+``rtl/`` with the tile's clock pin at the middle of its north edge, the
+top's tile clock feed and the spare-cell stage (``clock-entry.rst``). Tile-t
+gives SIGNOFF PASS, and top-am passes every check but ``record``. Their
+trials were tile-t1 (the reset synchronizer by the clock pin; shift-mode
+reset setup and recovery missed by 0.83 and 0.32 ns), top-am0 (tile pins as
+sinks of the tree builder; pins 1.641 to 1.977 ns), top-am1 (the builder's
+own cell choice with spares; 3.0 to 3.14 ns at the tree stage) and top-am2
+(strong buffers, feed aim from the estimates), each judged at the tree stage
+or by a clock report on parasitics alone.
+
 RTL freeze
 ----------
 
@@ -858,6 +869,15 @@ Records
 - ``release-1.3.rst``: the release runs of release 1.3 from a clean
   checkout (tile-rel13, top-rel13) and the hand-off read-back with the LEF
   pins against release 1.2.
+- ``clock-entry.rst``: the tile's clock at the middle of its north edge and
+  the top's tile clock feed, before and after (tile-s, top-al against
+  tile-t, top-am), with the aims met and missed.
+- ``spare-cells.rst``: the spare-cell plan, its count, grid and tie-off,
+  and what the sign-off checks said of the spares.
+- ``hold-buffers.rst``: the top's hold buffers by start unit, end unit and
+  clock branch, the cause study on release 1.3's placement, and top-am.
+- ``release-1.3.pins``: release 1.3's top pins, written by
+  ``scripts/lef_pin_list.py`` from its hand-off LEF.
 - ``eco-bmp-stalls.rst``: the functional ECO of revision B on release
   1.2's routed top: the netlist difference, the stage, the comparison with
   the start, timing and power before and after (top-al, tile-s).
