@@ -115,7 +115,7 @@ STAGES := 2_floorplan 3_scan_swap 4_grid 5_place_global 6_scan_stitch 7_place_de
 PLACED := 8_row_clones
 ROUTED := 13_eco
 
-script_2_floorplan     = flow/floorplan/$(1).tcl flow/settings/$(1)/floorplan.tcl
+script_2_floorplan     = flow/floorplan/$(1).tcl flow/settings/$(1)/floorplan.tcl $(pins_$(1))
 script_3_scan_swap     = flow/scan/swap.tcl
 script_4_grid          = flow/grid/$(1).tcl
 script_5_place_global  = flow/place/global.tcl flow/settings/$(1)/place_global.tcl
@@ -141,8 +141,14 @@ input_11_route_global  = 10_cts.odb
 input_12_route_detail  = 11_route_global.odb
 input_13_eco           = 12_route_detail.odb
 
+# The top's pins stay as release 1.3's hand-off LEF has them: the floorplan
+# places each one from the committed list of that LEF's pins, which the
+# hand-off check compares against too.
+TOP_PIN_LIST := runs/release-1.3.pins
+pins_$(TOP)  := $(TOP_PIN_LIST)
+
 TILE_ENV = DESIGN=$(TILE) BUILD_DIR=$(TILE_DIR) SDC_FILE=$(TILE_SDC) PLACED=$(PLACED) ROUTED=$(ROUTED)
-TOP_ENV  = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) ROUTED=$(ROUTED) \
+TOP_ENV  = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) ROUTED=$(ROUTED) PIN_LIST=$(TOP_PIN_LIST) \
            MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" MACRO_LIBS="$(SRAM_LIB) $(word 1,$(TILE_LIBS))" \
            MACRO_LIBS_TYP="$(SRAM_LIB_TYP) $(word 2,$(TILE_LIBS))" \
            MACRO_LIBS_FAST="$(SRAM_LIB_FAST) $(word 3,$(TILE_LIBS))"
@@ -246,6 +252,21 @@ route-top:      $(TOP_DIR)/$(ROUTED).odb
 final-top:      $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 picture-top:    $(TOP_DIR)/placed.png $(TOP_DIR)/routed.png
 top:            final-top picture-top
+
+# The top's floorplan must stop on a pin list that lacks a port of the
+# netlist: the bad input is release 1.3's list without rec_valid.
+FLOORPLAN_BAD_DIR := build/bad/floorplan_pins
+
+.PHONY: floorplan-pins-bad
+floorplan-pins-bad: $(TOP_DIR)/1_synth.v $(TILE_LEF) $(TILE_LIBS)
+	@rm -rf $(FLOORPLAN_BAD_DIR) && mkdir -p $(FLOORPLAN_BAD_DIR)/reports $(FLOORPLAN_BAD_DIR)/logs
+	cp $(TOP_DIR)/1_synth.v $(FLOORPLAN_BAD_DIR)/
+	awk '/^PIN rec_valid$$/ {skip = 1} !skip {print} skip && /^END rec_valid$$/ {skip = 0}' \
+	  $(TOP_PIN_LIST) > $(FLOORPLAN_BAD_DIR)/pins.lef
+	@! $(TOP_ENV) BUILD_DIR=$(FLOORPLAN_BAD_DIR) PIN_LIST=$(FLOORPLAN_BAD_DIR)/pins.lef STAGE=2_floorplan \
+	  $(PLACE_ROUTE) flow/floorplan/$(TOP).tcl > $(FLOORPLAN_BAD_DIR)/logs/2_floorplan.log 2>&1
+	@grep -q "pins: the netlist's ports and the pin list" $(FLOORPLAN_BAD_DIR)/logs/2_floorplan.log
+	@echo "floorplan-pins-bad: the list without rec_valid stopped the floorplan as expected"
 
 all: tile top
 

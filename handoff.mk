@@ -130,10 +130,11 @@ handoff-check: $(HANDOFF_CHECKS) lef-pins
 
 # PINS AGAINST RELEASE 1.3
 # Every pin of the top keeps release 1.3's name, direction, layer and shape.
-# Its pins stand in runs/release-1.3.pins, which scripts/lef_pin_list.py
-# wrote from that release's hand-off LEF. The bad input moves one shape of
-# rec_valid by one grid step.
-HANDOFF_START_LEF := runs/release-1.3.pins
+# Its pins stand in runs/release-1.3.pins (TOP_PIN_LIST, from which the
+# top's floorplan places them), which scripts/lef_pin_list.py wrote from
+# that release's hand-off LEF. The bad input moves one shape of rec_valid
+# by one grid step.
+HANDOFF_START_LEF := $(TOP_PIN_LIST)
 
 # The list of a release is written once, from its own hand-off LEF, as
 # make lef-pin-list PIN_LIST_LEF=LEF PIN_LIST_LABEL="release ..." PIN_LIST=runs/release-N.pins

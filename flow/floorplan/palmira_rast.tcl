@@ -195,37 +195,79 @@ proc port_names {patterns} {
   return $names
 }
 
-proc span {low high} {
-  return [format "%.2f-%.2f" $low $high]
-}
-
-# Records on the west edge beside the queue SRAM, clock and reset below them.
-set_io_pin_constraint -pin_names [port_names {rec_*}] \
-  -region left:[span [expr {$queue_y - 120.0}] [expr {$queue_y + 20.0}]]
-set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
-  -region left:[span [expr {$queue_y - 220.0}] [expr {$queue_y - 140.0}]]
-
-# APB, scan and test on the north edge, over the west half. The clk chains
-# end on the west region's flops, so their outputs leave there too.
-set_io_pin_constraint -pin_names [port_names {apb_* scan_in* scan_en test_mode scan_out*}] \
-  -region top:[span 20.0 [expr {$die_width / 2}]]
-
-# Bitmap word k leaves beside SRAM pair k, in the middle of its channel. The
-# handshake sits at the middle of the east column, with the drain control.
-for {set index 0} {$index < 4} {incr index} {
-  set y [dict get $tile_rows $index]
-  set bits {}
-  for {set bit [expr {32 * $index + 31}]} {$bit >= 32 * $index} {incr bit -1} {
-    lappend bits bmp_data\[$bit\]
+# PINS
+# The top's pins stay where release 1.3 put them: its hand-off LEF is the
+# one that the parent was laid out to, so every signal pin is placed from
+# the committed list of that LEF's pins (PIN_LIST), on its layer and
+# rectangle. The supply pins come from the grid. A pin that the netlist has
+# and the list lacks, or the reverse, stops the stage.
+proc read_pin_list {path} {
+  set pins {}
+  set name ""
+  set use ""
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 0} {
+      continue
+    }
+    switch -- [lindex $words 0] {
+      SIZE {
+        if {$name eq ""} {
+          set size [list [lindex $words 1] [lindex $words 3]]
+        }
+      }
+      PIN {
+        set name [lindex $words 1]
+        set use ""
+        set layer ""
+        set rects {}
+      }
+      USE {
+        set use [lindex $words 1]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        lappend rects [list $layer {*}[lrange $words 1 4]]
+      }
+      END {
+        if {$name ne "" && [lindex $words 1] eq $name} {
+          if {$use eq "SIGNAL"} {
+            if {[llength $rects] != 1} {
+              close $file
+              error "pins: pin list $path: $name has [llength $rects] rectangles, not one"
+            }
+            dict set pins $name [lindex $rects 0]
+          }
+          set name ""
+        }
+      }
+    }
   }
-  set_io_pin_constraint -pin_names $bits \
-    -region right:[span [expr {$y + $sram_height + 10.0}] [expr {$y + $tile_height - $sram_height - 10.0}]]
+  close $file
+  if {![info exists size] || [dict size $pins] == 0} {
+    error "pins: pin list $path: no size or no signal pins read"
+  }
+  return [list $size $pins]
 }
-set_io_pin_constraint -pin_names [port_names {bmp_valid bmp_last bmp_ready}] \
-  -region right:[span [expr {$middle - 10.0}] [expr {$middle + 10.0}]]
 
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 \
-  -min_distance 2 -min_distance_in_tracks
+lassign [read_pin_list $::env(PIN_LIST)] list_size listed_pins
+if {abs([lindex $list_size 0] - $die_width) > 0.001 || abs([lindex $list_size 1] - $die_height) > 0.001} {
+  error "pins: pin list $::env(PIN_LIST) is for a die of $list_size um, not $die_width x $die_height"
+}
+set netlist_pins [lsort [port_names *]]
+if {$netlist_pins ne [lsort [dict keys $listed_pins]]} {
+  error "pins: the netlist's ports and the pin list $::env(PIN_LIST) differ"
+}
+dict for {name rect} $listed_pins {
+  lassign $rect layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+puts "top pins: [dict size $listed_pins] placed from $::env(PIN_LIST)"
 
 report_stage
 save_stage
