@@ -126,7 +126,7 @@ script_9_spares        = flow/spares/place.tcl flow/settings/$(1)/spares.tcl
 script_10_cts          = flow/cts/tree.tcl flow/cts/feed.tcl flow/settings/$(1)/cts.tcl flow/scan/reorder.tcl flow/settings/$(1)/scan.tcl
 script_11_route_global = flow/route/global.tcl flow/settings/$(1)/route.tcl
 script_12_route_detail = flow/route/detail.tcl flow/settings/$(1)/route.tcl
-script_13_eco          = flow/route/eco.tcl flow/settings/$(1)/route.tcl
+script_13_eco          = flow/route/eco.tcl flow/route/feed_trim.tcl flow/cts/feed.tcl flow/settings/$(1)/route.tcl
 
 input_2_floorplan      = 1_synth.v
 input_3_scan_swap      = 2_floorplan.odb

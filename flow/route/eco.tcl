@@ -1,4 +1,6 @@
 source flow/common.tcl
+source flow/cts/feed.tcl
+source flow/route/feed_trim.tcl
 source flow/settings/$design/route.tcl
 
 set ::clock_tree_built 1
@@ -42,10 +44,45 @@ foreach inst [[block] getInsts] {
 # The router may lead a leaf of the tree round a crowded place, and a
 # register at the far end of such a wire then sees a slow clock edge (top-ah:
 # 196 ps at the typical corner against sign-off's 150 ps, where the other
-# pins of that net read 140 ps). A register clock pin slower than the aim
-# here gets a buffer of its own beside it, which the leaf's wire then drives
+# pins of that net read 140 ps). Where the level lists leaf sizes, the leaf's
+# buffer is first stepped up through them, which brings the edge in without
+# a cell more on the way: a buffer of its own adds some 0.2 ns to the
+# register's latency (top-an11: eight such registers were the top's latest,
+# 0.04 to 0.11 ns after the rest). A register clock pin still slower than the
+# aim gets a buffer of its own beside it, which the leaf's wire then drives
 # in its place.
 global_route -start_incremental
+if {[info exists clock_leaf_sizes]} {
+  set resized 0
+  set stepped 1
+  while {$stepped} {
+    set stepped 0
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max] <= $clock_slew_aim} {
+        continue
+      }
+      set driver [driver_pin [[sta::sta_to_db_pin $pin] getNet]]
+      if {$driver eq ""} {
+        continue
+      }
+      set leaf [$driver getInst]
+      set size [lsearch -exact $clock_leaf_sizes [[$leaf getMaster] getName]]
+      if {$size < 0 || $size == [llength $clock_leaf_sizes] - 1} {
+        continue
+      }
+      set kept [$leaf isDoNotTouch]
+      $leaf setDoNotTouch 0
+      with_kept_nets_open {
+        $leaf swapMaster [[ord::get_db] findMaster [lindex $clock_leaf_sizes [expr {$size + 1}]]]
+      }
+      $leaf setDoNotTouch $kept
+      incr resized
+      set stepped 1
+    }
+  }
+  puts "eco: $resized steps up of leaf buffers that drive register clock pins slower than $clock_slew_aim ns"
+}
+
 set clock_buffers 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $clock_slew_aim} {
@@ -59,6 +96,16 @@ foreach pin [all_registers -clock_pins] {
     -net_name clock_edge_${clock_buffers}_net
 }
 puts "eco: $clock_buffers register clock pins slower than $clock_slew_aim ns get a buffer"
+
+# TILE CLOCK FEED
+# Where the level feeds its tiles' clock pins, each pin is trimmed on the
+# extracted wires so that the tile's registers sit in the middle of the top
+# registers' spread (flow/route/feed_trim.tcl).
+if {[info exists feed_trim_pins]} {
+  set trims [feed_trim $feed_trim_pins $feed_trim_clock $feed_tile_window $feed_signoff_ratio \
+    $feed_trim_buffers $feed_trim_limit]
+  puts "eco: $trims buffers trim the tile clock feed"
+}
 
 # REPAIR
 # Slews, loads, setup and hold are mended on the extracted wires.

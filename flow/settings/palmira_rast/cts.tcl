@@ -17,11 +17,13 @@ set enable_tree_buffers {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
 # view, which the builder allows for.
 set cluster_size    6      ;# sinks a leaf, leaving room for SRAM clock pins
 
-# Left to its own choice of cells, the builder kept to small buffers and
-# reached the top's registers in 16 levels at 3.0 to 3.14 ns on the
-# placement of top-am1; with strong buffers it took 14 levels and 2.34 to
-# 2.45 ns, with less skew (runs/clock-entry.rst).
-set tree_buffer_list {sg13g2_buf_8 sg13g2_buf_16}
+# The builder picks the tree's cells itself. On top-am's placement its own
+# choice took 16 levels and 3.0 to 3.14 ns, and a list of buf_8 and buf_16
+# 14 levels and 2.34 to 2.45 ns, for 32.1 mW of clock power against 24.4.
+# With release 1.3's pins (trials top-an0 to top-an6, runs/clock-entry.rst)
+# the list took 20 levels and 2.80 to 2.96 ns, and the builder's own choice
+# 17 levels, 2.49 to 2.62 ns and 0.125 ns of skew, at 24.8 mW estimated
+# against 30.6 mW for the list.
 set buffer_distance 600.0  ;# um between tree buffers on the trunk
 set max_skew        0.15   ;# ns
 
@@ -35,18 +37,23 @@ set max_leaf_fanout 7
 
 # TILE CLOCK FEED
 # The tiles' registers lie 1.232 ns behind their clock pin on average at the
-# slow corner (clock report of the routed tile, run tile-t). Once routed and
-# extracted, the top's registers came 0.12 ns earlier and the tile pins
-# 0.07 ns later than this stage's estimates (top-am), so the feed aims that
-# much earlier.
+# slow corner (clock report of the routed tile, run tile-t). Buffers ahead
+# of the tile pins on the routed top trim each pin to its aim on extracted
+# wires (feed trim in the ECO stage), and can only add delay, so this stage
+# aims 0.3 ns early. On top-am, where the feed was balanced at this stage
+# alone, the routed tiles' registers came up to 0.17 ns early and the tile
+# pins spread over 0.11 ns. The repeaters are buf_8: with buf_16 the top's
+# clock network took 24.46 mW (run top-an) and with buf_8 24.13 mW (trial
+# top-an13), against release 1.3's 24.39 mW, for a feed 0.14 ns slower at
+# this stage, inside the early aim.
 set feed_pin_patterns {u_tile*/clk}
 set feed_clock        clk
 set feed_tile_latency 1.232   ;# ns
-set feed_aim_offset   -0.19   ;# ns
+set feed_aim_offset   -0.30   ;# ns
 set feed_trunk_x      764.0   ;# um, along the west region's east edge
 set feed_clearance    8.0     ;# um into the channel above the pin
 set feed_repeat       350.0   ;# um between repeaters along a channel
-set feed_buffer       sg13g2_buf_16
+set feed_buffer       sg13g2_buf_8
 set feed_pad_buffer   sg13g2_buf_4
 set feed_pad_step     0.08    ;# ns, about one pad buffer
 set feed_pad_limit    12

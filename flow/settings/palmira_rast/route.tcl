@@ -37,6 +37,26 @@ set cap_margin         10     ;# percent
 # which reads as some 0.2 ns at the slow corner on these wires.
 set clock_slew_aim   0.17          ;# ns
 set clock_pin_buffer sg13g2_buf_4
+set clock_leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# TILE CLOCK FEED TRIM
+# In flat timing of trial top-an12, the tiles' registers lay 1.075 to 1.213
+# ns behind their clock pin at the slow corner: on average 1.098 ns at least
+# and 1.196 ns at most. That is 0.06 to 0.1 ns less than the routed tile's
+# own clock report gives (1.179 to 1.278 ns, tile-t), where the pin is driven
+# through the constraints' driving cell, so the trim aims with the flat
+# figures. The sign-off extraction at the slow corner read the clock 1.06 to
+# 1.09 times as late as this stage's extraction on top-am (top registers
+# 2.546 to 2.798 ns against 2.373 to 2.632, tile pins 1.289 to 1.400 against
+# 1.212 to 1.280), so the tile's spread is scaled by 1/1.07 to this stage's
+# wires. Ahead of a tile pin (54 fF), a buf_4 added some 0.15 ns; the
+# stronger cells add less and give the finer steps.
+set feed_trim_pins     {u_tile*/clk}
+set feed_trim_clock    clk
+set feed_tile_window   {1.098 1.196}   ;# ns
+set feed_signoff_ratio 1.07
+set feed_trim_buffers  {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set feed_trim_limit    4               ;# buffers a pin at most
 
 # Ports held by the functional mode's case analysis, and their values. Their
 # nets are repaired with the case analysis lifted.
