@@ -2,29 +2,29 @@ name,figure,value
 palmira_rast,bench_curved_segments_per_cycle,0.9969
 palmira_rast,bench_cycles,9962
 palmira_rast,bench_segments_per_cycle,0.9874
-palmira_rast,cell_area_um2,885868
+palmira_rast,cell_area_um2,881309
 palmira_rast,core_area_um2,6.81557e+06
 palmira_rast,die_area_um2,6.8483e+06
 palmira_rast,excepted_endpoints,1694
 palmira_rast,exceptions,27
-palmira_rast,hold_slack_ns,0.097009
+palmira_rast,hold_slack_ns,0.089065
 palmira_rast,max_delays_ns,10.342
 palmira_rast,period_ns,7.142
-palmira_rast,power_mw,140.109
-palmira_rast,setup_slack_ns,0.354789
-palmira_rast,synth_cells,28168
+palmira_rast,power_mw,139.329
+palmira_rast,setup_slack_ns,0.271625
+palmira_rast,synth_cells,28145
 palmira_rast,timed_endpoints,37800
-palmira_rast,wire_length_um,2.83636e+06
-raster_tile,cell_area_um2,578218
+palmira_rast,wire_length_um,2.63412e+06
+raster_tile,cell_area_um2,589537
 raster_tile,core_area_um2,905150
 raster_tile,die_area_um2,917030
 raster_tile,excepted_endpoints,2096
 raster_tile,exceptions,6
-raster_tile,hold_slack_ns,0.131699
+raster_tile,hold_slack_ns,0.117613
 raster_tile,max_delays_ns,3
 raster_tile,period_ns,7.142
-raster_tile,power_mw,20.7718
-raster_tile,setup_slack_ns,0.090143
+raster_tile,power_mw,20.6726
+raster_tile,setup_slack_ns,0.207931
 raster_tile,synth_cells,35911
-raster_tile,timed_endpoints,16634
-raster_tile,wire_length_um,1.46693e+06
+raster_tile,timed_endpoints,16642
+raster_tile,wire_length_um,1.46058e+06
