@@ -430,40 +430,46 @@ shows it.
      - Serious
      - Not mirrored. The feed has its own cells, placed by rule in the
        channel rows, one every 350 um. Spares stay on the grid.
-     - top-am: detailed route with 0 violations, routing and drc checks
-       PASS.
+     - top-am and top-ao: detailed route with 0 violations, routing and
+       drc checks PASS.
    * - C2
      - In R0 the ways to the four tile pins differ in length, which spends
        the flat skew aim of 0.256 ns.
      - Serious
-     - Open. A feed of equal branches from a trunk on the west region's
-       edge replaced the builder's branches, but its upper pair arrives
-       0.11 ns later once routed. Mirrored pairs were not laid out.
-     - Clock report on top-am: tile pins 1.289 to 1.400 ns, flat skew
-       0.434 ns (missed, signoff/pending).
+     - A feed of equal branches from a trunk on the west region's edge
+       replaced the builder's branches. Its upper pair arrived 0.11 ns
+       later once routed (top-am), so the ECO stage now trims each tile pin
+       on the extracted wires. Mirrored pairs were not laid out.
+     - Clock report on top-ao: tile pins 1.475 to 1.512 ns, flat skew
+       0.204 ns (top-am: 1.289 to 1.400 ns, 0.434 ns).
    * - C3
      - A tree balanced at the slow corner is skewed at the fast corner,
        where hold at the tile boundary is checked.
      - Moderate
      - The clock report measures both corners.
-     - top-am: flat skew 0.195 ns at the fast corner, flat hold +0.013 ns.
+     - top-ao: flat skew 0.117 ns at the fast corner, flat hold +0.066 ns
+       (top-am: 0.195 ns, +0.013 ns).
    * - C4
      - The tile's port budgets count from the mean arrival, and the top's
        balance must use the same figure.
      - Moderate
-     - The feed aims at the tile's mean latency from its clock report
-       (1.232 ns, tile-t), set in the top's tree settings.
-     - Clock report of tile-t, flat timing on the row and dose paths.
+     - The tree stage aims the feed at the tile's mean latency from its
+       clock report (1.232 ns, tile-t), 0.3 ns early; the ECO stage's trim
+       then centres the tiles' registers, read as flat timing places them
+       behind the pin (1.098 to 1.196 ns, trial top-an12), in the top
+       registers' spread.
+     - Clock report of tile-t and of top-ao, flat timing on the row and
+       dose paths.
    * - C5
      - A feed that parts from the top's tree at the root leaves more clock
        path outside the common part, which costs hold margin at the tile
        inputs.
      - Serious
      - The feed is tapped from the deepest net of the register tree that
-       still lets it meet its aim. In top-am that is the clock port, so
-       the shared part is short.
-     - Flat timing hold at both corners; hold table of top-am (one hold
-       buffer at a tile input).
+       still lets it meet its aim. In top-am and top-ao that is the clock
+       port, so the shared part is short.
+     - Flat timing hold at both corners; hold tables of top-am (one hold
+       buffer at a tile input) and top-ao (none).
    * - C6
      - Tile views written without derates leave the tile's input checks
        without a derate at the top, about 0.07 ns of optimism at the slow
@@ -480,8 +486,8 @@ shows it.
        mode does not time hold at ``scan_in`` of the tiles.
      - Serious
      - Open in the views. Flat timing times these paths.
-     - Flat timing in shift mode at the fast corner, hold +0.013 ns
-       (top-am, tile-t).
+     - Flat timing in shift mode at the fast corner, hold +0.066 ns
+       (top-ao, tile-u; +0.013 ns on top-am, tile-t).
    * - C8
      - The test-mode reset share rests on the tile's setup arc of
        ``rst_n``, which moves with the tile's latency.
@@ -508,8 +514,8 @@ shows it.
      - Moderate
      - Spares are tied and held in reset. The sign-off checks passed with
        them without an entry. No diodes in the clusters (open).
-     - tile-t and top-am: structure, equiv, rtl, constrained, clocks,
-       lvs, antenna PASS.
+     - tile-t, top-am, tile-u and top-ao: structure, equiv, rtl,
+       constrained, clocks, lvs, antenna PASS.
    * - C12
      - The plan gave no spare count or area.
      - Minor

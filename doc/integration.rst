@@ -6,9 +6,9 @@ channel, four copies on the chip. These notes give what the chip needs to
 place, connect, time and test them. Ports, registers and outcomes are in
 the interface description, and the arithmetic, resets and floorplan in the
 specification. Figures name the run that made them (``runs/README.rst``):
-tile-s and top-al, the whole sign-off runs of the layouts of release 1.3.
-Tile-s signs off the tile-q layout of release 1.1, and top-al release
-1.2's routed top with revision B put in by a functional ECO.
+tile-u and top-ao, the whole sign-off runs of the layout of release 1.4,
+both levels laid out from revision B's RTL. Tile-u signs off the tile-t
+layout.
 
 Views
 -----
@@ -18,21 +18,21 @@ top and tile databases after ``make signoff``; ``make handoff-check`` reads
 them back in fresh sessions (LEF and Liberty together, one instance of the
 macro, 351 signal pins against the port table of the interface description,
 and every port arc of each Liberty view against flat timing of the hand-off
-netlists with their parasitics, within 30 ps). In release 1.3 every arc
-passes at all three corners, the worst 9.0 ps from flat timing
-(``bmp_data[66]``, slow; 8.9 ps in release 1.2). In release 1.1 the four
-arcs of ``scan_out[0]`` had missed the tolerance by up to 11 ps
-(``runs/top-scan-out.rst``).
+netlists with their parasitics, within 30 ps). In release 1.4 every arc
+passes at all three corners, the worst 6.4 ps from flat timing (slow; 9.0
+ps in release 1.3). In release 1.1 the four arcs of ``scan_out[0]`` had
+missed the tolerance by up to 11 ps (``runs/top-scan-out.rst``).
 
-Release 1.3 changes these views against release 1.2: the top's GDS, LEF,
-netlists, timing views, parasitics and SDC. Every pin of the LEF keeps its
-name, direction, layer and shape (``make lef-pins`` compares all 353 pins
-and their 413 shapes with a LEF written from release 1.2's routed top);
-only the antenna figures of the wires behind ``bmp_ready`` and
-``scan_in[24]`` differ, because the ECO routed those nets again. The
-timing views carry the same arcs with new values, and the SDC of each mode
-names the new snapshot word among the crossing paths. The tile's views are
-those of release 1.2, from the same tile-q layout.
+Release 1.4 is a new layout of both levels, so every view changes against
+release 1.3: GDS, LEF obstructions, netlists, timing views, parasitics and
+SDC. Every pin of the LEF keeps its name, direction, layer and shape
+(``make lef-pins`` compares all 353 pins and their 413 shapes with
+``runs/release-1.3.pins``, the list of release 1.3's hand-off LEF, from
+which the top's floorplan places them). The timing views carry the same
+arcs with new values; the ``clk`` pin's insertion delay is shorter (below).
+Inside, the tile's clock pin moved to the middle of its north edge, the top
+feeds the tiles' clock pins by a tree of its own, and both levels carry
+spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -43,34 +43,34 @@ those of release 1.2, from the same tile-q layout.
    * - ``palmira_rast.gds``
      - the top's final GDS, with the tiles' layout merged in and the nine
        SRAMs as the kit's own cells (``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-     - top-al (tile-s inside)
+     - top-ao (tile-u inside)
    * - ``palmira_rast.lef``
      - abstract of the routed top: outline, signal pins, supply pins,
        obstructions by layer
-     - top-al
+     - top-ao
    * - ``palmira_rast.v``, ``palmira_rast.pg.v``, ``raster_tile.v``,
        ``raster_tile.pg.v``
      - final netlists of both levels, without and with supply connections;
        the top instantiates ``raster_tile`` four times
-     - top-al, tile-s
+     - top-ao, tile-u
    * - ``palmira_rast_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views, each written in a session with that corner alone,
        from constraints without driving cells or derates, with the tiles'
        views written the same way
-     - top-al, tile-s
+     - top-ao, tile-u
    * - ``palmira_rast_CORNER.spef``, ``raster_tile_CORNER.spef``
      - the sign-off runs' extractions of each level at each corner
-     - top-al, tile-s
+     - top-ao, tile-u
    * - ``palmira_rast.func.sdc``, ``palmira_rast.shift.sdc``
      - the constraints of each mode, with the port budgets written out as
        numbers against the ``clk`` and ``apb_clk`` pins
-     - top-al
+     - top-ao
    * - Clone record
      - ``runs/raster_tile-row-clones-routed.rst``,
        ``runs/palmira_rast-row-clones-routed.rst`` (every row-setup
        candidate with its routed slack), beside the clone stage's own
        records ``runs/*-row-clones.rst``
-     - tile-r, top-ak (``make clone-record``; the ECO added no clone)
+     - tile-u, top-ao (``make clone-record``)
 
 Outline and pins
 ----------------
@@ -106,7 +106,8 @@ Supply and grid
   macro. The chip may route over the macro only on TopMetal2, level, in
   the 24 um gaps between the straps.
 - Static IR drop inside the macro, on the sustained workload's power, fed
-  from the TopMetal2 straps: VDD 0.058% in the tile and 0.072% in the top, 0.130% in all; VSS 0.044% and 0.058%, 0.101% in all (top-al, tile-s,
+  from the TopMetal2 straps: VDD 0.069% in the tile and 0.071% in the top,
+  0.140% in all; VSS 0.064% and 0.068%, 0.132% in all (top-ao, tile-u,
   ``scripts/check_ir_sum.py``). The specification gives each level 1.5% of
   the supply and each rail 3% in all, so the chip's grid has 3% less the
   macro's own drop for the path from its supply to the straps.
@@ -117,8 +118,8 @@ Clocks
 - ``clk`` at 140 MHz (7.142 ns) and ``apb_clk`` at 50 MHz are
   asynchronous to each other. Both run at 25 MHz in scan shift.
 - Latency from the macro's ``clk`` pin, the midpoint of early and late
-  arrival, from the final trees (``make clock-report`` on top-al and
-  tile-s):
+  arrival, from the final trees (``make clock-report`` on top-ao and
+  tile-u):
 
   .. list-table::
      :header-rows: 1
@@ -127,17 +128,17 @@ Clocks
        - Slow corner: least, mean, most
        - Fast corner: least, mean, most
      * - ``clk``, every register, tile registers included
-       - 2.789, 2.909, 3.012 ns
-       - 1.154, 1.249, 1.316 ns
+       - 2.531, 2.648, 2.735 ns
+       - 1.060, 1.116, 1.177 ns
      * - ``clk``, the top's own registers
-       - 2.789, 2.882, 2.987 ns
-       - 1.154, 1.191, 1.270 ns
+       - 2.531, 2.617, 2.719 ns
+       - 1.065, 1.121, 1.177 ns
      * - ``clk`` pins of the four tiles
-       - 1.423 to 1.461 ns
-       - 0.593 to 0.614 ns
+       - 1.475 to 1.512 ns
+       - 0.592 to 0.613 ns
      * - ``apb_clk``, every register
-       - 0.450, 0.467, 0.511 ns
-       - 0.194, 0.203, 0.221 ns
+       - 0.437, 0.441, 0.445 ns
+       - 0.190, 0.194, 0.200 ns
 
 - The Liberty views give the ``clk`` and ``apb_clk`` pins their insertion
   delay and every port arc counted from the pin, so the chip's tree takes
@@ -179,10 +180,10 @@ appear as setup, hold and clock-to-output arcs from the clock pin:
      - 12 ns of the 40 ns period
 
 Every input has a hold budget of 0 ns against the same reference. The
-top's own sign-off run meets them with setup slack +0.355 ns and hold
-slack +0.097 ns at the worst corner (top-al), and flat timing of both
-levels as one design with setup slack +0.172 ns and hold slack +0.076 ns
-at the worst mode and corner (``make flat-timing`` on tile-s and top-al).
+top's own sign-off run meets them with setup slack +0.272 ns and hold
+slack +0.089 ns at the worst corner (top-ao), and flat timing of both
+levels as one design with setup slack +0.075 ns and hold slack +0.066 ns
+at the worst mode and corner (``make flat-timing`` on tile-u and top-ao).
 
 Resets
 ------
@@ -207,14 +208,14 @@ Scan
 
 - 33 chains. Chains 0 to 31 shift on ``clk``: chain i runs from
   ``scan_in[i]`` through top flops and through chain i mod 8 of tile
-  i / 8 to ``scan_out[i]``, 243 or 244 flops each, and 258 to 260 on
-  chains 11, 12, 27 and 31, which took the 64 ``clk`` flops of revision B.
-  Chain 32 shifts on ``apb_clk`` through the 182 flops of the APB domain
-  (150 in release 1.2). The lengths are in the chain report of the ECO
-  stage (``build/palmira_rast/reports/13_func_eco_chains.txt``), and are
-  checked by ``make scan-check``, which shifts a random sequence through
-  every chain of the ECO'd netlist. The chains' ends are those of release
-  1.2, so test patterns must be generated again for the new lengths.
+  i / 8 to ``scan_out[i]``: 245 or 246 top flops each and 425 or 426 tile
+  flops. Chain 32 shifts on ``apb_clk`` through the 182 flops of the APB
+  domain. The lengths are in the chain report of the clock tree stage
+  (``build/palmira_rast/reports/10_cts_chains.txt``), and are checked by
+  ``make scan-check``, which shifts a random sequence through every chain
+  of the netlist. The chains are ordered anew in this layout, so test
+  patterns must be generated for release 1.4's chains. No spare flop is on
+  a chain.
 - ``scan_en`` selects shift and opens every clock gate through its test
   enable; ``test_mode`` bypasses both reset synchronizers. Both are 0 in functional
   operation and 1 while the chains shift.
@@ -230,11 +231,11 @@ Power
 -----
 
 On the sustained workload (``+test=workload`` of the bench, stripe tiles
-covered once), the sign-off power check gives 140.1 mW for the macro with
-its four tiles at the typical corner (top-al; 20.8 mW of it for each tile,
-tile-s). Of the top's own 56.9 mW, the clock network takes 24.4 mW, 9.0 mW
-of it in the registers' clock pins, and the nine SRAMs 21.3 mW
-(``make power-groups``, ``runs/clock-power.rst``). Activity comes from a
+covered once), the sign-off power check gives 139.3 mW for the macro with
+its four tiles at the typical corner (top-ao; 20.7 mW of it for each tile,
+tile-u). Of the top's own 56.6 mW, the clock network takes 24.1 mW, 9.0 mW
+of it in the registers' clock pins (``make power-groups``,
+``runs/clock-entry.rst``). Activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 Software
@@ -295,9 +296,11 @@ spare tie-high cell. Every spare instance and tie net is named
 every cluster with its place. In the spares' own state every input is tied
 low, every output is open and each flop is held in reset with its clock pin
 low, so they are in no clock tree, scan chain or reset tree, and they
-change neither the macro's pins nor its timing views. In the scratch runs
-tile-sp1 and top-sp1 on release 1.3's placement they took 1.1 % and 0.7 %
-of the row area and leaked 0.13 and 0.19 uW at the typical corner.
+change neither the macro's pins nor its timing views. In release 1.4 they
+take 1.11 % of the tile's row area (792 cells, 10,059 um2) and 0.73 % of
+the top's (1,161 cells, 14,960 um2); in the scratch runs tile-sp1 and
+top-sp1 on release 1.3's placement they leaked 0.13 and 0.19 uW at the
+typical corner.
 
 A metal-only change takes the cells of the cluster nearest the fault. Each
 input that it uses is taken off its tie net and joined to the design net,

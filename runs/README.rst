@@ -639,6 +639,17 @@ Runs
      - 44,801
      - 885,868
      - 43.1 %
+   * - top-ao
+     - routed ECO
+     - +0.276
+     - 0
+     - +0.080
+     - 143
+     - 0
+     - 0
+     - 43,835
+     - 866,349
+     - 42.1 %
 
 The tile's die was 2,498.40 x 363.94 um in tile-a, 2,487.36 x 363.94 um
 in tile-b to tile-d, 2,057.28 x 440.00 um in tile-e and 2,084.16 x
@@ -706,6 +717,20 @@ sinks of the tree builder; pins 1.641 to 1.977 ns), top-am1 (the builder's
 own cell choice with spares; 3.0 to 3.14 ns at the tree stage) and top-am2
 (strong buffers, feed aim from the estimates), each judged at the tree stage
 or by a clock report on parasitics alone.
+
+Tile-u is no layout run: it names the whole sign-off run of the tile-t
+layout, which ``make all`` rebuilt bit for bit on commit 5c9fd6e. Top-an
+and top-ao place the top's pins from release 1.3's list, let the tree
+builder pick its cells, and trim each tile clock pin in the ECO stage.
+Top-an is a whole sign-off run of the flow of commit 5c9fd6e with buf_16 in
+the feed, made before that commit; the next layout overwrote its reports,
+so only its sign-off figures are kept. Top-ao, of commit 5c9fd6e, feeds the
+tiles through buf_8 repeaters. Its overflow is what the rerouting passes
+of the global route stage left above the least that the routes held (143
+tracks); the detailed route closed clean. Tile-u and top-ao give SIGNOFF
+PASS and are the layouts and runs of release 1.4. Their trials, top-an0 to
+top-an13, were judged at the tree stage, the ECO stage or by sign-off
+parasitics with the clock report (``clock-entry.rst``).
 
 RTL freeze
 ----------
@@ -870,12 +895,17 @@ Records
   checkout (tile-rel13, top-rel13) and the hand-off read-back with the LEF
   pins against release 1.2.
 - ``clock-entry.rst``: the tile's clock at the middle of its north edge and
-  the top's tile clock feed, before and after (tile-s, top-al against
-  tile-t, top-am), with the aims met and missed.
+  the top's tile clock feed with its trim on the routed top, before and
+  after (tile-s, top-al against tile-u, top-ao), the trials top-an0 to
+  top-an13 and the first layout top-am, with the aims met and missed.
+- ``release-1.4.rst``: the release runs of release 1.4 from a clean
+  checkout (tile-rel14, top-rel14) and the hand-off read-back with the LEF
+  pins against release 1.3.
 - ``spare-cells.rst``: the spare-cell plan, its count, grid and tie-off,
   and what the sign-off checks said of the spares.
 - ``hold-buffers.rst``: the top's hold buffers by start unit, end unit and
-  clock branch, the cause study on release 1.3's placement, and top-am.
+  clock branch, the cause study on release 1.3's placement, top-am and
+  top-ao.
 - ``release-1.3.pins``: release 1.3's top pins, written by
   ``scripts/lef_pin_list.py`` from its hand-off LEF.
 - ``eco-bmp-stalls.rst``: the functional ECO of revision B on release

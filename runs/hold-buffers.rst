@@ -571,10 +571,11 @@ After (release 1.4)
 -------------------
 
 ``make hold-table`` on top-am (commit f4bf933) finds 1,204 hold buffers in
-68 groups, against 1,622 in 83 on top-al. The padding of ends that already
-meet the margin was not turned off in release 1.4, so the flow still pads
-them. The clock tree of top-am is shorter (2.64 ns mean against 2.88 ns),
-which takes less of the 5 % clock derate.
+68 groups, against 1,622 in 83 on top-al. On top-ao, release 1.4's layout
+(commit 5c9fd6e), it finds 952 in 48 groups. The padding of ends that
+already meet the margin was not turned off in release 1.4, so the flow
+still pads them. The clock trees of top-am and top-ao are shorter (2.64 and
+2.62 ns mean against 2.88 ns), which takes less of the 5 % clock derate.
 
 .. list-table::
    :header-rows: 1
@@ -582,34 +583,46 @@ which takes less of the 5 % clock derate.
    * - Clock branch
      - top-al buffers
      - top-am buffers
+     - top-ao buffers
    * - gated register leaf
      - 672
      - 341
+     - 192
    * - SRAM ``B_CLK``
      - 503
      - 504
+     - 451
    * - output port
      - 193
      - 211
+     - 172
    * - SRAM ``A_CLK``
      - 182
      - 138
+     - 119
    * - ungated register leaf
      - 66
      - 0
+     - 10
    * - clock gate
      - 3
      - 7
+     - 6
    * - tile ``clk``
      - 0
      - 1
+     - 0
    * - several
      - 3
+     - 2
      - 2
 
 The largest groups of top-am are the tile outputs into their merge slice's
 registers (``u_tile0`` 90, ``u_tile1`` 88, ``u_tile2`` 44, ``u_tile3`` 43),
 the merge slices into their SRAMs' write ports and the bitmap outputs.
+On top-ao the tiles' outputs take 46 to 50 buffers each (the tile pins now
+arrive together), and the largest groups are the merge slices into their
+SRAMs' ``B_CLK`` ports (451 in all) and the bitmap outputs (171).
 
 Causes that release 1.4 removes or keeps:
 

@@ -34,8 +34,8 @@ checkout. The section on release 1.4 gives that layout's counts.
      - Release 1.3's routed tile (``12_eco`` of tile-rel13) with its fill
        taken out and the spare stage run on it, its tie nets not routed
 
-Release 1.4 (tile-t, top-am)
-----------------------------
+Release 1.4 (tile-t, top-am, tile-u, top-ao)
+--------------------------------------------
 
 The stage ran unchanged in release 1.4's layout (commit f4bf933) and gave
 the same counts as the scratch runs: 792 spare cells in 24 clusters in the
@@ -47,6 +47,8 @@ before the spares. Both whole runs pass structure, equiv, rtl, constrained,
 clocks, lvs, drc, antenna and routing with the spares in and no entry for
 them (tile-t SIGNOFF PASS, top-am fails only its record check). The
 positions of every cluster stand in ``reports/9_spares.txt`` of each level.
+Release 1.4's final layout (tile-u, top-ao, commit 5c9fd6e) gives the same
+counts, and both of its whole runs give SIGNOFF PASS with the spares in.
 
 Plan
 ----
