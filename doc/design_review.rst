@@ -521,3 +521,108 @@ shows it.
      - Minor
      - Derived in runs/spare-cells.rst.
      - runs/spare-cells.rst.
+
+Revision C review
+-----------------
+
+Revision C never loads the status snapshot while the compute reset is
+asserted. The RTL adds the reset to the load, and the layout puts the same
+change into release 1.4's routed top as a metal-only ECO on one spare AND
+gate beside ``apb_bridge``. The change was reviewed by one reviewer who did
+not write the fix, with the requirements, the specification's *Status
+snapshot* and *Minimum reset lengths* sections, finding B2 and the plan of
+the fix. Each finding was shown with its failing case. Figures come from
+extracted wires of release 1.4's routed top and of trial routes of the
+change, at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC1
+     - ``reset_tree_1_14_net``, the leaf that resets ``status_ack``, already
+       drives 8 ``RESET_B`` pins (``status_ack``, ``stripe_count[18]`` to
+       ``[23]`` and ``u_queue.record_accepted``). That is the constraints'
+       fanout limit, and no net of release 1.4 drives more. The spare's B
+       pin makes 9, and timing reports ``reset_tree_1_14/X`` at fanout 9
+       against 8. Its parent ``reset_tree_1_50_net`` also drives 8. The
+       nearest net of the compute reset tree with room is
+       ``reset_tree_1_root_net`` (6 loads), whose closest pin,
+       ``reset_tree_1_51/A`` at (520.80, 1810.62) um, lies about 170 um
+       from the spare, not within 15 um.
+     - Serious
+     - The ECO plan takes B from ``reset_tree_1_root_net`` (7 loads after
+       the change). The branch is about 169 um of Metal2 and Metal3 with
+       Via1 and Via2, and its trial route left no open, DRC or antenna
+       violation, so the layers hold. Four nets still change, with the
+       root net in place of the leaf. The reset then reaches the spare
+       0.75 ns (slow) and 0.3 ns (fast) before ``status_ack``. When it is
+       asserted, the first snapshot inputs change 0.59 ns (slow) and
+       0.29 ns (fast) after the root net falls, and the reset of
+       ``status_ack`` arrives at most 0.68 and 0.32 ns after it. With the
+       flops' hold times, no edge can both raise the acknowledge and take
+       a changed word, by a margin of 0.14 ns (slow) and 0.07 ns (fast)
+       that no constraint holds.
+     - ECO level's sign-off run (fanout). The margin of 0.14 and 0.07 ns
+       was measured once on the trial route, and no check holds it; it is
+       listed as an open weakness
+   * - RC2
+     - The planned connection adds a ``clk`` path from
+       ``u_reset_sync.released`` through the output mux, three tree
+       buffers, the spare, ``_15969_`` and the 13 buffers and one inverter
+       of the load's fanout to the snapshot flops. At the slow corner the
+       data reach ``status_record_count[29]`` at 9.22 ns against 9.11 ns
+       required, a slack of -0.11 ns (release 1.4: +1.39 ns through
+       ``_15969_``). Synthesis feeds the D input of ``status_ack`` from the
+       request as seen, not from the load, so at the first ``clk`` edge
+       after a compute release the acknowledge rises even where a snapshot
+       flop misses the load or goes metastable. The copy then mixes the
+       last words before the reset with the new counts. In ``shift`` the
+       path from the ``rst_n`` port meets its 7.142 ns bound by only
+       0.05 ns.
+     - Serious
+     - The root net of RC1 removes two tree levels from the path. The
+       trial gives +0.59 ns in ``func`` at the slow corner, +0.75 ns from
+       the port in ``shift``, and +0.61 ns of hold through the spare at the
+       fast corner. The path gets no exception, because the acknowledge
+       does not wait for it.
+     - Flat timing in ``func`` and ``shift`` at both corners; ECO level's
+       sign-off run
+   * - RC3
+     - ``rst_n`` falls while the register block waits with its request
+       high and the acknowledge in its synchronizer, after a load at
+       ``clk`` edge N with ``RECORD_COUNT`` at 1000. Revision C copies 1000
+       at one of the next two ``apb_clk`` edges. The specification still
+       says that the snapshot words take the cleared counts during the
+       reset and gives a mixed copy as a known limitation, so a bench
+       written from it expects 0 or accepts a mix, and cannot tell a
+       netlist whose load is not gated. The table of minimum reset lengths
+       does not name that copy either, although it must come before the
+       first load after the release.
+     - Minor
+     - The specification (*Status snapshot*) states that from revision C
+       the snapshot is never loaded while the compute reset is asserted,
+       and that a copy made with the old acknowledge takes the words of
+       the last load edge unchanged. The limitation is kept for revisions
+       A and B only, and B2 is closed by revision C. *Minimum reset
+       lengths* adds to ``rst_n`` the copy that the register block can
+       still make at the second ``apb_clk`` edge after the fall of the
+       acknowledge reaches its synchronizer, at most about 50 ns after
+       ``rst_n`` falls. The 80 ns minimum covers it, so no length changes.
+     - Bench run ``snapshot_reset``; unit bench of the snapshot crossing
+       (``make snapshot-check``); gate simulation of the ECO'd netlist
+
+The other cases held. We worked ``rst_n`` falling in each phase of the
+handshake, at its minimum length alone and before, after, together with,
+inside and around ``apb_rst_n``, the first copy after each release, and
+power-up with unknown snapshot words. On both connections the spare's output
+falls before ``status_ack`` clears, so the load cannot glitch, and the counts
+take their reset at most 0.25 ns before ``status_ack``, too late to change a
+word at an edge that raises the acknowledge. Scan capture with ``test_mode``
+at 1, the choice of spare, the 297 ns age bound and both minimum reset
+lengths also held, and ``apb_regs`` needs no change.
