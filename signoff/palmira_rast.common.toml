@@ -1,5 +1,4 @@
 include = "signoff/palmira_rast.limits.toml"
-design = "designs/palmira_rast.json"
 # The flat top holds about 190,000 cells with its tiles.
 patience = 3
 
