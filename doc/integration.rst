@@ -8,20 +8,43 @@ the interface description, and the arithmetic, resets and floorplan in the
 specification. Figures name the run that made them (``runs/README.rst``):
 tile-u and top-ao, the whole sign-off runs of the layout of release 1.4,
 both levels laid out from revision B's RTL. Tile-u signs off the tile-t
-layout.
+layout. Release 1.5 is release 1.4's routed top with revision C of the
+specification put in by a metal-only ECO, with release 1.4's tile. The
+figures in these notes are release 1.4's unless a line names release 1.5,
+and the ECO'd top's own figures are given in the release record of release
+1.5.
 
 Views
 -----
 
-``make handoff`` builds every view into ``build/handoff`` from the routed
-top and tile databases after ``make signoff``; ``make handoff-check`` reads
-them back in fresh sessions (LEF and Liberty together, one instance of the
-macro, 351 signal pins against the port table of the interface description,
-and every port arc of each Liberty view against flat timing of the hand-off
-netlists with their parasitics, within 30 ps). In release 1.4 every arc
-passes at all three corners, the worst 6.4 ps from flat timing (slow; 9.0
-ps in release 1.3). In release 1.1 the four arcs of ``scan_out[0]`` had
-missed the tolerance by up to 11 ps (``runs/top-scan-out.rst``).
+``make handoff`` builds every view into ``build/handoff`` from the ECO'd top
+and the routed tile database after ``make signoff``; ``make handoff-check``
+reads them back in fresh sessions (LEF and Liberty together, one instance of
+the macro, 351 signal pins against the port table of the interface
+description, and every port arc of each Liberty view against flat timing
+of the hand-off netlists with their parasitics, within 30 ps). In release
+1.4 every arc passes at all three corners, the worst 6.4 ps from flat
+timing (slow; 9.0 ps in release 1.3). In release 1.1 the four arcs of
+``scan_out[0]`` had missed the tolerance by up to 11 ps
+(``runs/top-scan-out.rst``).
+
+Release 1.5 changes the top's views against release 1.4 only where the ECO
+touched it. The ECO uses one spare AND gate already placed next to
+``apb_bridge`` (``spare_u_bridge_and2_1_1``), and no cell is added,
+removed, moved or resized. Four nets change: the snapshot request as seen
+in ``clk``, the compute reset's root net ``reset_tree_1_root_net``, the
+spare's tie-low net and one new net to the snapshot load gate. They are
+routed on Metal2 and Metal3 with Via1 and Via2, and reach their pins on
+Metal1. For chip integration this means:
+
+- GDS: only Metal1, Via1, Metal2, Via2 and Metal3 change, in the
+  north-west corner near the register block. Every base layer and every
+  mask from Via3 up is release 1.4's.
+- LEF: the pins are unchanged.
+- Netlists: the top's netlist gains the new net and the spare's
+  connections. The tile's netlists are release 1.4's.
+- Timing views and parasitics: the top's Liberty views and SPEF are
+  written again from the ECO'd top. The tile's are release 1.4's.
 
 Release 1.4 is a new layout of both levels, so every view changes against
 release 1.3: GDS, LEF obstructions, netlists, timing views, parasitics and
@@ -43,34 +66,34 @@ spare cells.
    * - ``palmira_rast.gds``
      - the top's final GDS, with the tiles' layout merged in and the nine
        SRAMs as the kit's own cells (``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-     - top-ao (tile-u inside)
+     - eco-a (tile-u inside)
    * - ``palmira_rast.lef``
      - abstract of the routed top: outline, signal pins, supply pins,
        obstructions by layer
-     - top-ao
+     - eco-a
    * - ``palmira_rast.v``, ``palmira_rast.pg.v``, ``raster_tile.v``,
        ``raster_tile.pg.v``
      - final netlists of both levels, without and with supply connections;
        the top instantiates ``raster_tile`` four times
-     - top-ao, tile-u
+     - eco-a, tile-u
    * - ``palmira_rast_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views, each written in a session with that corner alone,
        from constraints without driving cells or derates, with the tiles'
        views written the same way
-     - top-ao, tile-u
+     - eco-a, tile-u
    * - ``palmira_rast_CORNER.spef``, ``raster_tile_CORNER.spef``
      - the sign-off runs' extractions of each level at each corner
-     - top-ao, tile-u
+     - eco-a, tile-u
    * - ``palmira_rast.func.sdc``, ``palmira_rast.shift.sdc``
      - the constraints of each mode, with the port budgets written out as
        numbers against the ``clk`` and ``apb_clk`` pins
-     - top-ao
+     - eco-a
    * - Clone record
      - ``runs/raster_tile-row-clones-routed.rst``,
        ``runs/palmira_rast-row-clones-routed.rst`` (every row-setup
        candidate with its routed slack), beside the clone stage's own
        records ``runs/*-row-clones.rst``
-     - tile-u, top-ao (``make clone-record``)
+     - tile-u, top-ao (``make clone-record``; the ECO added no clone)
 
 Outline and pins
 ----------------
@@ -214,8 +237,10 @@ Scan
   (``build/palmira_rast/reports/10_cts_chains.txt``), and are checked by
   ``make scan-check``, which shifts a random sequence through every chain
   of the netlist. The chains are ordered anew in this layout, so test
-  patterns must be generated for release 1.4's chains. No spare flop is on
-  a chain.
+  patterns must be generated for release 1.4's chains. Release 1.5 keeps
+  these chains, because its ECO moves no flop, but its test patterns must
+  be generated from its own netlist, in which the spare gate joins the
+  snapshot load. No spare flop is on a chain.
 - ``scan_en`` selects shift and opens every clock gate through its test
   enable; ``test_mode`` bypasses both reset synchronizers. Both are 0 in functional
   operation and 1 while the chains shift.
@@ -257,28 +282,49 @@ Software
   pair ``BMP_STALLS`` with ``STRIPE_COUNT``, software reads ``STRIPE_COUNT``,
   ``BMP_STALLS`` and ``STRIPE_COUNT`` again, and repeats the three reads if
   the two ``STRIPE_COUNT`` values differ.
-- A snapshot copied just as ``rst_n`` falls can leave a mixed count and a
-  false event bit (specification, section *Status snapshot*). Software that
-  resets the compute side should hold ``CTRL.ENABLE`` at 0 across the reset,
-  and clear ``EVENTS`` once ``STATUS.READY`` has returned to 1, before it
-  sets ``CTRL.ENABLE`` again.
+- In revisions A and B a snapshot copied just as ``rst_n`` falls can leave
+  a mixed count and a false event bit (specification, section *Status
+  snapshot*). Software that resets the compute side should hold
+  ``CTRL.ENABLE`` at 0 across the reset, and clear ``EVENTS`` once
+  ``STATUS.READY`` has returned to 1, before it sets ``CTRL.ENABLE`` again.
+  Software cannot tell revision C from revision B, so it keeps this step
+  on every release (section *Revisions A, B and C*).
 
-Revisions A and B
------------------
+Revisions A, B and C
+--------------------
 
-Release 1.2 implements revision A of the specification. Revision B adds
-``BMP_STALLS`` at 0x020, the ``clk`` cycles in which the bitmap port waited
-on ``bmp_ready``, and changes nothing else that software sees. ``ID`` reads
-0x52415354 in both.
+Release 1.2 implements revision A of the specification, releases 1.3 and
+1.4 revision B, and release 1.5 revision C. Revision B adds ``BMP_STALLS``
+at 0x020, the ``clk`` cycles in which the bitmap port waited on
+``bmp_ready``, and changes nothing else that software sees. ``ID`` reads
+0x52415354 in all three.
 
-- Software tells them apart by one read of 0x020, which ends with
-  ``apb_pslverr`` only in revision A (specification, section *Register
-  map*).
-- The read changes no state in either revision and needs no wait for the
+- Software tells revision A from B and C by one read of 0x020, which
+  ends with ``apb_pslverr`` only in revision A (specification, section
+  *Register map*).
+- The read changes no state in any revision and needs no wait for the
   compute side, so it may be made at any time after the register block's
   reset has been released, also while ``STATUS.READY`` is 0.
 - The chip's bus must pass ``apb_pslverr`` on to software, as an error
   response or a bus fault that the probe can catch.
+
+Software cannot tell revision C from revision B. ``ID`` is the same,
+``BMP_STALLS`` exists in both and revision C adds no register. The two
+differ only in what the counts read around a compute reset:
+
+- In revisions A and B, a snapshot copied as ``rst_n`` falls can show a
+  count that was never held, or set a false event bit. The count is right
+  again after the next copy, and the event bit stays set until software
+  clears it.
+- In revision C, every count read during a compute reset returns the last
+  snapshot taken before the reset, never the cleared count. The reads show
+  the cleared counts from the first copy after the release on, within the
+  snapshot's age bound (specification, section *Status snapshot*).
+
+Software that may run on either keeps the reset sequence of section
+*Software*. In revision C a count read during a compute reset does not
+show the reset, so software learns of it from ``STATUS.READY`` or from
+owning ``rst_n``.
 
 Spare cells
 -----------
@@ -309,4 +355,5 @@ leaf net of its clock's tree, ``RESET_B`` to the reset tree of that clock
 and ``SCE`` to ``scan_en`` where the flop joins a scan chain. Only the
 changed nets are routed again, so the base layers and every cell's place
 stay those of the release, and a new GDS differs in the metal and via
-layers alone.
+layers alone. Release 1.5 is such a change: it takes the AND2 of the
+cluster beside ``u_bridge`` for revision C (section *Views*).

@@ -5,8 +5,9 @@ This note describes what is seen at the ports and registers of
 ``palmira_rast``, fully enough to verify the block from outside. The
 arithmetic, the record rules and the register map are those of the
 specification (sections *Record format*, *Geometry and arithmetic* and
-*Register map*); they are not repeated here. This note follows revision B of
-the specification, which adds ``BMP_STALLS`` at 0x020.
+*Register map*); they are not repeated here. This note follows revision C of
+the specification. Revision B added ``BMP_STALLS`` at 0x020, and revision C
+keeps the status snapshot unchanged during a compute reset.
 
 Ports
 -----
@@ -209,7 +210,8 @@ Where requests meet
        finish and their stripe tiles drain. The dose table is unchanged.
    * - ``rst_n`` alone in mid-traffic
      - All queued records, trapezoids and buffer contents are lost, the
-       dose table returns to 0x80 in every entry, the counts return to 0,
+       dose table returns to 0x80 in every entry, the counts return to 0
+       (reads show it from the first snapshot copied after the release),
        and no partial stripe tile is output after the reset. The APB
        registers keep their values, and records are accepted again when the
        clear has finished, if ``CTRL.ENABLE`` is 1.
@@ -254,12 +256,27 @@ together by a continuous handshake, and a read returns a compute-side value
 of bounded age (specification, section *Status snapshot*). An event bit in
 ``EVENTS`` is set when its count changes to a nonzero value, and is cleared
 by writing 1 to it. ``BMP_STALLS`` has no event bit. ``apb_irq`` is 1 while
-any enabled event bit is set. After a compute reset the counts read 0 and no
-event is set by that change, except when a copy is under way as ``rst_n``
-falls, which can give a mixed count and a false event bit (specification,
-section *Status snapshot*, a known limitation). After an APB reset the counts
-read 0 until the first snapshot, which shows the compute-side counts again,
-unchanged by the reset, and sets no event bit.
+any enabled event bit is set.
+
+While ``rst_n`` is low, and until the first snapshot after the compute side
+is released has been copied, the counts and ``STATUS.ACTIVE`` read a
+snapshot loaded before the reset: the last one copied, which can be one
+that the register block copies during the reset. Each count then reads a
+value that it held before the reset, never the cleared count and never a
+mix, and such a copy sets event bits only for counts that had changed
+before the reset. The first copy after the release shows the cleared
+counts and sets no event bit. It comes within the snapshot's age bound
+(297 ns) of the compute side's release (2 ``clk`` cycles after ``rst_n``
+rises), so a read whose setup phase ends 297 ns or more after that release
+returns counts taken after it. Revisions A and B can instead show a mixed
+count and a false event bit when a copy is under way as ``rst_n`` falls
+(specification, section *Status snapshot*, a known limitation of those
+revisions).
+
+After an APB reset the counts read 0 until the first snapshot, which shows
+the compute-side counts again, unchanged by the reset, and sets no event
+bit. When both resets overlap, the counts read 0 from the APB reset until
+the first copy after both have been released.
 
 Throughput
 ----------

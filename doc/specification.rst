@@ -17,11 +17,15 @@ order, the RTL, the reference model and the testbench follow it exactly. What
 is visible at the ports and registers is restated for verification in the
 interface description (``doc/interface.rst``).
 
-This is revision B of the specification. Revision A is release 1.2 (commit
-``5747947``). Revision B adds one register, ``BMP_STALLS`` at 0x020, which
-counts the ``clk`` cycles in which the bitmap port waits on ``bmp_ready``
-(sections *Register map* and *Status snapshot*). Ports, pins, clocks, modes,
-the tile and every other register are as in revision A.
+This is revision C of the specification. Revision A is release 1.2 (commit
+``5747947``). Revision B, releases 1.3 and 1.4, adds one register,
+``BMP_STALLS`` at 0x020, which counts the ``clk`` cycles in which the bitmap
+port waits on ``bmp_ready`` (sections *Register map* and *Status snapshot*).
+Revision C, release 1.5, changes one line of ``apb_bridge``: the status
+snapshot is never loaded while the compute reset is asserted, which closes
+the known limitation of revisions A and B (section *Status snapshot*).
+Ports, pins, clocks, modes and the tile are as in revision A, and the
+registers as in revision B.
 
 Levels and units
 ----------------
@@ -196,11 +200,23 @@ counted in ``apb_clk`` cycles.
      - 4 ``apb_clk`` cycles (80 ns, 12 ``clk`` cycles)
      - 2 ``clk`` cycles of the reset synchronizer; the two-stage status
        synchronizer in ``apb_clk``, so that a waiting table access sees
-       ``READY`` fall
+       ``READY`` fall; the last copy that the register block can make with
+       the old snapshot acknowledge (about 50 ns), so that it comes before
+       the first snapshot load after the release
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles (80 ns)
      - 2 ``apb_clk`` cycles of the reset synchronizer; the request
        synchronizer in ``clk`` (2 cycles) and the fall of its acknowledge
+
+The compute reset clears the snapshot acknowledge as ``rst_n`` falls, and
+the path from the acknowledge to its first synchronizer stage is held to one
+``clk`` period, so the first ``apb_clk`` edge that takes the fall comes at
+most 7.142 + 20 ns after ``rst_n`` falls. The second stage still shows the
+old acknowledge at that edge and the next, and the register block can copy
+at either. The last copy therefore comes at most 7.142 + 2 x 20 = 47.1 ns
+after the fall, about 50 ns with the reset's own path to the acknowledge.
+That is inside the 80 ns, so the copy is made while the compute side is
+still in reset, and no length changes.
 
 Both clocks must run during a reset. The two resets may overlap in any way.
 
@@ -741,7 +757,8 @@ Crossings
      - ``clk`` to ``apb_clk``
      - four-phase handshake, repeated continuously; snapshot of 113 bits
        (``STATUS.ACTIVE``, ``RECORD_COUNT``, ``STRIPE_COUNT``,
-       ``ERROR_COUNT`` and ``BMP_STALLS``) held while its acknowledge is high
+       ``ERROR_COUNT`` and ``BMP_STALLS``) loaded only at the edge that
+       raises its acknowledge, and held until it is copied
 
 Every path from a crossing's source register to its first destination
 register is bounded by one ``clk`` period (7.142 ns). The held command and the
@@ -844,9 +861,11 @@ The counts and ``STATUS.ACTIVE`` are copies of compute-side values, taken by
 the status snapshot. ``apb_irq`` comes from a register.
 
 Software tells the revisions apart by a read of 0x020, which ends with
-``apb_pslverr`` in revision A and without it in revision B. The data do not
-tell them apart, because ``ID`` is the same in both and ``BMP_STALLS`` can
-read 0.
+``apb_pslverr`` in revision A and without it in revisions B and C. The data
+do not tell them apart, because ``ID`` is the same in all three and
+``BMP_STALLS`` can read 0. Software cannot tell revision C from revision B.
+Both have the same registers and responses, and they differ only in what
+the counts read around a compute reset (section *Status snapshot*).
 
 Status snapshot
 ~~~~~~~~~~~~~~~
@@ -907,22 +926,39 @@ Every copy edge loads all the copies, but a read returns only one register,
 so two counts read one after the other can come from different snapshots.
 
 The 113 snapshot bits have no reset, the word of ``BMP_STALLS`` like the
-others. A compute reset clears the compute-side counts and the acknowledge at
-once. While it lasts, the compute side loads the snapshot words at every
-``clk`` edge that sees the request high, so that they take the cleared
-counts, but it does not raise the acknowledge. A copy is still made if the
+others. In revision C every copy is coherent, because the snapshot words do
+not change from their load edge until the copy edge that takes them, a
+compute reset included. A compute reset clears the compute-side counts and
+the acknowledge at once. While it is asserted, the compute side neither loads
+the snapshot words nor raises the acknowledge. A copy is still made if the
 register block has a request high and its synchronizer shows the old
-acknowledge high at one of the two ``apb_clk`` edges after it has fallen.
-Apart from that copy, the copies keep the last snapshot. When the compute
-side is released, a waiting request is answered at the first ``clk`` edge,
-and the handshake goes on as before.
+acknowledge high at one of the two ``apb_clk`` edges after it has fallen
+(section *Minimum reset lengths*), and that copy takes the words of the last
+load edge unchanged. Apart from that copy, the copies keep the last
+snapshot. So while ``rst_n`` is low, and until the first copy after the
+compute side is released, the counts and ``STATUS.ACTIVE`` read a snapshot
+loaded before the reset, never the cleared counts, unless an APB reset has
+set the copies to 0 in the meantime.
 
-That copy is a known limitation of revisions A and B. It can take the
-snapshot words while they change from the old counts to the cleared ones, so
-that a count can read a value that it never held, and an event bit can be set
-by that value. The mixed value stays until the first copy after the release,
-which comes within the age bound and is coherent. A false event bit stays set
-until software clears it.
+When the compute side is released, a waiting request is answered at the
+first ``clk`` edge (load and acknowledge), and the handshake goes on as
+before. Revision C changes the load only while the compute reset is
+asserted, so the age bound, which needs both domains out of reset, does not
+move, and the first copy after the release comes within 297 ns of the
+release. That copy takes the cleared counts, because no record is accepted
+and no bitmap word offered before the buffer clear has finished (256 ``clk``
+cycles, 1.83 us). It sets no event bit, because every count in it is 0.
+
+Revisions A and B load the snapshot words at every ``clk`` edge that sees
+the request high while the compute reset lasts, so that they take the
+cleared counts. That is a known limitation of those revisions (design
+review, *Revision B review*, finding B2). The copy made with the old
+acknowledge can take the snapshot words while they change from the old
+counts to the cleared ones, so that a count can read a value that it never
+held, and an event bit can be set by that value. The mixed value stays
+until the first copy after the release, which comes within the age bound
+and is coherent. A false event bit stays set until software clears it. The
+snapshot of revision C has no known limitation.
 
 Scan and clock gating
 ---------------------
