@@ -650,6 +650,17 @@ Runs
      - 43,835
      - 866,349
      - 42.1 %
+   * - eco-a
+     - metal-only ECO
+     - +0.276
+     - 0
+     - +0.093
+     - see below
+     - 0
+     - 0
+     - 43,835
+     - 866,349
+     - 42.1 %
 
 The tile's die was 2,498.40 x 363.94 um in tile-a, 2,487.36 x 363.94 um
 in tile-b to tile-d, 2,057.28 x 440.00 um in tile-e and 2,084.16 x
@@ -731,6 +742,20 @@ tracks); the detailed route closed clean. Tile-u and top-ao give SIGNOFF
 PASS and are the layouts and runs of release 1.4. Their trials, top-an0 to
 top-an13, were judged at the tree stage, the ECO stage or by sign-off
 parasitics with the clock report (``clock-entry.rst``).
+
+Eco-a is release 1.4's routed top (top-ao, rebuilt bit for bit) with
+revision C put in by the metal-only ECO stage ``14_metal_eco`` on one placed
+spare (``eco-snapshot-reset.rst``); its figures are the stage's own check
+after the splice, and the same cells in the same places as top-ao. Only
+the four changed nets were routed, alone, so no global route and no
+overflow apply; the check found 0 opens and 0 router violations. Tile-v is
+no layout run: it names the whole sign-off run of release 1.4's tile with
+the testbench of release 1.5. Eco-a and tile-v give SIGNOFF PASS and are
+the runs of release 1.5. Eco-try1 was a sign-off run of the first ECO'd
+top with revision C's RTL and release 1.4's bench, before the test patch
+and with the frozen layers named the wrong way round; only its bench
+figures are quoted. The first routing trials, without held wires, moved
+168 and 175 neighbouring nets.
 
 RTL freeze
 ----------
@@ -911,6 +936,14 @@ Records
 - ``eco-bmp-stalls.rst``: the functional ECO of revision B on release
   1.2's routed top: the netlist difference, the stage, the comparison with
   the start, timing and power before and after (top-al, tile-s).
+- ``eco-snapshot-reset.rst``: the metal-only ECO of revision C on release
+  1.4's routed top: the failing test on release 1.4, the fix, the spare and
+  nets, wire by layer, the frozen figures, timing and power before and after
+  (eco-a, tile-v).
+- ``release-1.4.md5``: the checksums of release 1.4's final DEFs, the ECO's
+  start, written by ``make start-checksum``.
+- ``release-1.5.rst``: the release runs of release 1.5 from a clean
+  checkout (tile-rel15, eco-rel15) and the hand-off read-back.
 
 make signoff
 ------------
