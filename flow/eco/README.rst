@@ -34,3 +34,26 @@ the names that may change, as in release 1.3's commit ``88e564c``.
 The Makefile rules of release 1.3 (``REVISIONS``, ``FUNCTIONAL ECO`` and
 ``START CHECK``) show the wiring. They went out of the build with release
 1.4, together with the restore of revision A.
+
+Metal-only ECO
+--------------
+
+Release 1.5 puts revision C into release 1.4's routed top without a cell
+added, removed, moved or resized (``runs/eco-snapshot-reset.rst``). The
+stage ``14_metal_eco`` (``eco.mk``) runs after release 1.4's final stage:
+
+- ``snapshot_reset.tcl`` finds the snapshot load gate, the compute reset
+  and the nearest tied spare AND gate by query, and reconnects the spare's
+  pins (settings in ``flow/settings/palmira_rast/metal_eco.tcl``);
+- ``route_held.tcl`` routes the changed nets alone in a scratch session
+  from the edited DEF, with every other wire near them held as fixed
+  special wiring, on Metal2 and Metal3;
+- ``splice.py`` puts that wiring into the edited DEF, and ``check.tcl``
+  reads the result back, checks opens, router violations and antennas, and
+  times the paths through the spare;
+- ``wire_report.py`` gives the wire removed and added by net and layer, and
+  ``metal_picture.tcl`` draws the changed nets.
+
+A later metal-only change follows the same steps with a script of its own
+in place of ``snapshot_reset.tcl``, which writes the route list that the
+other steps read.

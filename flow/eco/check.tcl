@@ -1,8 +1,7 @@
 source flow/common.tcl
 source flow/settings/$design/metal_eco.tcl
 
-# The spliced DEF becomes the stage's database once its wiring is whole and
-# clean, and the paths through the spare are timed on extracted wires.
+# SPLICED DESIGN
 set ::clock_tree_built 1
 read_libraries {slow fast}
 read_def $build/${stage}_spliced.def
@@ -33,6 +32,8 @@ close $out
 report_checks -path_delay max -through $through -corner slow -format full_clock_expanded > $reports/${stage}_request_setup.txt
 report_checks -path_delay min -through $through -corner fast -format full_clock_expanded > $reports/${stage}_request_hold.txt
 
+# The spliced DEF becomes the stage's database only with its wiring whole
+# and clean.
 if {$opens > 0 || $violations > 0 || $antennas > 0} {
   error "eco: $opens opens, $violations violations and $antennas antenna violations"
 }

@@ -1,10 +1,11 @@
 source flow/common.tcl
 source flow/settings/$design/metal_eco.tcl
 
-# A scratch session that routes the ECO's nets alone. Every other net is
-# made special, with its wires inside the window turned into fixed special
-# wires, so that the router neither moves nor reroutes them. Only the new
-# wiring leaves this session.
+# SCRATCH DESIGN
+# Routed in the ECO's own database, the changed nets made the router move
+# some 170 neighbouring nets, Metal5 among them. Here every other net is
+# made special instead, with its wires near the change as fixed special
+# wires, and only the new wiring leaves this session.
 read_lef $::env(TECH_LEF)
 read_lef $::env(STDCELL_LEF)
 foreach lef $macro_lefs {
