@@ -34,14 +34,6 @@ TOP      := palmira_rast
 TILE_DIR := build/$(TILE)
 TOP_DIR  := build/$(TOP)
 
-# The released top is release 1.4's routed top with revision C put in by a
-# metal-only ECO (eco.mk). Its sign-off run, views and project checks come
-# from the ECO's level.
-ECO_LEVEL := $(TOP)_eco
-ECO_DIR   := build/$(ECO_LEVEL)
-ECO_STAGE := 14_metal_eco
-REV_C     := build/revision_c
-
 WRAPPERS := rtl/clock_gate.sv rtl/reset_sync.sv rtl/sync_bit.sv
 TILE_RTL ?= rtl/raster_tile.sv $(wildcard rtl/tile_*.sv) $(WRAPPERS)
 TOP_RTL  ?= $(wildcard rtl/*.sv)
@@ -276,7 +268,7 @@ floorplan-pins-bad: $(TOP_DIR)/1_synth.v $(TILE_LEF) $(TILE_LIBS)
 	@grep -q "pins: the netlist's ports and the pin list" $(FLOORPLAN_BAD_DIR)/logs/2_floorplan.log
 	@echo "floorplan-pins-bad: the list without rec_valid stopped the floorplan as expected"
 
-all: tile top eco-top
+all: tile top
 
 images: $(IMAGES)
 
@@ -285,11 +277,10 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Every step stops the run when it fails, and each sign-off run writes to a
-# folder of its own. Release 1.4's top (rtl/ and tb/) runs its bench, and
-# revision C, the released RTL, its bench, coverage and mutants, with the
-# unit bench of the snapshot crossing on revision C and on release 1.4,
-# where it must fail. The top's floorplan is built too, because only the top holds macros for the
-# floorplan checks to judge. The tile's abstract comes from its routed
+# folder of its own. The top runs its bench, coverage and mutants, and the
+# unit bench of the snapshot crossing runs on revision C and on release
+# 1.4's apb_bridge, where it must fail. The top's floorplan is built too,
+# because only the top holds macros for the floorplan checks to judge. The tile's abstract comes from its routed
 # database, so the run routes the tile before the top's synthesis. The
 # top's early run reads its synthesized netlist.
 SIGNOFF := signoff run
@@ -297,9 +288,7 @@ CI_OUT  := build/signoff
 
 ci:
 	$(SIGNOFF) signoff/$(TILE).toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_$(TILE) -j $(THREADS)
-	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench --out $(CI_OUT)/ci_$(TOP) -j $(THREADS)
-	$(MAKE) revision-c
-	$(SIGNOFF) signoff/$(ECO_LEVEL).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_$(ECO_LEVEL) -j $(THREADS)
+	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_$(TOP) -j $(THREADS)
 	$(MAKE) snapshot-check snapshot-check-release-1.4
 	$(MAKE) xcheck-rtl
 	$(MAKE) place-tile
@@ -330,20 +319,13 @@ KIT_MODELS := tb/kit_models.f
 X_CASE     ?= tests/cases/basic
 
 SCAN_TILE_NETLIST := $(DFT_DIR)/$(TILE)/$(SCAN_STAGE).v
-SCAN_TOP_NETLIST  := $(DFT_DIR)/$(ECO_LEVEL)/$(ECO_STAGE).v
+SCAN_TOP_NETLIST  := $(DFT_DIR)/$(TOP)/$(SCAN_STAGE).v
 TILE_CHAINS       := $(TILE_DIR)/reports/$(SCAN_STAGE)_chains.txt
 TOP_CHAINS        := $(TOP_DIR)/reports/$(SCAN_STAGE)_chains.txt
 
 $(DFT_DIR)/%.v: build/%.odb flow/netlist.tcl
 	@mkdir -p $(@D)
 	DESIGN=$(notdir $(*D)) BUILD_DIR=build/$(*D) STAGE=$(notdir $*) NETLIST=$@ \
-	  $(PLACE_ROUTE) flow/netlist.tcl > $(@D)/netlist.log 2>&1
-
-# The ECO'd top keeps the chains of its start, which took their last order
-# at the top's clock tree stage, so that stage's chain report still holds.
-$(SCAN_TOP_NETLIST): $(ECO_DIR)/$(ECO_STAGE).odb flow/netlist.tcl
-	@mkdir -p $(@D)
-	DESIGN=$(TOP) BUILD_DIR=$(ECO_DIR) STAGE=$(ECO_STAGE) NETLIST=$@ \
 	  $(PLACE_ROUTE) flow/netlist.tcl > $(@D)/netlist.log 2>&1
 
 # $(call scan_run,LEVEL,NETLISTS,CHAIN ARGUMENTS,LOG)
@@ -362,17 +344,17 @@ scan-check-tile: $(SCAN_TILE_NETLIST) $(TILE_DIR)/$(SCAN_STAGE).odb
 	$(call scan_run,0,$(SCAN_TILE_NETLIST),+chains=$(TILE_CHAINS),$(DFT_DIR)/$(TILE)/scan_shift.log)
 
 scan-check-top: $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(TOP_DIR)/$(SCAN_STAGE).odb
-	$(call scan_run,1,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST),+chains=$(TOP_CHAINS) +tile_chains=$(TILE_CHAINS),$(DFT_DIR)/$(ECO_LEVEL)/scan_shift.log)
+	$(call scan_run,1,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST),+chains=$(TOP_CHAINS) +tile_chains=$(TILE_CHAINS),$(DFT_DIR)/$(TOP)/scan_shift.log)
 
 scan-check: scan-check-tile scan-check-top
 
-xcheck-rtl: $(REV_C_LIST)
+xcheck-rtl:
 	@mkdir -p $(DFT_DIR)/xcheck
-	$(call x_run,$(REV_C_RTL),$(DFT_DIR)/xcheck/rtl.log)
+	$(call x_run,$(TOP_RTL),$(DFT_DIR)/xcheck/rtl.log)
 
-xcheck-netlist: $(TILE_DIR)/1_synth.v $(ECO_DIR)/1_synth.v
+xcheck-netlist: $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
 	@mkdir -p $(DFT_DIR)/xcheck
-	$(call x_run,$(SIM_NETLIST) $(TILE_DIR)/1_synth.v $(ECO_DIR)/1_synth.v,$(DFT_DIR)/xcheck/netlist.log)
+	$(call x_run,$(SIM_NETLIST) $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v,$(DFT_DIR)/xcheck/netlist.log)
 
 xcheck: xcheck-rtl xcheck-netlist
 
@@ -392,8 +374,8 @@ $(DFT_DIR)/bad/apb_regs.sv: rtl/apb_regs.sv tests/cases/checks/drop_reset.py
 scan-check-bad: $(DFT_DIR)/bad/$(TILE).v
 	$(call scan_run,0,$<,+chains=$(TILE_CHAINS),$(DFT_DIR)/bad/scan_shift.log)
 
-xcheck-bad: $(DFT_DIR)/bad/apb_regs.sv $(REV_C_LIST)
-	$(call x_run,$(filter-out $(REV_C)/rtl/apb_regs.sv,$(REV_C_RTL)) $<,$(DFT_DIR)/bad/xcheck.log)
+xcheck-bad: $(DFT_DIR)/bad/apb_regs.sv
+	$(call x_run,$(filter-out rtl/apb_regs.sv,$(TOP_RTL)) $<,$(DFT_DIR)/bad/xcheck.log)
 
 # FLAT TIMING
 # Both levels are timed as one design, with every tile instance read from
@@ -401,7 +383,7 @@ xcheck-bad: $(DFT_DIR)/bad/apb_regs.sv $(REV_C_LIST)
 # inputs are those of the last whole sign-off run of each level. The slow
 # corner reads the maximum RC extraction and the fast corner the minimum.
 FLAT_DIR      := build/flat
-FLAT_TOP_RUN  ?= $(CI_OUT)/$(ECO_LEVEL)
+FLAT_TOP_RUN  ?= $(CI_OUT)/$(TOP)
 FLAT_TILE_RUN ?= $(CI_OUT)/$(TILE)
 FLAT_MODES    := func shift
 FLAT_CORNERS  := slow fast
@@ -476,9 +458,9 @@ signoff:
 	@mkdir -p $(CHECK_LOGS)
 	@rm -f $(VERDICTS)
 	@$(call check_step,signoff-tile,$(SIGNOFF) signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS))
-	@$(call check_step,signoff-eco,$(SIGNOFF) signoff/$(ECO_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS))
+	@$(call check_step,signoff-top,$(SIGNOFF) signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS))
 	@$(MAKE) --no-print-directory project-checks KEEP_VERDICTS=1; status=$$?; \
-	  if [ $$(grep -cE '^signoff-(tile|eco) +exit 0 +SIGNOFF PASS ' $(VERDICTS)) -ne 2 ]; then \
+	  if [ $$(grep -cE '^signoff-(tile|top) +exit 0 +SIGNOFF PASS ' $(VERDICTS)) -ne 2 ]; then \
 	    echo "signoff: not every level gives SIGNOFF PASS"; exit 1; \
 	  fi; exit $$status
 
@@ -493,10 +475,10 @@ project-checks:
 	@$(call check_step,flat-timing,$(MAKE) --no-print-directory -k flat-timing)
 	@$(call check_step,dft-checks,$(MAKE) --no-print-directory dft-checks)
 	@$(call check_step,floorplan-tile,python3 scripts/check_floorplan.py $(TILE) $(TILE_DIR)/$(PLACED).def flow/common.tcl)
-	@$(call check_step,floorplan-top,python3 scripts/check_floorplan.py $(TOP) $(ECO_DIR)/final.def flow/common.tcl)
+	@$(call check_step,floorplan-top,python3 scripts/check_floorplan.py $(TOP) $(TOP_DIR)/final.def flow/common.tcl)
 	@$(call check_step,fanout-tile,python3 scripts/check_fanout.py $(TILE_DIR)/final.def)
-	@$(call check_step,fanout-top,python3 scripts/check_fanout.py $(ECO_DIR)/final.def --lef $(SRAM_LEF) --lef $(TILE_LEF))
-	@$(call check_step,ir-sum,python3 scripts/check_ir_sum.py $(CI_OUT)/$(TILE)/report.json $(CI_OUT)/$(ECO_LEVEL)/report.json)
+	@$(call check_step,fanout-top,python3 scripts/check_fanout.py $(TOP_DIR)/final.def --lef $(SRAM_LEF) --lef $(TILE_LEF))
+	@$(call check_step,ir-sum,python3 scripts/check_ir_sum.py $(CI_OUT)/$(TILE)/report.json $(CI_OUT)/$(TOP)/report.json)
 	@$(call check_step,clock-report,$(MAKE) --no-print-directory clock-report)
 	@$(call check_step,power-groups,$(MAKE) --no-print-directory power-groups)
 	@$(call check_step,hold-buffers,$(MAKE) --no-print-directory hold-buffers)
@@ -515,7 +497,7 @@ WORST_DIR := build/worst
 worst-paths:
 	@mkdir -p $(WORST_DIR)
 	python3 scripts/worst_paths.py $(CI_OUT)/$(TILE) | tee $(WORST_DIR)/$(TILE).txt
-	python3 scripts/worst_paths.py $(CI_OUT)/$(ECO_LEVEL) | tee $(WORST_DIR)/$(ECO_LEVEL).txt
+	python3 scripts/worst_paths.py $(CI_OUT)/$(TOP) | tee $(WORST_DIR)/$(TOP).txt
 
 worst-paths-bad:
 	@rm -rf $(WORST_DIR)/bad && mkdir -p $(WORST_DIR)/bad
@@ -528,4 +510,4 @@ include clock.mk
 include handoff.mk
 include power.mk
 include tests/proofs/proofs.mk
-include eco.mk
+include tests/snapshot/snapshot.mk

@@ -6,7 +6,7 @@
 HANDOFF          := build/handoff
 HANDOFF_CORNERS  := slow typ fast
 HANDOFF_MODES    := func shift
-HANDOFF_RUN      ?= $(CI_OUT)/$(ECO_LEVEL)
+HANDOFF_RUN      ?= $(CI_OUT)/$(TOP)
 HANDOFF_TILE_RUN ?= $(CI_OUT)/$(TILE)
 
 HANDOFF_LEF      := $(HANDOFF)/$(TOP).lef
@@ -32,7 +32,7 @@ $(HANDOFF)/inputs/%.md5: FORCE
 	+@md5sum $* > $@.new
 	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-TOP_INPUTS  := $(call handoff_input,$(ECO_DIR)/final.odb $(ECO_DIR)/final.def)
+TOP_INPUTS  := $(call handoff_input,$(TOP_DIR)/final.odb $(TOP_DIR)/final.def)
 TILE_INPUTS := $(call handoff_input,$(TILE_DIR)/final.odb $(TILE_DIR)/final.def)
 
 # The sign-off run's report, its copy of the DEF and its parasitics, where
@@ -42,19 +42,19 @@ handoff_run_files = $(call handoff_input,$(wildcard $(1)/report.json $(1)/layout
 # The top's timing views are written with tile views made here in the same
 # way, without derates. The tile's abstract carries the derates in its
 # input checks, which put the top's scan inputs 90 ps off flat timing.
-HANDOFF_ENV = DESIGN=$(TOP) BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(HANDOFF) SIGNOFF_RUN=$(HANDOFF_RUN) \
+HANDOFF_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) HANDOFF_DIR=$(HANDOFF) SIGNOFF_RUN=$(HANDOFF_RUN) \
   SDC_FILE=$(TOP_SDC) MACRO_LIBS="$(SRAM_LIB) $(HANDOFF)/$(TILE)_slow.lib" \
   MACRO_LIBS_TYP="$(SRAM_LIB_TYP) $(HANDOFF)/$(TILE)_typ.lib" \
   MACRO_LIBS_FAST="$(SRAM_LIB_FAST) $(HANDOFF)/$(TILE)_fast.lib"
 
 # The top's final GDS already holds the tiles' layout and the SRAM cells.
-$(HANDOFF_GDS): $(call handoff_input,$(ECO_DIR)/final.gds)
+$(HANDOFF_GDS): $(call handoff_input,$(TOP_DIR)/final.gds)
 	@mkdir -p $(@D)
-	cp $(ECO_DIR)/final.gds $@
+	cp $(TOP_DIR)/final.gds $@
 
 $(HANDOFF_LEF): $(TOP_INPUTS) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF)/logs
-	DESIGN=$(TOP) BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(HANDOFF) VIEW=lef \
+	DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) HANDOFF_DIR=$(HANDOFF) VIEW=lef \
 	  $(PLACE_ROUTE) flow/handoff/write.tcl > $(HANDOFF)/logs/lef.log 2>&1
 
 # $(call handoff_netlists,LEVEL,BUILD FOLDER,INPUTS)
@@ -65,7 +65,7 @@ $(HANDOFF)/$(1).v $(HANDOFF)/$(1).pg.v &: $(3) $(HANDOFF_SCRIPTS)
 	  NETLIST=$(HANDOFF)/$(1).v NETLIST_SUPPLY=$(HANDOFF)/$(1).pg.v \
 	  $$(PLACE_ROUTE) flow/handoff/write.tcl > $(HANDOFF)/logs/netlist_$(1).log 2>&1
 endef
-$(eval $(call handoff_netlists,$(TOP),$(ECO_DIR),$(TOP_INPUTS)))
+$(eval $(call handoff_netlists,$(TOP),$(TOP_DIR),$(TOP_INPUTS)))
 $(eval $(call handoff_netlists,$(TILE),$(TILE_DIR),$(TILE_INPUTS)))
 
 # Each corner's timing view of each level is written in a session of its

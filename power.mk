@@ -9,7 +9,7 @@
 POWER_DIR      ?= build/power
 POWER_TIMER    := openroad -no_init -no_splash -exit -threads $(THREADS)
 POWER_LIB      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-POWER_TOP_RUN  ?= $(CI_OUT)/$(ECO_LEVEL)
+POWER_TOP_RUN  ?= $(CI_OUT)/$(TOP)
 POWER_TILE_RUN ?= $(CI_OUT)/$(TILE)
 HOLD_PATTERN   := ^hold[0-9]+$$
 
@@ -44,7 +44,7 @@ power-groups-tile:
 	  SPEF=$(POWER_TILE_RUN)/parasitics/typ_1p20V_25C.spef ACTIVITY=$(POWER_TILE_ACTIVITY),$(TILE))
 
 power-groups-top:
-	$(call power_run,$(TOP),$(power_top_env) DATABASE=$(ECO_DIR)/final.def \
+	$(call power_run,$(TOP),$(power_top_env) DATABASE=$(TOP_DIR)/final.def \
 	  SPEF=$(POWER_TOP_RUN)/parasitics/typ_1p20V_25C.spef ACTIVITY=$(POWER_TOP_ACTIVITY),$(TOP))
 
 # An estimate of a stage before routing, with wires from the placement and
@@ -101,7 +101,7 @@ HOLD_LEF := $(STDCELL_LEF)
 
 hold-buffers:
 	python3 scripts/hold_buffers.py $(TILE_DIR)/final.v --lef $(HOLD_LEF) --pattern '$(HOLD_PATTERN)'
-	python3 scripts/hold_buffers.py $(ECO_DIR)/final.v --lef $(HOLD_LEF) --pattern '$(HOLD_PATTERN)'
+	python3 scripts/hold_buffers.py $(TOP_DIR)/final.v --lef $(HOLD_LEF) --pattern '$(HOLD_PATTERN)'
 
 hold-buffers-bad:
 	@mkdir -p $(POWER_DIR)/bad
@@ -114,7 +114,7 @@ hold-buffers-bad:
 # Liberty files give the pin directions, the timing checks and the clock
 # pins that they relate to. The bad input is the netlist with the first hold
 # buffer's output moved to a net that reaches nothing.
-HOLD_TABLE_NETLIST ?= $(ECO_DIR)/final.v
+HOLD_TABLE_NETLIST ?= $(TOP_DIR)/final.v
 HOLD_TABLE_LIBERTY ?= $(STDCELL_LIB) $(SRAM_LIB) $(firstword $(TILE_LIBS))
 HOLD_TABLE_BAD     := $(POWER_DIR)/bad/hold_open.v
 

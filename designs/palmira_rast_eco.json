@@ -1,46 +1,0 @@
-{
-  "top": "palmira_rast",
-  "files": [
-    "build/revision_c/rtl/clock_gate.sv",
-    "build/revision_c/rtl/reset_sync.sv",
-    "build/revision_c/rtl/sync_bit.sv",
-    "build/revision_c/rtl/sram_2p_256x32.sv",
-    "build/revision_c/rtl/tile_triangle.sv",
-    "build/revision_c/rtl/tile_edge.sv",
-    "build/revision_c/rtl/tile_lane.sv",
-    "build/revision_c/rtl/tile_dose_table.sv",
-    "build/revision_c/rtl/raster_tile.sv",
-    "build/revision_c/rtl/record_queue.sv",
-    "build/revision_c/rtl/record_decoder.sv",
-    "build/revision_c/rtl/slope_reciprocal.sv",
-    "build/revision_c/rtl/trapezoid_fifo.sv",
-    "build/revision_c/rtl/row_feeder.sv",
-    "build/revision_c/rtl/drain_fifo.sv",
-    "build/revision_c/rtl/merge_slice.sv",
-    "build/revision_c/rtl/drain_engine.sv",
-    "build/revision_c/rtl/apb_bridge.sv",
-    "build/revision_c/rtl/apb_regs.sv",
-    "build/revision_c/rtl/palmira_rast.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "apb_clk", "period_ns": 20.0, "target_ns": 20.0}
-  ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
-  "bench": {
-    "top": "palmira_rast_tb",
-    "files": ["build/revision_c/tb/palmira_port_checks.sv", "build/revision_c/tb/palmira_rast_tb.sv"],
-    "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=directed", "+test=tables", "+test=random +seed=1", "+test=stalls +seed=2", "+test=workload", "+test=compute_reset +seed=3", "+test=apb_reset +seed=4", "+test=table_hazards +seed=5", "+test=reset_sweep +seed=6", "+test=bmp_stalls +seed=7", "+test=snapshot_reset +seed=8"]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/rast_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "raster_tile"],
-  "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings/palmira_rast", "sdc": ["constraints/palmira_rast.func.sdc"]},
-  "goal": {"figure": "bench_segments_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}
