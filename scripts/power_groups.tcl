@@ -237,6 +237,44 @@ set groups {tree_ungated tree_gated gates copies registers enable hold logic mac
 foreach group $groups {
   dict set power $group 0.0
   dict set count $group 0
+  dict set area $group 0.0
+}
+
+# The logic is split again by where its cells came from, by the names that
+# the place-and-route steps give them: buffers and inverters of setup repair
+# (rebuffer, split), of the design-rule repair (fanout, max_cap, max_length,
+# wire), the port buffers (input, output), the reset trees of the floorplan
+# (reset_tree), spares, tie cells and the physical cells (fill, decap and
+# antenna diodes). The rest is the synthesized logic.
+set origins {
+  setup_repair  {^(rebuffer|split)[0-9]+$}
+  rule_repair   {^(fanout|max_cap|max_length|wire|load_slew)[0-9]+$}
+  port_buffers  {^(input|output)[0-9]+$}
+  reset_trees   {^reset_tree_}
+  spares        {^spare_}
+}
+set origin_names [concat [dict keys $origins] ties physical synthesized]
+foreach origin $origin_names {
+  dict set origin_power $origin 0.0
+  dict set origin_count $origin 0
+  dict set origin_area $origin 0.0
+}
+proc origin_of {name cell} {
+  foreach {origin pattern} $::origins {
+    if {[regexp $pattern $name]} {
+      return $origin
+    }
+  }
+  if {[regexp {^sg13g2_tie(hi|lo)} $cell]} {
+    return ties
+  }
+  if {[regexp {^sg13g2_(fill|decap|antenna)} $cell]} {
+    return physical
+  }
+  return synthesized
+}
+proc um2 {master} {
+  return [expr {[$master getWidth] * [$master getHeight] / 1e6}]
 }
 set registers {}
 set scene [sta::cmd_scene]
@@ -272,6 +310,14 @@ foreach inst [sta::network_leaf_instances] {
   set total [lindex [sta::instance_power $inst $scene] 3]
   dict set power $group [expr {[dict get $power $group] + $total}]
   dict incr count $group
+  set cell_area [um2 $master]
+  dict set area $group [expr {[dict get $area $group] + $cell_area}]
+  if {$group eq "logic"} {
+    set origin [origin_of $name $cell]
+    dict set origin_power $origin [expr {[dict get $origin_power $origin] + $total}]
+    dict incr origin_count $origin
+    dict set origin_area $origin [expr {[dict get $origin_area $origin] + $cell_area}]
+  }
 }
 
 # REGISTER CLOCK PINS
@@ -334,6 +380,9 @@ lappend lines "other_sequential_mw   [mw [dict get $power registers]]"
 lappend lines "combinational_mw      [mw [expr {[dict get $power logic] + [dict get $power enable] + [dict get $power hold]}]]"
 lappend lines "  enable_trees_mw     [mw [dict get $power enable]]"
 lappend lines "  hold_buffers_mw     [mw [dict get $power hold]]"
+foreach origin $origin_names {
+  lappend lines [format "    %-16s%s" ${origin}_mw [mw [dict get $origin_power $origin]]]
+}
 lappend lines "macros_mw             [mw [dict get $power macros]]"
 lappend lines "tree_buffers          [expr {[dict get $count tree_ungated] + [dict get $count tree_gated]}] ([dict get $count tree_ungated] ahead of the gates)"
 lappend lines "clock_gates           [dict get $count gates]"
@@ -344,6 +393,22 @@ lappend lines "registers             [llength $registers]"
 lappend lines "clock_levels          [lindex $depths 0] to [lindex $depths end]"
 lappend lines [format "annotated_pins        %d of %d recorded (%.1f %%), %d clock pins left to the timer" \
   $annotated $recorded $share $skipped]
+# CELLS BY CLASS
+# Count and cell area of each group, and of each origin of the logic.
+set cell_area_total 0.0
+foreach group $groups {
+  set cell_area_total [expr {$cell_area_total + [dict get $area $group]}]
+}
+lappend lines [format "cells_by_class        %s" "count, area um2"]
+foreach group $groups {
+  lappend lines [format "  %-20s%7d %12.1f" $group [dict get $count $group] [dict get $area $group]]
+  if {$group eq "logic"} {
+    foreach origin $origin_names {
+      lappend lines [format "    %-18s%7d %12.1f" $origin [dict get $origin_count $origin] [dict get $origin_area $origin]]
+    }
+  }
+}
+lappend lines [format "  %-20s%7d %12.1f" all [llength [sta::network_leaf_instances]] $cell_area_total]
 if {$tile_count > 0} {
   lappend lines "tiles                 $tile_count at $::env(TILE_POWER_MW) mW each, in macros"
 }
