@@ -31,7 +31,7 @@
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "palmira_rast_tb",
-    "files": ["tb/palmira_port_checks.sv", "build/revision_c/tb/palmira_rast_tb.sv"],
+    "files": ["tb/palmira_port_checks.sv", "tb/palmira_rast_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=directed", "+test=tables", "+test=random +seed=1", "+test=stalls +seed=2", "+test=workload", "+test=compute_reset +seed=3", "+test=apb_reset +seed=4", "+test=table_hazards +seed=5", "+test=reset_sweep +seed=6", "+test=bmp_stalls +seed=7", "+test=snapshot_reset +seed=8"]
