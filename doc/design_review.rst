@@ -505,17 +505,27 @@ shows it.
      - The spare mix has no clock gate, and ``apb_clk`` spares by the
        bridge leave no ``clk`` spares there.
      - Moderate
-     - Open. Grid clusters carry ``clk`` flops in the north-west corner
-       too. No spare clock gate.
-     - runs/spare-cells.rst.
+     - Grid clusters carry ``clk`` flops in the north-west corner too.
+       Each grid cluster holds a spare ``sg13g2_slgcp_1`` for ``clk``, its
+       inputs tied low and its output open, so it never pulses and is on
+       no clock net. ``apb_clk`` has no gated register, so the unit
+       clusters get none. The clock tree stage leaves spare gates out of
+       its copies.
+     - runs/spare-cells.rst. tile-sp4 and top-sp4: ``clock gates:`` 82
+       and 116 in the netlist, as in tile-sp4r and top-sp4r, and no spare
+       pin on a clock net.
    * - C11
      - Spare flops may fail structure, equiv, rtl and the constraint
        checks, and a metal-only change cannot add antenna diodes.
      - Moderate
      - Spares are tied and held in reset. The sign-off checks passed with
-       them without an entry. No diodes in the clusters (open).
+       them without an entry. Each cluster holds two ``sg13g2_antennanp``
+       on a tie-low net of the cluster, which a metal-only fix can move
+       onto a long net.
      - tile-t, top-am, tile-u and top-ao: structure, equiv, rtl,
-       constrained, clocks, lvs, antenna PASS.
+       constrained, clocks, lvs, antenna PASS. tile-sp4: structure, equiv,
+       lvs, antenna PASS with the diodes and clock gates, and
+       ``route_drc`` 0 and ``antennas`` 0 in tile-sp4 and top-sp4.
    * - C12
      - The plan gave no spare count or area.
      - Minor

@@ -50,6 +50,170 @@ positions of every cluster stand in ``reports/9_spares.txt`` of each level.
 Release 1.4's final layout (tile-u, top-ao, commit 5c9fd6e) gives the same
 counts, and both of its whole runs give SIGNOFF PASS with the spares in.
 
+Clock gate and diodes (tile-sp4, top-sp4)
+-----------------------------------------
+
+Two kinds were added to the clusters after review findings C10 and C11.
+Every grid cluster, whose flops are meant for ``clk``, also holds one
+``sg13g2_slgcp_1``, the scan clock gate that synthesis uses, so that a fix
+can gate a new group of registers. Its ``CLK``, ``GATE`` and ``SCE`` go to
+the cluster's tie-low cells like every other spare input, and ``GCLK``
+stays open, so the gate never pulses and is on no clock net. The two unit
+clusters get no gate, because no ``apb_clk`` register is gated. Every
+cluster also holds two ``sg13g2_antennanp``, because a metal-only fix
+cannot add the diode that a long new net may need. A diode's ``A`` sits on
+a tie-low net of its cluster, and the fix moves it onto the long net in the
+metal layers. We tie the diodes as the stage ties every other spare input,
+so that its own check (every spare input on a spare tie net) holds as it
+is, and the sign-off checks below accept them. Diodes left open were not
+tried.
+
+Both kinds are placed ``FIRM`` and held by ``dont_touch`` like the other
+spares, and are named as above, for example ``spare_x03_y01_clk_slgcp_1_0``
+and ``spare_x03_y01_antennanp_1``. In the level's settings,
+``spare_clock_gate`` and ``spare_diode`` name the cells,
+``spare_clock_gates`` gives a cluster's gates by the clock of its flops
+(``clk 1``), and ``spare_diodes`` its diodes (2). A grid cluster now
+holds 36 cells and a unit cluster 38. The 56 input pins of a grid cluster
+fill its seven tie-low cells exactly, and the 63 of a unit cluster fit in
+its eight, so no tie cell was added. The mix and count tables under *Plan*
+and *Results* stay those of release 1.4.
+
+The clock tree stage copies every ``sg13g2_slgcp_1`` it finds as a design
+gate. A spare gate has no output net, and the stage as it was before this
+change stopped on it (``invalid command name "NULL"``, run on tile-sp4's
+``9_spares`` database). The copy loop now leaves out every cell whose name
+starts with the block's ``spare_prefix``. Nothing else in the stage
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it is
+   * - tile-sp4
+     - Tile: ``make tile`` with both additions, from the checkout's
+       ``8_row_clones``
+   * - top-sp4
+     - Top: ``make top`` after tile-sp4. The tile's views changed, so the
+       top was synthesized and placed anew
+   * - tile-sp4r, top-sp4r
+     - Stages ``9_spares`` to ``13_eco`` with the spare and tree stages as
+       they were before this change, on the same ``8_row_clones``
+       databases as tile-sp4 and top-sp4. tile-sp4r repeats the
+       checkout's tile build (the same ``13_eco`` report)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Tile cells
+     - Tile area (um2)
+     - Top cells
+     - Top area (um2)
+   * - ``sg13g2_slgcp_1``
+     - 24
+     - 740.3
+     - 33
+     - 1,017.9
+   * - ``sg13g2_antennanp``
+     - 48
+     - 261.3
+     - 70
+     - 381.0
+   * - All spares, tile-sp4r and top-sp4r
+     - 792
+     - 10,059.0
+     - 1,161
+     - 14,959.7
+   * - All spares, tile-sp4 and top-sp4
+     - 864
+     - 11,060.6
+     - 1,264
+     - 16,358.6
+
+The spares now take 1.22 % of the tile's rows (1.11 % before) and 0.80 %
+of the top's (0.73 %). Their typical leakage rises from 0.131 to 0.141 uW
+in the tile and from 0.194 to 0.208 uW at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the stage
+     - tile-sp4r
+     - tile-sp4
+     - top-sp4r
+     - top-sp4
+   * - ``clock gates:`` in the netlist, after copies (``10_cts``)
+     - 82, 537
+     - 82, 537
+     - 116, 868
+     - 116, 868
+   * - ``clk`` sinks, tree buffers (``10_cts``)
+     - 3,402, 574
+     - 3,402, 575
+     - 7,858, 3,206
+     - 7,858, 3,183
+   * - Latest ``clk`` latency, slow (ns)
+     - 1.477
+     - 1.399
+     - 2.893
+     - 3.133
+   * - Setup, hold slack (ns, ``13_eco``)
+     - +0.413, +0.087
+     - +0.422, +0.095
+     - +0.424, +0.080
+     - +0.147, +0.071
+   * - ``route_drc``, ``antennas`` (``13_eco``)
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+At both levels the spare stage moved no design cell (``moved 0``, total
+displacement 0.0), and ``check_placement`` was clean in every stage from
+``9_spares`` on. A query of the routed databases found every spare still
+there, ``FIRM`` and ``dont_touch``, on its own nets alone, with no pin on
+a clock net and no clock at the ``CLK`` of a spare gate::
+
+    tile-sp4  spares 864 status FIRM 864 dont_touch 864 signal_pins_on_nets 1512 foreign 0
+    top-sp4   spares 1264 status FIRM 1264 dont_touch 1264 signal_pins_on_nets 2221 foreign 0
+
+The timer does not list a spare gate's ``CLK`` among the unclocked
+register pins, so the constraint check still counts 48 and 74 spare clock
+pins tied low.
+
+top-sp4 ends with 0.28 ns less setup slack than top-sp4r on the same
+placement. Its worst path runs from the port ``bmp_ready`` to ``u_drain.credit[3]``,
+whose budget counts from the mean register clock arrival, and its latest
+``clk`` register comes 0.24 ns later. The spares take sites that the tree
+builder and repair would use, and the builder's result moves between
+placements, as noted under *Clock tree and routing*. Both levels close
+with positive slack.
+
+On tile-sp4::
+
+    signoff run signoff/raster_tile.toml --only structure,equiv,lvs,antenna -j 4 \
+      --out build/signoff/helper_spares_tile
+    PASS  structure    6 of 6 items passed, 17 s
+    PASS  antenna      1 of 1 items passed, 25 s
+    PASS  equiv        5 of 5 items passed, 30 s
+    PASS  lvs          8 of 8 items passed, 235 s
+    SIGNOFF PARTIAL raster_tile (not signed off): 4 passed
+
+Structure found no unlisted latch, constant output, unread input or
+undriven net or pin, equiv proved 3,402 of 3,402 registers, and LVS
+compared 80,467 instances, 41,420 nets and 243 ports. A first run of the
+same command, while the top's layout ran beside it, stopped LVS with
+``magic exited with -15`` after 183 s. ``make scan-check-tile`` and
+``make scan-check-top`` pass (8 and 33 chains), and
+``scripts/check_fanout.py`` finds at most 8 loads on a register output in
+each level's final DEF.
+
+Not run with the additions: a whole sign-off run of either level, any
+sign-off check of the top, flat timing, the X check, the IR check, DRC, a
+metal-only fix that uses a spare gate or diode, and diodes left open.
+
 Plan
 ----
 

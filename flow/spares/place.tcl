@@ -187,7 +187,9 @@ proc short_name {master} {
 # nearest the cluster's point. Every input, RESET_B included, goes to a
 # tie-low cell of the cluster: each spare flop is then held in reset with a
 # known state from power-up, its clock pin is constant, and no clock, scan
-# or reset net reaches a spare. Outputs stay open.
+# or reset net reaches a spare. A spare clock gate's clock and enables are
+# low too, so it never pulses, and each diode sits on a tie net. Outputs
+# stay open.
 set spare_cells {}
 set cluster_of [dict create]
 set clusters {}
@@ -212,8 +214,13 @@ proc add_cluster {name x y flops} {
       lappend insts [odb::dbInst_create [block] [master $::spare_flop] \
         ${prefix}_${clock}_[short_name $::spare_flop]_$number]
     }
+    set gates [expr {[dict exists $::spare_clock_gates $clock] ? [dict get $::spare_clock_gates $clock] : 0}]
+    for {set number 0} {$number < $gates} {incr number} {
+      lappend insts [odb::dbInst_create [block] [master $::spare_clock_gate] \
+        ${prefix}_${clock}_[short_name $::spare_clock_gate]_$number]
+    }
   }
-  foreach {gate count} [concat $::spare_gates [list $::spare_tie_high 1]] {
+  foreach {gate count} [concat $::spare_gates [list $::spare_tie_high 1 $::spare_diode $::spare_diodes]] {
     for {set number 0} {$number < $count} {incr number} {
       lappend insts [odb::dbInst_create [block] [master $gate] ${prefix}_[short_name $gate]_$number]
     }

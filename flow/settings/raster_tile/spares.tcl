@@ -1,7 +1,7 @@
 # CLUSTER
-# Each cluster holds what a metal-only fix at one place takes: two flops
-# and 23 gates. The flop has Q and Q_N, so that a fix can take either
-# polarity without an inverter.
+# Each cluster holds what a metal-only fix at one place takes: two flops,
+# a clock gate and 23 gates. The flop has Q and Q_N, so that a fix can take
+# either polarity without an inverter.
 set spare_prefix spare_
 set spare_flop   sg13g2_sdfrbp_1
 set spare_gates {
@@ -15,6 +15,16 @@ set spare_gates {
   sg13g2_buf_2   2
   sg13g2_buf_8   1
 }
+
+# A clock gate goes with the clk flops. It is the design's scan gate, so
+# that a fix can gate a new register group the way synthesis does.
+set spare_clock_gate  sg13g2_slgcp_1
+set spare_clock_gates {clk 1}   ;# gates of a cluster, by the clock of its flops
+
+# Diodes for a long net that a metal-only fix lays, since such a fix
+# cannot add a cell.
+set spare_diode  sg13g2_antennanp
+set spare_diodes 2   ;# per cluster
 
 # TIES
 # The tie-high cell is a spare of its own, for a fix that needs a constant
