@@ -482,6 +482,7 @@ project-checks:
 	@$(call check_step,clock-report,$(MAKE) --no-print-directory clock-report)
 	@$(call check_step,power-groups,$(MAKE) --no-print-directory power-groups)
 	@$(call check_step,hold-buffers,$(MAKE) --no-print-directory hold-buffers)
+	@$(call check_step,reset-race,$(MAKE) --no-print-directory -k reset-race)
 	@$(call check_step,proofs,$(MAKE) --no-print-directory proofs check-feeder_start)
 	@$(call check_step,lef-pins,$(MAKE) --no-print-directory lef-pins)
 	@! grep -qv ' exit 0 ' $(VERDICTS)
@@ -511,3 +512,4 @@ include handoff.mk
 include power.mk
 include tests/proofs/proofs.mk
 include tests/snapshot/snapshot.mk
+include tests/snapshot/reset_race.mk

@@ -46,6 +46,24 @@ proc reset_cone {net inverted} {
 
 
 
+# The logic inputs of a reset, and the reset pins that its settings name,
+# hang on the strong buffer beside the source too, ahead of every cluster.
+# In the top that holds the gate of the status snapshot load and the clear
+# of status_ack, which must both settle before any count that the reset
+# clears can reach a snapshot flop.
+proc early_reset_pin {iterm} {
+  if {[[$iterm getMTerm] getName] ni $::reset_pins} {
+    return 1
+  }
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  foreach pattern $::reset_early_pins {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set reset_sources {}
 foreach net [[block] getNets] {
   set driver [driver_pin $net]
@@ -96,7 +114,7 @@ foreach {root cells sinks} $reset_sources {
   set flops {}
   set blocks {}
   foreach iterm [dict get $sinks 0] {
-    if {[is_macro [$iterm getInst]]} {
+    if {[is_macro [$iterm getInst]] || [early_reset_pin $iterm]} {
       lappend blocks $iterm
     } else {
       lappend flops $iterm

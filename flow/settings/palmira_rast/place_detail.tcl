@@ -20,6 +20,10 @@ set reset_pins          {RESET_B}
 set reset_tree_least    32
 set reset_tree_inverter sg13g2_inv_4
 
+# The clear of status_ack goes ahead of the counts' clears (the reset race
+# of revision C, make reset-race).
+set reset_early_pins {u_bridge.status_ack*/RESET_B}
+
 # The scan outputs' own buffers beside the chains' last flops, kept from the
 # port repeaters on.
 set kept_branches scan_out_buffer_*

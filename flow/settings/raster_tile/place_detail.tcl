@@ -16,3 +16,4 @@ set block_power {}
 set reset_pins          {RESET_B}
 set reset_tree_least    32
 set reset_tree_inverter sg13g2_inv_4
+set reset_early_pins    {}
