@@ -1,9 +1,10 @@
 # AIMS
 # Most clock latency at the aim corner, in ns: the tile's registers from the
 # tile's port, and every register from the top's port, tile registers
-# included.
+# included. The skew aim bounds the spread of the latter.
 CLOCK_TILE_AIM   ?= 1.5
 CLOCK_TOP_AIM    ?= 3.5
+CLOCK_SKEW_AIM   ?= 0.256
 CLOCK_AIM_CORNER ?= slow
 
 # CLOCK LATENCY
@@ -30,13 +31,14 @@ clock_env = CORNER=$(1) DESIGN=$(TOP) TILE=$(TILE) REPORT=$(CLOCK_DIR)/$(1).rpt 
   TILE_SPEF=$(or $(CLOCK_TILE_SPEF),$(CLOCK_TILE_RUN)/parasitics/$(flat_extraction_$(1)).spef) \
   TOP_SDC=constraints/$(TOP).func.sdc TILE_SDC=constraints/$(TILE).func.sdc \
   TOP_CLOCKS="$(CLOCK_TOP_CLOCKS)" TILE_CLOCKS="$(CLOCK_TILE_CLOCKS)" \
-  TILE_AIM=$(CLOCK_TILE_AIM) TOP_AIM=$(CLOCK_TOP_AIM) AIM_CORNER=$(CLOCK_AIM_CORNER)
+  TILE_AIM=$(CLOCK_TILE_AIM) TOP_AIM=$(CLOCK_TOP_AIM) SKEW_AIM=$(CLOCK_SKEW_AIM) AIM_CORNER=$(CLOCK_AIM_CORNER)
 
 # A corner passes only with exit status 0, its verdict lines, every section
 # in its report and, at the aim corner, a verdict on both aims. The
 # sessions and checks append their faults to failed.
 clock_aims = grep -qE '^(PASS|FAIL) clock/$(1): tile aim' $(CLOCK_DIR)/$(1).log \
   && grep -qE '^(PASS|FAIL) clock/$(1): top aim' $(CLOCK_DIR)/$(1).log \
+  && grep -qE '^(PASS|FAIL) clock/$(1): skew aim' $(CLOCK_DIR)/$(1).log \
   || failed="$$failed $(1):aims";
 
 clock_session = $(call clock_env,$(1)) $(PLACE_ROUTE) scripts/clock_latency.tcl > $(CLOCK_DIR)/$(1).log 2>&1 \
@@ -67,10 +69,11 @@ clock-report:
 
 # Bad inputs, on which the report must fail: the tile's parasitics missing,
 # and the tile's slow parasitics without the net that the root buffer
-# drives. The aims are set far out, so that only the bad input can fail.
+# drives, with the aims set far out, so that only the bad input can fail;
+# and a skew aim that no layout meets.
 CLOCK_BAD_DIR  := $(CLOCK_DIR)/bad
 CLOCK_BAD_SPEF := $(CLOCK_BAD_DIR)/$(TILE)_no_root.spef
-CLOCK_BAD_AIMS := CLOCK_TILE_AIM=20 CLOCK_TOP_AIM=20
+CLOCK_BAD_AIMS := CLOCK_TILE_AIM=20 CLOCK_TOP_AIM=20 CLOCK_SKEW_AIM=20
 
 $(CLOCK_BAD_SPEF): $(CLOCK_TILE_RUN)/parasitics/$(flat_extraction_slow).spef
 	@mkdir -p $(@D)
@@ -84,4 +87,6 @@ clock-report-bad: $(CLOCK_BAD_SPEF)
 	@! $(MAKE) --no-print-directory clock-report $(CLOCK_BAD_AIMS) CLOCK_DIR=$(CLOCK_BAD_DIR)/no_root \
 	  CLOCK_TILE_SPEF=$<
 	@grep -q '^FAIL clock/slow: .*clock drivers without parasitics' $(CLOCK_BAD_DIR)/no_root/slow.log
-	@echo "clock-report-bad: both bad inputs failed as expected"
+	@! $(MAKE) --no-print-directory clock-report CLOCK_SKEW_AIM=0.01 CLOCK_DIR=$(CLOCK_BAD_DIR)/skew
+	@grep -q '^FAIL clock/slow: skew aim, clk' $(CLOCK_BAD_DIR)/skew/slow.log
+	@echo "clock-report-bad: the three bad inputs failed as expected"

@@ -27,12 +27,12 @@ if {[llength $missing] > 0} {
 }
 set aims {}
 if {$corner eq $::env(AIM_CORNER)} {
-  foreach name {TILE_AIM TOP_AIM} {
-    if {![string is double -strict $::env($name)] || $::env($name) <= 0} {
-      stop "$name is not a positive time: '$::env($name)'"
+  foreach name {TILE_AIM TOP_AIM SKEW_AIM} {
+    if {![info exists ::env($name)] || ![string is double -strict $::env($name)] || $::env($name) <= 0} {
+      stop "$name is not a positive time: '[expr {[info exists ::env($name)] ? $::env($name) : {}}]'"
     }
   }
-  set aims [list tile $::env(TILE_AIM) top $::env(TOP_AIM)]
+  set aims [list tile $::env(TILE_AIM) top $::env(TOP_AIM) skew $::env(SKEW_AIM)]
 }
 
 # LOADING
@@ -443,7 +443,8 @@ foreach clock $::env(TOP_CLOCKS) {
 # AIMS
 # The tile's aim holds its own tree from the tile's port, and the top's aim
 # holds every register of the clock from the top's port, tile registers
-# included. SRAM clock pins are reported but not held to either.
+# included. The skew aim holds the spread of those registers. SRAM clock
+# pins are reported but not held to any.
 set verdicts {}
 set checks {}
 if {[dict size $aims] > 0} {
@@ -467,6 +468,13 @@ if {[dict size $aims] > 0} {
       lappend verdicts "FAIL clock/$corner: $text"
     } else {
       lappend verdicts "PASS clock/$corner: $text"
+    }
+    if {$aim eq "top"} {
+      set skew [dict get $stats skew]
+      set limit [dict get $aims skew]
+      set text [format "skew aim, %s: %.3f ns from %s to %s, aim %.3f ns" $clock $skew \
+        [dict get $stats least_pin] [dict get $stats most_pin] $limit]
+      lappend verdicts "[expr {$skew > $limit ? {FAIL} : {PASS}}] clock/$corner: $text"
     }
   }
 }
