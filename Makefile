@@ -148,7 +148,13 @@ TOP_PIN_LIST := runs/release-1.3.pins
 pins_$(TOP)  := $(TOP_PIN_LIST)
 
 TILE_ENV = DESIGN=$(TILE) BUILD_DIR=$(TILE_DIR) SDC_FILE=$(TILE_SDC) PLACED=$(PLACED) ROUTED=$(ROUTED)
+# The top's clock feed reads the window of the tile's register clock
+# arrivals that the tile's routed stage writes.
+TILE_WINDOW := $(TILE_DIR)/reports/$(ROUTED)_clock_window.txt
+$(TILE_WINDOW): $(TILE_DIR)/$(ROUTED).odb ;
+
 TOP_ENV  = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) ROUTED=$(ROUTED) PIN_LIST=$(TOP_PIN_LIST) \
+           TILE_CLOCK_WINDOW=$(TILE_WINDOW) \
            MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" MACRO_LIBS="$(SRAM_LIB) $(word 1,$(TILE_LIBS))" \
            MACRO_LIBS_TYP="$(SRAM_LIB_TYP) $(word 2,$(TILE_LIBS))" \
            MACRO_LIBS_FAST="$(SRAM_LIB_FAST) $(word 3,$(TILE_LIBS))"
@@ -162,7 +168,7 @@ $(foreach s,$(STAGES),$(TILE_DIR)/$(s).odb): $(TILE_DIR)/%.odb: \
 	  > $(@D)/logs/$*.log 2>&1
 
 $(foreach s,$(STAGES),$(TOP_DIR)/$(s).odb): $(TOP_DIR)/%.odb: \
-    $$(call stage_inputs,$$*,$(TOP_DIR),$(TOP),$(TOP_SDCS) $(TILE_LEF) $(TILE_LIBS))
+    $$(call stage_inputs,$$*,$(TOP_DIR),$(TOP),$(TOP_SDCS) $(TILE_LEF) $(TILE_LIBS) $(TILE_WINDOW))
 	@mkdir -p $(@D)/logs $(@D)/reports
 	$(TOP_ENV) STAGE=$* $(PLACE_ROUTE) $(firstword $(call script_$*,$(TOP))) \
 	  > $(@D)/logs/$*.log 2>&1

@@ -138,6 +138,12 @@ proc extract_wires {spef} {
 }
 hook extraction
 
+# HOLD REPAIR
+# Options of the hold repair that a hook may add, such as padding only the
+# ends that miss the margin.
+set hold_repair_options {}
+hook hold_repair
+
 # QUERIES
 proc block {} {
   return [[[ord::get_db] getChip] getBlock]

@@ -361,7 +361,8 @@ set depths [lsort -integer $depths]
 
 # REPORT
 proc mw {watts} {
-  return [format "%.3f" [expr {1000.0 * $watts}]]
+  set value [expr {1000.0 * $watts}]
+  return [format "%.3f" [expr {abs($value) < 0.0005 ? 0.0 : $value}]]
 }
 set clock_network [expr {[dict get $power tree_ungated] + [dict get $power tree_gated] + [dict get $power gates] \
                          + [dict get $power copies] + $clock_pins_w}]

@@ -95,6 +95,22 @@ proc feed_build {pins} {
   return [lindex $entries 0 0]
 }
 
+# The tile's window of register clock arrivals behind its pin, which the
+# tile's routed stage writes.
+proc read_clock_window {file} {
+  if {![file readable $file]} {
+    error "feed: no clock window in $file"
+  }
+  set in [open $file]
+  set text [read $in]
+  close $in
+  if {![regexp {^clock_window (\S+) (\S+)\s*$} $text -> least most]
+      || ![string is double -strict $least] || ![string is double -strict $most] || $least > $most} {
+    error "feed: $file holds no clock window"
+  }
+  return [list $least $most]
+}
+
 # Midpoint of the early and late arrival of the rising clock at the slow
 # corner, in ns.
 proc feed_arrival {pin} {

@@ -10,10 +10,16 @@ estimate_parasitics -placement
 # across the whole block, so its subtree would reach over millimetres from
 # one cell. Each gate is copied until a copy clocks at most a leaf cluster of
 # registers that lie together, and the tree is then built to the copies.
+# A spare gate of stage 9_spares is tied off and drives no net, so it is
+# left out.
 set gates_before 0
 set gates_after 0
+set prefix [spare_prefix]
 foreach gate [[block] getInsts] {
   if {![string match $clock_gate_master [[$gate getMaster] getName]]} {
+    continue
+  }
+  if {$prefix ne "" && [string match $prefix* [$gate getName]]} {
     continue
   }
   incr gates_before
@@ -204,7 +210,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 if {[llength $feed_pins] > 0} {
-  set feed_target [feed_tap $feed_root $feed_pins $feed_clock $feed_tile_latency]
+  lassign [read_clock_window $::env(TILE_CLOCK_WINDOW)] tile_least tile_most
+  set feed_target [feed_tap $feed_root $feed_pins $feed_clock [expr {($tile_least + $tile_most) / 2.0}]]
   feed_pad $feed_root $feed_pins $feed_target
   keep_tree_cells
   detailed_placement
@@ -215,7 +222,7 @@ if {[llength $feed_pins] > 0} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -102,7 +102,7 @@ puts "eco: $clock_buffers register clock pins slower than $clock_slew_aim ns get
 # extracted wires so that the tile's registers sit in the middle of the top
 # registers' spread (flow/route/feed_trim.tcl).
 if {[info exists feed_trim_pins]} {
-  set trims [feed_trim $feed_trim_pins $feed_trim_clock $feed_tile_window $feed_signoff_ratio \
+  set trims [feed_trim $feed_trim_pins $feed_trim_clock [read_clock_window $::env(TILE_CLOCK_WINDOW)] \
     $feed_trim_buffers $feed_trim_limit]
   puts "eco: $trims buffers trim the tile clock feed"
 }
@@ -111,7 +111,7 @@ if {[info exists feed_trim_pins]} {
 # Slews, loads, setup and hold are mended on the extracted wires.
 repair_design_all $case_ports -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Unchanged cells are locked, so that only new and resized cells move.
 set locked {}
@@ -170,6 +170,27 @@ puts $out [format "before_eco   setup %.3f (%.3f), hold %.3f (%.3f)" {*}$before]
 puts $out "route_drc    $violations"
 puts $out "antennas     $antennas"
 close $out
+
+# CLOCK WINDOW
+# The registers' clock arrival behind the level's clock pin, on this
+# stage's extraction, for the feed of the level above. The pin is driven by
+# the kind of cell that ends that feed in place of the constraints' driving
+# cell, and the window counts from the pin's first load, so that it leaves
+# out the driver's own delay, which the level above already times.
+if {[info exists clock_window_port]} {
+  set_driving_cell -lib_cell $clock_window_driver -pin X [get_ports $clock_window_port]
+  set start 1e9
+  foreach iterm [[[[block] findBTerm $clock_window_port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set start [expr {min($start, [feed_arrival $pin])}]
+    }
+  }
+  lassign [feed_register_spread $clock_window_port] least most
+  set out [open $reports/${stage}_clock_window.txt w]
+  puts $out [format "clock_window %.3f %.3f" [expr {$least - $start}] [expr {$most - $start}]]
+  close $out
+}
 if {$violations > 0} {
   error "route: $violations violations left"
 }

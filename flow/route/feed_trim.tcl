@@ -4,9 +4,9 @@
 # extracted wires. On the routed top each tile pin therefore gets buffers
 # just ahead of it until the tile's registers sit in the middle of the top
 # registers' spread: the pin's aim is the middle of the top registers'
-# latencies less the middle of the tile's own. The tile's spread is that of
-# its sign-off clock report, which reads the sign-off extraction, so it is
-# scaled by the ratio of the sign-off extraction's delays to this stage's.
+# latencies less the middle of the tile's own. The tile's window comes from
+# the tile's routed stage of the same build, on the same extraction as this
+# stage, so both sides scale alike at sign-off.
 # The tile pin's diode moves onto the new net that reaches the pin.
 proc feed_register_spread {clock} {
   set least 1e9
@@ -40,12 +40,12 @@ proc feed_untrim {trim} {
   odb::dbNet_destroy $output
 }
 
-proc feed_trim {patterns clock tile_window ratio buffers limit} {
+proc feed_trim {patterns clock tile_window buffers limit} {
   lassign [feed_register_spread $clock] least most
   lassign $tile_window tile_least tile_most
-  set aim [expr {($least + $most) / 2.0 - ($tile_least + $tile_most) / 2.0 / $ratio}]
-  puts [format "feed trim: top registers %.3f to %.3f ns, tile %.3f to %.3f ns scaled by 1/%.3f, aim %.3f ns at the tile pins" \
-    $least $most $tile_least $tile_most $ratio $aim]
+  set aim [expr {($least + $most) / 2.0 - ($tile_least + $tile_most) / 2.0}]
+  puts [format "feed trim: top registers %.3f to %.3f ns, tile %.3f to %.3f ns, aim %.3f ns at the tile pins" \
+    $least $most $tile_least $tile_most $aim]
 
   set pins {}
   foreach pattern $patterns {

@@ -64,6 +64,11 @@ if {$diodes > 0} {
 }
 
 # GLOBAL ROUTE
+# Nets that the level's settings name go first and are held near their
+# shortest length, where a hook offers that.
+if {[info exists priority_nets]} {
+  hook net_priority
+}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -75,7 +80,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_all $case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 

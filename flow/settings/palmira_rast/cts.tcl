@@ -1,21 +1,27 @@
 # TREE
-# Clock gates are copied so that each copy clocks up to eight registers, the
-# fanout limit, that lie together, and the builder puts one buffer behind
-# each copy. Copies of four took more power than the gating saved. The
-# tile's limit on a copy's span is not set here: with it, 943 copies in
-# place of 868 took the top's tree 0.6 ns later on the same placement
-# (runs/clock-power.rst).
+# Clock gates are copied so that each copy clocks up to 48 registers that
+# lie within 700 um in width and height together, as in the tile, and the
+# builder puts a subtree of one buffer and up to six leaves behind each
+# copy. Only the cells behind a copy follow its gate, so fewer and larger
+# copies save power. On the release-1.5 scripts (copies of eight and leaves
+# of six) each copy took a buffer and two leaves of four, 2,681 buffers
+# behind the gates in all. Copies of 48 took the top from 139.48 to
+# 135.34 mW estimated on the routed trial top-ap2, with the top's registers
+# 0.01 ns earlier at the slowest (runs/power-recovery.rst).
 set clock_gate_master sg13g2_slgcp_1
-set clock_gate_sinks  8
-set clock_gate_span   0   ;# um, no limit
+set clock_gate_sinks  48
+set clock_gate_span   700.0   ;# um
 
-# The enable tree's bottom buffers each drive up to eight copies spread over
-# some 64 registers, so the smallest is a buf_8. In test mode rst_n runs
-# through this tree within the reset's share.
+# The enable tree's bottom buffers each drive up to eight copies that lie
+# far apart, so the smallest is a buf_8. In test mode rst_n runs through
+# this tree within the reset's share.
 set enable_tree_buffers {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+
 # The tiles' clock pins are sinks with the insertion delay of their timing
-# view, which the builder allows for.
-set cluster_size    6      ;# sinks a leaf, leaving room for SRAM clock pins
+# view, which the builder allows for. Leaves take eight sinks, the fanout
+# limit, and the SRAM clock pins join leaves that the clustering leaves with
+# room (max_leaf_fanout below).
+set cluster_size    8      ;# sinks a leaf
 
 # The builder picks the tree's cells itself. On top-am's placement its own
 # choice took 16 levels and 3.0 to 3.14 ns, and a list of buf_8 and buf_16
@@ -36,24 +42,24 @@ set detached_clock_pins {
 set max_leaf_fanout 7
 
 # TILE CLOCK FEED
-# The tiles' registers lie 1.232 ns behind their clock pin on average at the
-# slow corner (clock report of the routed tile, run tile-t). Buffers ahead
-# of the tile pins on the routed top trim each pin to its aim on extracted
-# wires (feed trim in the ECO stage), and can only add delay, so this stage
-# aims 0.3 ns early. On top-am, where the feed was balanced at this stage
-# alone, the routed tiles' registers came up to 0.17 ns early and the tile
-# pins spread over 0.11 ns. The repeaters are buf_8: with buf_16 the top's
-# clock network took 24.46 mW (run top-an) and with buf_8 24.13 mW (trial
-# top-an13), against release 1.3's 24.39 mW, for a feed 0.14 ns slower at
-# this stage, inside the early aim.
+# The tiles' registers lie behind their clock pin by the window that the
+# routed tile of the same build gives (TILE_CLOCK_WINDOW), and the feed aims
+# at its middle. Buffers ahead of the tile pins on the routed top trim each
+# pin to its aim on extracted wires (feed trim in the ECO stage), and can
+# only add delay, so this stage aims 0.3 ns early. On top-am, where the feed
+# was balanced at this stage alone, the routed tiles' registers came up to
+# 0.17 ns early and the tile pins spread over 0.11 ns. The repeaters are
+# buf_16. With buf_8 (24.13 mW of clock network against 24.46 mW in trial
+# top-an13) the feed took 1.07 ns from the port on the copies of 48, so it
+# was tapped at the port itself and came 0.085 ns behind its aim, which no
+# trim can take back (run top-ap5, review finding P3).
 set feed_pin_patterns {u_tile*/clk}
 set feed_clock        clk
-set feed_tile_latency 1.232   ;# ns
 set feed_aim_offset   -0.30   ;# ns
 set feed_trunk_x      764.0   ;# um, along the west region's east edge
 set feed_clearance    8.0     ;# um into the channel above the pin
 set feed_repeat       350.0   ;# um between repeaters along a channel
-set feed_buffer       sg13g2_buf_8
+set feed_buffer       sg13g2_buf_16
 set feed_pad_buffer   sg13g2_buf_4
 set feed_pad_step     0.08    ;# ns, about one pad buffer
 set feed_pad_limit    12

@@ -40,23 +40,25 @@ set clock_pin_buffer sg13g2_buf_4
 set clock_leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # TILE CLOCK FEED TRIM
-# In flat timing of trial top-an12, the tiles' registers lay 1.075 to 1.213
-# ns behind their clock pin at the slow corner: on average 1.098 ns at least
-# and 1.196 ns at most. That is 0.06 to 0.1 ns less than the routed tile's
-# own clock report gives (1.179 to 1.278 ns, tile-t), where the pin is driven
-# through the constraints' driving cell, so the trim aims with the flat
-# figures. The sign-off extraction at the slow corner read the clock 1.06 to
-# 1.09 times as late as this stage's extraction on top-am (top registers
-# 2.546 to 2.798 ns against 2.373 to 2.632, tile pins 1.289 to 1.400 against
-# 1.212 to 1.280), so the tile's spread is scaled by 1/1.07 to this stage's
-# wires. Ahead of a tile pin (54 fF), a buf_4 added some 0.15 ns; the
-# stronger cells add less and give the finer steps.
+# The trim reads the tile's clock window from the tile's routed stage of the
+# same build (TILE_CLOCK_WINDOW). Before, it read the window from flat
+# timing of an earlier trial (1.098 to 1.196 ns) and scaled it by a ratio
+# of two extractions measured on another layout (1.07). The trim ends each
+# pin's feed with a buf_16 or a buf_8, the cells that the window is measured
+# behind: behind a buf_2 the tile's registers lie some 0.07 ns later.
 set feed_trim_pins     {u_tile*/clk}
 set feed_trim_clock    clk
-set feed_tile_window   {1.098 1.196}   ;# ns
-set feed_signoff_ratio 1.07
-set feed_trim_buffers  {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set feed_trim_buffers  {sg13g2_buf_16 sg13g2_buf_8}
 set feed_trim_limit    4               ;# buffers a pin at most
+
+# The feed to u_tile3 climbs beside the queue SRAM, through a gap of 49 um
+# that the feeder's nets to the tile pins fill. In the trial top-ap6 the
+# router took its last leg round the SRAM's west end, 1.5 mm out of its way
+# (0.33 ns at the slow corner), and the tile came 0.09 ns behind its aim.
+# The feed's nets therefore route first, within a quarter of their
+# shortest length and 30 um.
+set priority_nets   {tile_feed_*}
+set priority_length {1.25 30.0}
 
 # Ports held by the functional mode's case analysis, and their values. Their
 # nets are repaired with the case analysis lifted.

@@ -23,6 +23,12 @@ set cap_margin         10     ;# percent
 set clock_slew_aim   0.17          ;# ns
 set clock_pin_buffer sg13g2_buf_4
 
+# CLOCK WINDOW
+# The window of the registers' clock arrival behind clk goes to the top's
+# feed. There the last cell ahead of a tile pin is a buf_8 or a buf_16.
+set clock_window_port   clk
+set clock_window_driver sg13g2_buf_8
+
 # Ports held by the functional mode's case analysis, and their values. Their
 # nets are repaired with the case analysis lifted.
 set case_ports {scan_en 0 test_mode 0}
