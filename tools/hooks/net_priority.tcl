@@ -11,6 +11,14 @@ foreach net [[block] getNets] {
       set match 1
     }
   }
+  set driver [driver_pin $net]
+  if {$driver ne "" && [info exists priority_drivers]} {
+    foreach pattern $priority_drivers {
+      if {[string match $pattern [[$driver getInst] getName]]} {
+        set match 1
+      }
+    }
+  }
   if {!$match || [llength [$net getITerms]] < 2} {
     continue
   }
