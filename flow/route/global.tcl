@@ -64,8 +64,9 @@ if {$diodes > 0} {
 }
 
 # GLOBAL ROUTE
-# Nets that the level's settings name go first and are held near their
-# shortest length, where a hook offers that.
+# Nets that the level's settings name, by their own names or their drivers',
+# go first and are held near their shortest length, where a hook offers
+# that.
 if {[info exists priority_nets]} {
   hook net_priority
 }

@@ -56,9 +56,12 @@ set feed_trim_limit    4               ;# buffers a pin at most
 # router took its last leg round the SRAM's west end, 1.5 mm out of its way
 # (0.33 ns at the slow corner), and the tile came 0.09 ns behind its aim.
 # The feed's nets therefore route first, within a quarter of their
-# shortest length and 30 um.
-set priority_nets   {tile_feed_*}
-set priority_length {1.25 30.0}
+# shortest length and 30 um. So do the nets of the scan outputs' own
+# buffers, which repair may not touch: in top-aq the one beside the queue
+# SRAM went round it too and reached 1.03 ns of slew at sign-off.
+set priority_nets    {tile_feed_*}
+set priority_drivers {scan_out_buffer_*}
+set priority_length  {1.25 30.0}
 
 # Ports held by the functional mode's case analysis, and their values. Their
 # nets are repaired with the case analysis lifted.
