@@ -470,6 +470,19 @@ signoff:
 	    echo "signoff: not every level gives SIGNOFF PASS"; exit 1; \
 	  fi; exit $$status
 
+# EXTRA DRC RULES
+# The kit's extra rules, which a release of this size leaves out, run once on
+# each level's final GDS in a drc run of their own: the tile's configuration
+# takes them outside a release, the top's from its own file.
+.PHONY: drc-extra drc-extra-tile drc-extra-top
+drc-extra: drc-extra-tile drc-extra-top
+
+drc-extra-tile:
+	$(SIGNOFF) signoff/$(TILE).toml --only drc --out $(CI_OUT)/$(TILE)_extra -j $(THREADS)
+
+drc-extra-top:
+	$(SIGNOFF) signoff/$(TOP)_extra.toml --only drc --out $(CI_OUT)/$(TOP)_extra -j $(THREADS)
+
 # The project's own checks, flat timing, clock latency and scan among them,
 # and the proofs behind the mutants that survive.
 # The floorplan check reads the tile's placement, because its utilization

@@ -103,8 +103,3 @@ reason = "registers are word aligned, so the byte offset is not decoded, and no 
 # POWER
 [power]
 workload = "test=workload"
-
-# The top's extra rules run on one core for over an hour at this size; a
-# release of over 10,000 cells leaves them out in the same way.
-[decks]
-extra_rules = false

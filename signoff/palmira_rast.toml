@@ -7,3 +7,9 @@ design = "designs/palmira_rast.json"
 synth = "build/palmira_rast/1_synth.v"
 def = "build/palmira_rast/final.def"
 gds = "build/palmira_rast/final.gds"
+
+# The top's extra rules run on one core for over an hour at this size; a
+# release of over 10,000 cells leaves them out in the same way. They run
+# on their own from signoff/palmira_rast_extra.toml.
+[decks]
+extra_rules = false
