@@ -578,9 +578,10 @@ change, at the slow and fast corners.
        flops' hold times, no edge can both raise the acknowledge and take
        a changed word, by a margin of 0.14 ns (slow) and 0.07 ns (fast)
        that no constraint holds.
-     - ECO level's sign-off run (fanout). The margin of 0.14 and 0.07 ns
-       was measured once on the trial route, and no check holds it; it is
-       listed as an open weakness
+     - ECO level's sign-off run (fanout). From release 1.6, ``make
+       reset-race`` times the race at both corners on every whole sign-off
+       run of the top (runs/reset-race.rst). It fails on release 1.5's
+       run at the fast corner by 0.010 ns
    * - RC2
      - The planned connection adds a ``clk`` path from
        ``u_reset_sync.released`` through the output mux, three tree
@@ -636,3 +637,149 @@ take their reset at most 0.25 ns before ``status_ack``, too late to change a
 word at an edge that raises the acknowledge. Scan capture with ``test_mode``
 at 1, the choice of spare, the 297 ns age bound and both minimum reset
 lengths also held, and ``apb_regs`` needs no change.
+
+Release 1.6 review
+------------------
+
+The power recovery plan of release 1.6 (larger clock gate copies at both
+levels, and the tile's clock window read from the routed tile for the
+top's feed) was reviewed by one
+reviewer who did not write it, against the requirements and on the plan's
+trial layouts (tile-w12, top-ap2 and top-ap5). Figures marked as sign-off
+extraction come from a copy of the sign-off command's extraction that gave
+tile-v's and eco-a's figures exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan's aims leave out the targets table's skew aim across the
+       hierarchy (at most release 1.0's 0.256 ns), and top-ap2 misses it.
+       Its own stage figures already span 0.266 ns (2.488 to 2.754 ns). On
+       the sign-off extraction the top's
+       registers lie at 2.706 to 3.008 ns, 0.302 ns across the hierarchy,
+       against 0.204 ns in release 1.5. The slowest register is 0.29 ns
+       later than release 1.5's 2.719 ns, where the top's ``cts.tcl``
+       says 0.01 ns earlier. ``make clock-report`` still passes it,
+       because ``scripts/clock_latency.tcl`` judges only the 1.5 and
+       3.5 ns aims. Top-ap5 meets the aim (0.198 ns slow,
+       0.121 ns fast), so the outcome depends on the layout.
+     - Serious
+     - The clock report gives a verdict on the skew across the hierarchy
+       at the slow corner against 0.256 ns (``CLOCK_SKEW_AIM``), and
+       ``make clock-report-bad`` sees an aim of 0.01 ns fail. Top trials
+       were judged by it from top-ap6 on.
+     - ``make clock-report`` (top-aq: 0.233 ns, slow)
+   * - P2
+     - The window is measured with a ``buf_8`` on the tile's ``clk``, but the
+       trim may end a pin's feed with any of ``buf_16``, ``buf_8``, ``buf_4``
+       and ``buf_2``. In top-ap2 the cell next to the pin is a ``buf_2`` at
+       three of four tiles (its ECO stage log). On the sign-off
+       extraction the tile alone puts its registers at a mean of 1.408 ns
+       behind a ``buf_2`` and 1.232 ns behind a ``buf_8``, 0.066 ns of it
+       behind the root buffer's input. Flat, top-ap2's ``u_tile1``
+       (``buf_2``) sits 1.154 to 1.254 ns behind its pin and ``u_tile0``
+       (``buf_8``) 1.087 to 1.184 ns. The window also counts the modelled
+       driver's own delay (0.045 ns at ``clkbuf_0_clk/A``), which the top's pin
+       arrival already holds, so tiles behind a ``buf_8`` or ``buf_16`` land
+       early. In top-ap5 the tiles' registers lie at 2.506 to 2.649 ns
+       and the top's at 2.513 to 2.704 ns, 0.031 ns early at the middle.
+     - Moderate
+     - The window counts from the pin's first load, and the trim ends a
+       feed with a ``buf_16`` or a ``buf_8`` only.
+     - ``make clock-report``, tile pins and registers of top-aq
+   * - P3
+     - The feed can no longer be early, and the plan says it still is.
+       Top-ap5's tree stage aims the pins at 1.162 ns, but the
+       feed takes 1.070 ns from the port, so it is tapped at ``clk`` and
+       arrives 0.085 ns late ("tapped from clk at 0.177 ns, -0.085 ns
+       short of the aim" in the tree stage's log). The routed registers then
+       came 0.15 ns earlier than at the tree stage (mean 2.594 ns against
+       a middle of 2.440 ns), which left the trim 0.072 to 0.098 ns in
+       hand (pins at 1.209 to 1.235 ns against an aim of 1.307 ns in
+       ``13_eco.log``). A top whose registers fall 0.1 ns further
+       leaves its tiles late, and a trim can only add delay. A more
+       negative ``feed_aim_offset`` cannot move a tap that is already the
+       port.
+     - Moderate
+     - The feed's repeaters are ``buf_16``, and its nets route first within
+       a quarter of their shortest length (top-ap6 showed the last leg to
+       ``u_tile3`` routed round the queue SRAM, 0.33 ns). In top-aq every
+       pin came early and was trimmed to its aim.
+     - Tree and ECO stage logs (feed lines), ``make clock-report``
+   * - P4
+     - The plan names a reset race check of revision C among its checks,
+       but no such target exists, and the README states that no
+       constraint or check holds the race. Synthesis gates the load with
+       ``_16210_`` (``sg13g2_nand3b_1``), whose ``B`` input shares
+       ``reset_tree_1_19_net`` with ``status_ack/RESET_B``. With the
+       derates, ``B`` falls at most 1.576 ns (slow) and 0.672 ns (fast)
+       after ``rst_n``, and ``status_ack`` reaches ``A_N`` at the earliest
+       at 1.659 and 0.706 ns, so the load cannot pulse, by 0.083 and
+       0.034 ns. The first
+       snapshot input changes at 1.838 and 0.774 ns. This holds only
+       because the reset tree put both pins on one leaf, and that tree is
+       rebuilt by location in every layout (top-ap2 also has one leaf,
+       ``reset_tree_1_30_net``).
+     - Moderate
+     - ``make reset-race`` times the race at both corners on every
+       whole sign-off run of the top, and the reset trees hang the load's
+       gating input and the clear of ``status_ack`` on the strong buffer
+       beside the source (runs/reset-race.rst).
+     - ``make reset-race`` (top-aq: PASS, acknowledge ahead by +0.184 ns fast)
+   * - P5
+     - The plan's tile (tile-x) gives SIGNOFF FAIL on the record check alone, with
+       power at 18.698 against 20.673 mW, cell area 575,588 against
+       589,537 um2, timed endpoints 15,896 against 16,642 and excepted
+       endpoints 2,016 against 2,096.
+       The 746 fewer endpoints match two checked pins for each of the 373
+       gate copies that the tile no longer has. ``make signoff`` without
+       ``--record`` therefore fails.
+     - Minor
+     - The release runs are made with ``SIGNOFF_FLAGS=--record`` and then
+       ``--release``. The endpoints follow the copies, two checked pins
+       for each copy.
+     - Sign-off runs tile-z and top-aq (record check)
+   * - P6
+     - With the ECO level taken out (commit ``fc82919``, ``eco.mk``
+       deleted), ``designs/palmira_rast.json`` still takes the top's
+       bench from ``build/revision_c/tb/palmira_rast_tb.sv``. Nothing
+       makes that file any more and ``build/`` is not tracked, so a clean
+       clone's bench, coverage and mutant checks of the top lack it. It
+       is equal to ``tb/palmira_rast_tb.sv`` (``diff -q``).
+     - Moderate
+     - The design file names ``tb/palmira_rast_tb.sv``.
+     - ``.ci/run`` on a clean clone
+
+The other cases held. Hold at the fast corner fell but stays positive,
+with +0.095 ns in the tile in both modes (+0.118 ns in tile-v) and
++0.108 ns on the worst of the 617 scan links that cross from one gate's
+subtree to another's. Flat, top-ap5 holds
++0.079 ns and top-ap2 +0.066 ns at the fast corner, with +0.11 ns into the
+tiles' ``scan_in`` and +0.14 ns at the SRAM inputs. No slew, capacitance
+or fanout limit is broken at the corners checked (no pin drives more than
+8 loads), and register clock pins stay under 150 ps at the typical corner
+(68.7 ps in the tile, and at most 138 ps at an SRAM pin of top-ap2). The
+tile's static IR drop on VDD rose from 0.069 to 0.099 % (1.19 mV at
+``input4161`` on the west edge), far under 1.5 %. The latency aims are met
+with 1.348 ns in the tile and 2.704 and 3.008 ns at the two tops. Flat
+setup on ``bmp_ready`` into the stall count is +0.672 ns (top-ap5) and
++0.316 ns (top-ap2), because the relaid data path is 0.3 to 0.6 ns
+shorter, although the flat reference register moved 0.18 ns later in
+top-ap2. Every top pin equals release 1.5's in both DEFs, and the tile's
+LEF pins keep their shapes. The enables of the larger copies meet setup
+by +0.71 ns in the tile (+1.03 ns in tile-v) and by +0.99 and +1.12 ns at
+the tops, and the test-mode reset through the enable trees by +0.231 ns
+(+0.208 ns in tile-v). The plan's claim that both levels scale alike
+between the two extractions held to 0.012 (window 1.077, top registers
+1.066 to 1.073, tile pins 1.065 to 1.072). The review did not read the
+hold repair that pads only the ends that miss the margin, the spare clock
+gates and diodes, or the routing priority of the feed, which came after
+these builds. The whole sign-off runs tile-z and top-aq and the project's
+checks on them cover these.

@@ -6,19 +6,14 @@ channel, four copies on the chip. These notes give what the chip needs to
 place, connect, time and test them. Ports, registers and outcomes are in
 the interface description, and the arithmetic, resets and floorplan in the
 specification. Figures name the run that made them (``runs/README.rst``):
-tile-u and top-ao, the whole sign-off runs of the layout of release 1.4,
-both levels laid out from revision B's RTL. Tile-u signs off the tile-t
-layout. Release 1.5 is release 1.4's routed top with revision C of the
-specification put in by a metal-only ECO, with release 1.4's tile. The
-figures in these notes are release 1.4's unless a line names release 1.5,
-and the ECO'd top's own figures are given in the release record of release
-1.5.
+tile-z and top-aq, the whole sign-off runs of release 1.6, both levels laid
+out from revision C's RTL.
 
 Views
 -----
 
-``make handoff`` builds every view into ``build/handoff`` from the ECO'd top
-and the routed tile database after ``make signoff``; ``make handoff-check``
+``make handoff`` builds every view into ``build/handoff`` from the routed
+top and tile databases after ``make signoff``; ``make handoff-check``
 reads them back in fresh sessions (LEF and Liberty together, one instance of
 the macro, 351 signal pins against the port table of the interface
 description, and every port arc of each Liberty view against flat timing
@@ -28,23 +23,27 @@ timing (slow; 9.0 ps in release 1.3). In release 1.1 the four arcs of
 ``scan_out[0]`` had missed the tolerance by up to 11 ps
 (``runs/top-scan-out.rst``).
 
-Release 1.5 changes the top's views against release 1.4 only where the ECO
-touched it. The ECO uses one spare AND gate already placed next to
-``apb_bridge`` (``spare_u_bridge_and2_1_1``), and no cell is added,
-removed, moved or resized. Four nets change: the snapshot request as seen
-in ``clk``, the compute reset's root net ``reset_tree_1_root_net``, the
-spare's tie-low net and one new net to the snapshot load gate. They are
-routed on Metal2 and Metal3 with Via1 and Via2, and reach their pins on
-Metal1. For chip integration this means:
+Release 1.6 is a new layout of both levels, so every view changes against
+release 1.5: GDS, LEF obstructions, netlists, timing views, parasitics and
+SDC. For chip integration this means:
 
-- GDS: only Metal1, Via1, Metal2, Via2 and Metal3 change, in the
-  north-west corner near the register block. Every base layer and every
-  mask from Via3 up is release 1.4's.
-- LEF: the pins are unchanged.
-- Netlists: the top's netlist gains the new net and the spare's
-  connections. The tile's netlists are release 1.4's.
-- Timing views and parasitics: the top's Liberty views and SPEF are
-  written again from the ECO'd top. The tile's are release 1.4's.
+- LEF: every pin keeps its name, direction, layer and shape (``make
+  lef-pins`` against ``runs/release-1.3.pins``), and the outline is
+  unchanged.
+- Timing views: the same arcs with new values. The ``clk`` pin's insertion
+  delay is about 0.2 ns shorter at the slow corner (2.47 against 2.65 ns,
+  mean over every register, section *Clocks*), because the top's clock
+  tree has fewer levels. The chip's tree must be balanced again to the new
+  views.
+- Power: 126.3 mW for the macro with its four tiles on the sustained
+  workload, against 138.7 mW in release 1.5 (section *Power*).
+- Function: revision C, as in release 1.5. Scan chains keep their count
+  and ports but not their order inside, so test patterns must be made
+  again for release 1.6.
+
+Release 1.5 was release 1.4's routed top with revision C put in by a
+metal-only ECO on one spare AND gate, which changed Metal1 to Metal3 in the
+north-west corner only.
 
 Release 1.4 is a new layout of both levels, so every view changes against
 release 1.3: GDS, LEF obstructions, netlists, timing views, parasitics and
@@ -66,34 +65,34 @@ spare cells.
    * - ``palmira_rast.gds``
      - the top's final GDS, with the tiles' layout merged in and the nine
        SRAMs as the kit's own cells (``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-     - eco-a (tile-u inside)
+     - top-aq (tile-z inside)
    * - ``palmira_rast.lef``
      - abstract of the routed top: outline, signal pins, supply pins,
        obstructions by layer
-     - eco-a
+     - top-aq
    * - ``palmira_rast.v``, ``palmira_rast.pg.v``, ``raster_tile.v``,
        ``raster_tile.pg.v``
      - final netlists of both levels, without and with supply connections;
        the top instantiates ``raster_tile`` four times
-     - eco-a, tile-u
+     - top-aq, tile-z
    * - ``palmira_rast_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views, each written in a session with that corner alone,
        from constraints without driving cells or derates, with the tiles'
        views written the same way
-     - eco-a, tile-u
+     - top-aq, tile-z
    * - ``palmira_rast_CORNER.spef``, ``raster_tile_CORNER.spef``
      - the sign-off runs' extractions of each level at each corner
-     - eco-a, tile-u
+     - top-aq, tile-z
    * - ``palmira_rast.func.sdc``, ``palmira_rast.shift.sdc``
      - the constraints of each mode, with the port budgets written out as
        numbers against the ``clk`` and ``apb_clk`` pins
-     - eco-a
+     - top-aq
    * - Clone record
      - ``runs/raster_tile-row-clones-routed.rst``,
        ``runs/palmira_rast-row-clones-routed.rst`` (every row-setup
        candidate with its routed slack), beside the clone stage's own
        records ``runs/*-row-clones.rst``
-     - tile-u, top-ao (``make clone-record``; the ECO added no clone)
+     - tile-z, top-aq (``make clone-record``)
 
 Outline and pins
 ----------------
@@ -129,8 +128,8 @@ Supply and grid
   macro. The chip may route over the macro only on TopMetal2, level, in
   the 24 um gaps between the straps.
 - Static IR drop inside the macro, on the sustained workload's power, fed
-  from the TopMetal2 straps: VDD 0.069% in the tile and 0.071% in the top,
-  0.140% in all; VSS 0.064% and 0.068%, 0.132% in all (top-ao, tile-u,
+  from the TopMetal2 straps: VDD 0.066% in the tile and 0.065% in the top,
+  0.130% in all; VSS 0.052% and 0.052%, 0.104% in all (top-aq, tile-z,
   ``scripts/check_ir_sum.py``). The specification gives each level 1.5% of
   the supply and each rail 3% in all, so the chip's grid has 3% less the
   macro's own drop for the path from its supply to the straps.
@@ -141,8 +140,8 @@ Clocks
 - ``clk`` at 140 MHz (7.142 ns) and ``apb_clk`` at 50 MHz are
   asynchronous to each other. Both run at 25 MHz in scan shift.
 - Latency from the macro's ``clk`` pin, the midpoint of early and late
-  arrival, from the final trees (``make clock-report`` on top-ao and
-  tile-u):
+  arrival, from the final trees (``make clock-report`` on top-aq and
+  tile-z):
 
   .. list-table::
      :header-rows: 1
@@ -151,17 +150,17 @@ Clocks
        - Slow corner: least, mean, most
        - Fast corner: least, mean, most
      * - ``clk``, every register, tile registers included
-       - 2.531, 2.648, 2.735 ns
-       - 1.060, 1.116, 1.177 ns
+       - 2.326, 2.469, 2.559 ns
+       - 0.990, 1.070, 1.123 ns
      * - ``clk``, the top's own registers
-       - 2.531, 2.617, 2.719 ns
-       - 1.065, 1.121, 1.177 ns
+       - 2.326, 2.432, 2.559 ns
+       - 0.990, 1.045, 1.115 ns
      * - ``clk`` pins of the four tiles
-       - 1.475 to 1.512 ns
-       - 0.592 to 0.613 ns
+       - 1.241 to 1.293 ns
+       - 0.536 to 0.566 ns
      * - ``apb_clk``, every register
-       - 0.437, 0.441, 0.445 ns
-       - 0.190, 0.194, 0.200 ns
+       - 0.433, 0.436, 0.442 ns
+       - 0.188, 0.192, 0.196 ns
 
 - The Liberty views give the ``clk`` and ``apb_clk`` pins their insertion
   delay and every port arc counted from the pin, so the chip's tree takes
@@ -203,10 +202,10 @@ appear as setup, hold and clock-to-output arcs from the clock pin:
      - 12 ns of the 40 ns period
 
 Every input has a hold budget of 0 ns against the same reference. The
-top's own sign-off run meets them with setup slack +0.272 ns and hold
-slack +0.089 ns at the worst corner (top-ao), and flat timing of both
-levels as one design with setup slack +0.075 ns and hold slack +0.066 ns
-at the worst mode and corner (``make flat-timing`` on tile-u and top-ao).
+top's own sign-off run meets them with setup slack +0.523 ns and hold
+slack +0.099 ns at the worst corner (top-aq), and flat timing of both
+levels as one design with setup slack +0.340 ns and hold slack +0.041 ns
+at the worst mode and corner (``make flat-timing`` on tile-z and top-aq).
 
 Resets
 ------
@@ -236,11 +235,9 @@ Scan
   domain. The lengths are in the chain report of the clock tree stage
   (``build/palmira_rast/reports/10_cts_chains.txt``), and are checked by
   ``make scan-check``, which shifts a random sequence through every chain
-  of the netlist. The chains are ordered anew in this layout, so test
-  patterns must be generated for release 1.4's chains. Release 1.5 keeps
-  these chains, because its ECO moves no flop, but its test patterns must
-  be generated from its own netlist, in which the spare gate joins the
-  snapshot load. No spare flop is on a chain.
+  of the netlist. The chains are ordered anew in every layout, so test
+  patterns must be generated for release 1.6's chains from its own
+  netlist. No spare flop is on a chain.
 - ``scan_en`` selects shift and opens every clock gate through its test
   enable; ``test_mode`` bypasses both reset synchronizers. Both are 0 in functional
   operation and 1 while the chains shift.
@@ -256,11 +253,11 @@ Power
 -----
 
 On the sustained workload (``+test=workload`` of the bench, stripe tiles
-covered once), the sign-off power check gives 139.3 mW for the macro with
-its four tiles at the typical corner (top-ao; 20.7 mW of it for each tile,
-tile-u). Of the top's own 56.6 mW, the clock network takes 24.1 mW, 9.0 mW
-of it in the registers' clock pins (``make power-groups``,
-``runs/clock-entry.rst``). Activity comes from a
+covered once), the sign-off power check gives 126.3 mW for the macro with
+its four tiles at the typical corner (top-aq; 18.65 mW of it for each tile,
+tile-z), against 138.7 mW in release 1.5. Of the top's own 30.6 mW, the
+clock network takes 19.8 mW, 8.9 mW of it in the registers' clock pins
+(``make power-groups``, ``runs/power-recovery.rst``). Activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 Software
@@ -342,9 +339,11 @@ spare tie-high cell. Every spare instance and tie net is named
 every cluster with its place. In the spares' own state every input is tied
 low, every output is open and each flop is held in reset with its clock pin
 low, so they are in no clock tree, scan chain or reset tree, and they
-change neither the macro's pins nor its timing views. In release 1.4 they
-take 1.11 % of the tile's row area (792 cells, 10,059 um2) and 0.73 % of
-the top's (1,161 cells, 14,960 um2); in the scratch runs tile-sp1 and
+change neither the macro's pins nor its timing views. From release 1.6
+every grid cluster also holds a spare ``sg13g2_slgcp_1`` clock gate and
+every cluster two antenna diodes, all tied low. In release 1.6 the spares
+take 1.22 % of the tile's row area (864 cells, 11,061 um2) and 0.80 % of
+the top's (1,264 cells, 16,359 um2); in the scratch runs tile-sp1 and
 top-sp1 on release 1.3's placement they leaked 0.13 and 0.19 uW at the
 typical corner.
 

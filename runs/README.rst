@@ -661,6 +661,28 @@ Runs
      - 43,835
      - 866,349
      - 42.1 %
+   * - tile-z
+     - routed ECO
+     - +0.348
+     - 0
+     - +0.056
+     - 9
+     - 0
+     - 0
+     - 40,035
+     - 565,117
+     - 62.4 %
+   * - top-aq
+     - routed ECO
+     - +0.429
+     - 0
+     - +0.031
+     - 2,450
+     - 0
+     - 0
+     - 40,341
+     - 828,333
+     - 40.3 %
 
 The tile's die was 2,498.40 x 363.94 um in tile-a, 2,487.36 x 363.94 um
 in tile-b to tile-d, 2,057.28 x 440.00 um in tile-e and 2,084.16 x
@@ -756,6 +778,27 @@ top with revision C's RTL and release 1.4's bench, before the test patch
 and with the frozen layers named the wrong way round; only its bench
 figures are quoted. The first routing trials, without held wires, moved
 168 and 175 neighbouring nets.
+
+Tile-z and top-aq are the layouts and runs of release 1.6, both levels
+from revision C in ``rtl/`` with clock gate copies of up to 48 registers,
+hold padding only at ends that miss the margin, the tile's clock window
+read by the top's feed, the feed and the scan outputs' nets routed first,
+spare clock gates and diodes, and the early reset pins of the snapshot
+race (``power-recovery.rst``, ``reset-race.rst``). Both give SIGNOFF PASS.
+The top's overflow is what the global route left against the layer
+adjustments, 2,450 tracks of which most lie in the two strips beside the
+queue SRAM; top-ap, revision C on release 1.5's scripts, left 2,545 there,
+and the detailed route closed clean in both. Top-ap is no layout kept: it
+names the sign-off run of that layout, stopped in its DRC check after the
+power check, whose layout copy gave the power baseline. Tile-x and tile-y
+are whole sign-off runs of intermediate tile layouts (copies of 48 alone,
+then with the hold repair and the spares); their layouts were overwritten,
+so only their sign-off figures are kept (18.698 and 18.653 mW). Trials in
+scratch folders, whose figures are estimates on the routed stage and not
+those of the flow's settings: tile-w1 to tile-w12 on the tile and top-ap1
+to top-ap7 at the top (``power-recovery.rst``), tile-sp4 and top-sp4 with
+their references tile-sp4r and top-sp4r (``spare-cells.rst``), and
+top-wedge1 and top-wedge2 (``power-recovery.rst``).
 
 RTL freeze
 ----------
@@ -940,10 +983,17 @@ Records
   1.4's routed top: the failing test on release 1.4, the fix, the spare and
   nets, wire by layer, the frozen figures, timing and power before and after
   (eco-a, tile-v).
-- ``release-1.4.md5``: the checksums of release 1.4's final DEFs, the ECO's
-  start, written by ``make start-checksum``.
 - ``release-1.5.rst``: the release runs of release 1.5 from a clean
   checkout (tile-rel15, eco-rel15) and the hand-off read-back.
+- ``power-recovery.rst``: release 1.6's power recovery: the power by group
+  and cells by class before and after, the trials of each measure, the
+  tile clock feed and the west region's wedge (tile-v, top-ap, tile-z,
+  top-aq).
+- ``reset-race.rst``: the check of the reset race of revision C and its
+  results on release 1.5, top-ap and top-aq.
+- ``release-1.6.rst``: the release runs of release 1.6 from a clean
+  checkout (tile-rel16, top-rel16), the extra DRC rules and the hand-off
+  read-back.
 
 make signoff
 ------------
