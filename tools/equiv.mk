@@ -8,7 +8,7 @@ EQUIV_TILE_STAGE ?= $(PLACED)
 
 .PHONY: equiv-tile
 equiv-tile: $(TILE_DIR)/$(EQUIV_TILE_STAGE).odb $(TILE_DIR)/1_synth.v
-	python3 tools/equiv.py --top $(TILE) --netlist $(TILE_DIR)/$(EQUIV_TILE_STAGE).v \
+	python3 tools/equiv.py --top $(TILE_MODULE) --netlist $(TILE_DIR)/$(EQUIV_TILE_STAGE).v \
 	  --liberty $(STDCELL_LIB) --stages $(TILE_DIR)/stages --work $(TILE_DIR)/equiv \
 	  --clock clk --constant scan_en=0 --remove-port scan_out --control-rule off \
 	  $(foreach parameter,$(TILE_PARAMETERS),--parameter $(parameter)) \
