@@ -28,11 +28,31 @@ SRAM_LIB      := $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 SRAM_LIB_TYP  := $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 SRAM_LIB_FAST := $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
-# LEVELS
-TILE     := raster_tile
-TOP      := palmira_rast
+# SPEED GRADES AND LEVELS
+# One RTL gives two speed grades: 140 MHz (clk at 7.142 ns) and 160 MHz
+# (6.25 ns). GRADE selects the grade that a make call builds and checks; make
+# signoff runs every grade in GRADES. A level is named after its module in the
+# 140 MHz grade and after its module with _160 in the 160 MHz grade, and has
+# its own constraints, settings, build folder and sign-off configuration. The
+# checks' folders of the 160 MHz grade stand under build/grade_160.
+GRADES ?= 140 160
+GRADE  ?= 140
+grade_suffix_140 :=
+grade_suffix_160 := _160
+ifeq ($(filter $(GRADE),$(GRADES) 140 160),)
+$(error GRADE is 140 or 160, not '$(GRADE)')
+endif
+SUFFIX := $(grade_suffix_$(GRADE))
+GRADE_BUILD := build$(if $(SUFFIX),/grade$(SUFFIX))
+
+TILE_MODULE := raster_tile
+TOP_MODULE  := palmira_rast
+TILE     := $(TILE_MODULE)$(SUFFIX)
+TOP      := $(TOP_MODULE)$(SUFFIX)
 TILE_DIR := build/$(TILE)
 TOP_DIR  := build/$(TOP)
+module_$(TILE) := $(TILE_MODULE)
+module_$(TOP)  := $(TOP_MODULE)
 
 WRAPPERS := rtl/clock_gate.sv rtl/reset_sync.sv rtl/sync_bit.sv
 TILE_RTL ?= rtl/raster_tile.sv $(wildcard rtl/tile_*.sv) $(WRAPPERS)
@@ -45,15 +65,16 @@ TOP_KEEP_MODULES := drain_engine merge_slice
 
 TILE_SDC ?= constraints/$(TILE).func.sdc
 TOP_SDC  ?= constraints/$(TOP).func.sdc
-TILE_SDCS = $(TILE_SDC) $(filter-out $(TILE_SDC),$(wildcard constraints/$(TILE).*.sdc))
-TOP_SDCS  = $(TOP_SDC) $(filter-out $(TOP_SDC),$(wildcard constraints/$(TOP).*.sdc))
+# The grade's own files and the shared ones that they read.
+TILE_SDCS = $(TILE_SDC) $(filter-out $(TILE_SDC),$(sort $(wildcard constraints/$(TILE).*.sdc constraints/$(TILE_MODULE).*.sdc)))
+TOP_SDCS  = $(TOP_SDC) $(filter-out $(TOP_SDC),$(sort $(wildcard constraints/$(TOP).*.sdc constraints/$(TOP_MODULE).*.sdc)))
 
 # The port budgets in the constraints use the SDC procedures of the sign-off command.
 export SDC_READ_DIR := /opt/signoff
 
 ABSTRACT  := $(TILE_DIR)/abstract
-TILE_LEF  := $(ABSTRACT)/$(TILE).lef
-TILE_LIBS := $(ABSTRACT)/$(TILE)_slow.lib $(ABSTRACT)/$(TILE)_typ.lib $(ABSTRACT)/$(TILE)_fast.lib
+TILE_LEF  := $(ABSTRACT)/$(TILE_MODULE).lef
+TILE_LIBS := $(ABSTRACT)/$(TILE_MODULE)_slow.lib $(ABSTRACT)/$(TILE_MODULE)_typ.lib $(ABSTRACT)/$(TILE_MODULE)_fast.lib
 
 # CONTENT STAMPS
 # A stage depends on the checksums of its inputs, so that it reruns only
@@ -84,15 +105,15 @@ SYNTH_COMMON := tools/synth.tcl
 
 $(TILE_DIR)/1_synth.v: $(call stamp,$(TILE_RTL) $(TILE_SDCS) $(SYNTH_COMMON) $(TILE_DIR)/synth.settings)
 	@mkdir -p $(@D)/logs
-	DESIGN=$(TILE) OUT_DIR=$(TILE_DIR) RTL_FILES="$(TILE_RTL)" SDC_FILE=$(TILE_SDC) \
+	DESIGN=$(TILE_MODULE) OUT_DIR=$(TILE_DIR) RTL_FILES="$(TILE_RTL)" SDC_FILE=$(TILE_SDC) \
 	  PARAMETERS="$(TILE_PARAMETERS)" \
 	  $(SYNTHESIZE) > $(TILE_DIR)/logs/1_synth.log 2>&1
 
 $(TOP_DIR)/1_synth.v: $(call stamp,$(TOP_RTL) $(TOP_SDCS) $(SYNTH_COMMON) $(TOP_DIR)/synth.settings \
                       $(TILE_LEF) $(firstword $(TILE_LIBS)))
 	@mkdir -p $(@D)/logs
-	DESIGN=$(TOP) OUT_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_SDC) \
-	  BLACKBOXES=$(TILE) KEEP_MODULES="$(TOP_KEEP_MODULES)" \
+	DESIGN=$(TOP_MODULE) OUT_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_SDC) \
+	  BLACKBOXES=$(TILE_MODULE) KEEP_MODULES="$(TOP_KEEP_MODULES)" \
 	  MACRO_LIBS="$(firstword $(TILE_LIBS)) $(SRAM_LIB)" \
 	  MACRO_LEFS="$(TILE_LEF) $(SRAM_LEF)" \
 	  $(SYNTHESIZE) > $(TOP_DIR)/logs/1_synth.log 2>&1
@@ -103,7 +124,7 @@ lanes: $(foreach n,$(LANES_TRIALS),build/flow/lanes$(n)/1_synth.v)
 
 build/flow/lanes%/1_synth.v: $(call stamp,$(TILE_RTL) $(TILE_SDCS) $(SYNTH_COMMON))
 	@mkdir -p $(@D)/logs
-	DESIGN=$(TILE) OUT_DIR=$(@D) RTL_FILES="$(TILE_RTL)" SDC_FILE=$(TILE_SDC) \
+	DESIGN=$(TILE_MODULE) OUT_DIR=$(@D) RTL_FILES="$(TILE_RTL)" SDC_FILE=$(TILE_SDC) \
 	  PARAMETERS="LANES=$*" \
 	  $(SYNTHESIZE) > $(@D)/logs/1_synth.log 2>&1
 
@@ -115,18 +136,22 @@ STAGES := 2_floorplan 3_scan_swap 4_grid 5_place_global 6_scan_stitch 7_place_de
 PLACED := 8_row_clones
 ROUTED := 13_eco
 
-script_2_floorplan     = flow/floorplan/$(1).tcl flow/settings/$(1)/floorplan.tcl $(pins_$(1))
+# A level's settings file, and in the 160 MHz grade the 140 MHz grade's file
+# that it reads.
+settings = $(sort flow/settings/$(1)/$(2).tcl flow/settings/$(module_$(1))/$(2).tcl)
+
+script_2_floorplan     = flow/floorplan/$(module_$(1)).tcl $(call settings,$(1),floorplan) $(pins_$(1))
 script_3_scan_swap     = flow/scan/swap.tcl
-script_4_grid          = flow/grid/$(1).tcl
-script_5_place_global  = flow/place/global.tcl flow/settings/$(1)/place_global.tcl
-script_6_scan_stitch   = flow/scan/stitch.tcl flow/settings/$(1)/scan.tcl
-script_7_place_detail  = flow/place/detail.tcl flow/settings/$(1)/place_detail.tcl
-script_8_row_clones    = flow/place/clone.tcl flow/settings/$(1)/clone.tcl
-script_9_spares        = flow/spares/place.tcl flow/settings/$(1)/spares.tcl
-script_10_cts          = flow/cts/tree.tcl flow/cts/feed.tcl flow/settings/$(1)/cts.tcl flow/scan/reorder.tcl flow/settings/$(1)/scan.tcl
-script_11_route_global = flow/route/global.tcl flow/settings/$(1)/route.tcl
-script_12_route_detail = flow/route/detail.tcl flow/settings/$(1)/route.tcl
-script_13_eco          = flow/route/eco.tcl flow/route/feed_trim.tcl flow/cts/feed.tcl flow/settings/$(1)/route.tcl
+script_4_grid          = flow/grid/$(module_$(1)).tcl
+script_5_place_global  = flow/place/global.tcl $(call settings,$(1),place_global)
+script_6_scan_stitch   = flow/scan/stitch.tcl $(call settings,$(1),scan)
+script_7_place_detail  = flow/place/detail.tcl $(call settings,$(1),place_detail)
+script_8_row_clones    = flow/place/clone.tcl $(call settings,$(1),clone)
+script_9_spares        = flow/spares/place.tcl $(call settings,$(1),spares)
+script_10_cts          = flow/cts/tree.tcl flow/cts/feed.tcl $(call settings,$(1),cts) flow/scan/reorder.tcl $(call settings,$(1),scan)
+script_11_route_global = flow/route/global.tcl $(call settings,$(1),route)
+script_12_route_detail = flow/route/detail.tcl $(call settings,$(1),route)
+script_13_eco          = flow/route/eco.tcl flow/route/feed_trim.tcl flow/cts/feed.tcl $(call settings,$(1),route)
 
 input_2_floorplan      = 1_synth.v
 input_3_scan_swap      = 2_floorplan.odb
@@ -147,13 +172,13 @@ input_13_eco           = 12_route_detail.odb
 TOP_PIN_LIST := runs/release-1.3.pins
 pins_$(TOP)  := $(TOP_PIN_LIST)
 
-TILE_ENV = DESIGN=$(TILE) BUILD_DIR=$(TILE_DIR) SDC_FILE=$(TILE_SDC) PLACED=$(PLACED) ROUTED=$(ROUTED)
+TILE_ENV = DESIGN=$(TILE_MODULE) LEVEL_NAME=$(TILE) BUILD_DIR=$(TILE_DIR) SDC_FILE=$(TILE_SDC) PLACED=$(PLACED) ROUTED=$(ROUTED)
 # The top's clock feed reads the window of the tile's register clock
 # arrivals that the tile's routed stage writes.
 TILE_WINDOW := $(TILE_DIR)/reports/$(ROUTED)_clock_window.txt
 $(TILE_WINDOW): $(TILE_DIR)/$(ROUTED).odb ;
 
-TOP_ENV  = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) ROUTED=$(ROUTED) PIN_LIST=$(TOP_PIN_LIST) \
+TOP_ENV  = DESIGN=$(TOP_MODULE) LEVEL_NAME=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) ROUTED=$(ROUTED) PIN_LIST=$(TOP_PIN_LIST) \
            TILE_CLOCK_WINDOW=$(TILE_WINDOW) \
            MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" MACRO_LIBS="$(SRAM_LIB) $(word 1,$(TILE_LIBS))" \
            MACRO_LIBS_TYP="$(SRAM_LIB_TYP) $(word 2,$(TILE_LIBS))" \
@@ -179,7 +204,7 @@ $(foreach s,$(STAGES),$(TOP_DIR)/$(s).odb): $(TOP_DIR)/%.odb: \
 MERGE := klayout -zz -r flow/final/merge.py
 
 %/final.def: %/$(ROUTED).odb flow/final/write.tcl
-	DESIGN=$(notdir $*) BUILD_DIR=$* STAGE=$(ROUTED) $(PLACE_ROUTE) flow/final/write.tcl > $*/logs/final.log 2>&1
+	DESIGN=$(module_$(notdir $*)) LEVEL_NAME=$(notdir $*) BUILD_DIR=$* STAGE=$(ROUTED) $(PLACE_ROUTE) flow/final/write.tcl > $*/logs/final.log 2>&1
 
 $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def flow/final/merge.py
 	DEF=$< GDS=$@ LEFS="$(TECH_LEF) $(STDCELL_LEF)" CELL_GDS="$(STDCELL_GDS)" $(MERGE) > $(TILE_DIR)/logs/gds.log 2>&1
@@ -198,7 +223,7 @@ $(TILE_LEF): $(ABSTRACT_INPUTS)
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	$(TILE_ENV) VIEW=lef $(PLACE_ROUTE) flow/abstract/write.tcl > $(TILE_DIR)/logs/abstract_lef.log 2>&1
 
-$(ABSTRACT)/$(TILE)_%.lib: $(ABSTRACT_INPUTS)
+$(ABSTRACT)/$(TILE_MODULE)_%.lib: $(ABSTRACT_INPUTS)
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	$(TILE_ENV) VIEW=$* $(PLACE_ROUTE) flow/abstract/write.tcl > $(TILE_DIR)/logs/abstract_$*.log 2>&1
 
@@ -208,11 +233,11 @@ $(ABSTRACT)/$(TILE)_%.lib: $(ABSTRACT_INPUTS)
 DRAW := openroad -no_init -no_splash -exit
 
 %/placed.png: $$(call stamp,$$*/$(PLACED).def flow/picture.tcl flow/settings/$$(notdir $$*)/picture.tcl)
-	QT_QPA_PLATFORM=offscreen DESIGN=$(notdir $*) BUILD_DIR=$* STAGE=$(PLACED) IMAGE=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen DESIGN=$(module_$(notdir $*)) LEVEL_NAME=$(notdir $*) BUILD_DIR=$* STAGE=$(PLACED) IMAGE=$(abspath $@) \
 	  MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" $(DRAW) flow/picture.tcl > $*/logs/picture.log 2>&1
 
 %/routed.png: $$(call stamp,$$*/final.def flow/picture.tcl flow/settings/$$(notdir $$*)/picture.tcl)
-	QT_QPA_PLATFORM=offscreen DESIGN=$(notdir $*) BUILD_DIR=$* STAGE=final VIEW=routed IMAGE=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen DESIGN=$(module_$(notdir $*)) LEVEL_NAME=$(notdir $*) BUILD_DIR=$* STAGE=final VIEW=routed IMAGE=$(abspath $@) \
 	  MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" $(DRAW) flow/picture.tcl > $*/logs/picture_routed.log 2>&1
 
 IMAGES := $(foreach level,$(TILE) $(TOP),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
@@ -261,7 +286,7 @@ top:            final-top picture-top
 
 # The top's floorplan must stop on a pin list that lacks a port of the
 # netlist: the bad input is release 1.3's list without rec_valid.
-FLOORPLAN_BAD_DIR := build/bad/floorplan_pins
+FLOORPLAN_BAD_DIR := $(GRADE_BUILD)/bad/floorplan_pins
 
 .PHONY: floorplan-pins-bad
 floorplan-pins-bad: $(TOP_DIR)/1_synth.v $(TILE_LEF) $(TILE_LIBS)
@@ -270,7 +295,7 @@ floorplan-pins-bad: $(TOP_DIR)/1_synth.v $(TILE_LEF) $(TILE_LIBS)
 	awk '/^PIN rec_valid$$/ {skip = 1} !skip {print} skip && /^END rec_valid$$/ {skip = 0}' \
 	  $(TOP_PIN_LIST) > $(FLOORPLAN_BAD_DIR)/pins.lef
 	@! $(TOP_ENV) BUILD_DIR=$(FLOORPLAN_BAD_DIR) PIN_LIST=$(FLOORPLAN_BAD_DIR)/pins.lef STAGE=2_floorplan \
-	  $(PLACE_ROUTE) flow/floorplan/$(TOP).tcl > $(FLOORPLAN_BAD_DIR)/logs/2_floorplan.log 2>&1
+	  $(PLACE_ROUTE) flow/floorplan/$(TOP_MODULE).tcl > $(FLOORPLAN_BAD_DIR)/logs/2_floorplan.log 2>&1
 	@grep -q "pins: the netlist's ports and the pin list" $(FLOORPLAN_BAD_DIR)/logs/2_floorplan.log
 	@echo "floorplan-pins-bad: the list without rec_valid stopped the floorplan as expected"
 
@@ -297,14 +322,59 @@ ci:
 	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_$(TOP) -j $(THREADS)
 	$(MAKE) snapshot-check snapshot-check-release-1.4
 	$(MAKE) xcheck-rtl
+	$(MAKE) grade-designs
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory ci-layout GRADE=$$grade || exit 1; done
+
+# The layout part of CI for one grade: the placed tile, its equivalence,
+# chains and floorplan, and both levels' early runs. The 160 MHz grade's
+# design files are checked here too, since the RTL checks above read the
+# 140 MHz grade's.
+.PHONY: ci-layout
+ci-layout:
+	$(if $(SUFFIX),$(SIGNOFF) signoff/$(TILE).toml --only design --out $(CI_OUT)/ci_$(TILE) -j $(THREADS))
+	$(if $(SUFFIX),$(SIGNOFF) signoff/$(TOP).toml --only design --out $(CI_OUT)/ci_$(TOP) -j $(THREADS))
 	$(MAKE) place-tile
 	$(MAKE) equiv-tile
 	$(MAKE) scan-check-tile
-	python3 scripts/check_floorplan.py $(TILE) $(TILE_DIR)/$(PLACED).def flow/common.tcl
+	python3 scripts/check_floorplan.py $(TILE_MODULE) $(TILE_DIR)/$(PLACED).def flow/common.tcl
 	python3 scripts/check_fanout.py $(TILE_DIR)/$(PLACED).def
 	$(SIGNOFF) signoff/$(TILE).toml --early $(TILE_DIR)/$(PLACED).def --out $(CI_OUT)/ci_$(TILE).early -j $(THREADS)
 	$(MAKE) abstract-tile floorplan-top
 	$(SIGNOFF) signoff/$(TOP).toml --early $(TOP_DIR)/1_synth.v --out $(CI_OUT)/ci_$(TOP).early -j $(THREADS)
+
+# RELEASE 1.6 DEFS
+# While rtl/ is release 1.6's, the 140 MHz grade's final DEFs must equal
+# release 1.6's bit for bit, since no measure of the 160 MHz grade may reach
+# the 140 MHz grade's layout. The bad input is a copy of the build's DEFs
+# with one character of the tile's changed.
+RELEASE_DEFS := runs/release-1.6.md5
+
+.PHONY: release-defs release-defs-bad
+release-defs:
+	python3 scripts/check_release_defs.py $(RELEASE_DEFS)
+
+release-defs-bad:
+	@rm -rf build/bad/release_defs && mkdir -p build/bad/release_defs/build/raster_tile build/bad/release_defs/build/palmira_rast
+	cp -r rtl build/bad/release_defs/
+	cp $(TOP_DIR)/final.def build/bad/release_defs/build/palmira_rast/
+	sed '1s/^/#/' $(TILE_DIR)/final.def > build/bad/release_defs/build/raster_tile/final.def
+	@! python3 scripts/check_release_defs.py $(RELEASE_DEFS) --root build/bad/release_defs
+	@echo "release-defs-bad: the changed tile DEF failed the check as expected"
+
+# GRADE DESIGN FILES
+# The 160 MHz grade's design files are written by scripts/grade_designs.py
+# from the 140 MHz grade's, and must equal what it writes. The bad input is
+# a copy of the design files with the 160 MHz tile's clock at 7 ns.
+.PHONY: grade-designs grade-designs-bad
+grade-designs:
+	python3 scripts/grade_designs.py --check
+
+grade-designs-bad:
+	@rm -rf $(GRADE_BUILD)/bad/designs && mkdir -p $(GRADE_BUILD)/bad/designs
+	cp designs/*.json $(GRADE_BUILD)/bad/designs/
+	sed -i 's/"period_ns": 6.25/"period_ns": 7.0/' $(GRADE_BUILD)/bad/designs/raster_tile_160.json
+	@! python3 scripts/grade_designs.py --check --designs $(GRADE_BUILD)/bad/designs
+	@echo "grade-designs-bad: the changed clock failed the check as expected"
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -319,7 +389,7 @@ include tools/equiv.mk
 # runs the top from an unknown state through both resets, idle time and the
 # basic case, on the RTL and on the synthesized netlists, and fails on any
 # unknown control output. Logs are kept in build/dft.
-DFT_DIR    := build/dft
+DFT_DIR    := $(GRADE_BUILD)/dft
 SCAN_STAGE ?= 10_cts
 KIT_MODELS := tb/kit_models.f
 X_CASE     ?= tests/cases/basic
@@ -331,7 +401,7 @@ TOP_CHAINS        := $(TOP_DIR)/reports/$(SCAN_STAGE)_chains.txt
 
 $(DFT_DIR)/%.v: build/%.odb flow/netlist.tcl
 	@mkdir -p $(@D)
-	DESIGN=$(notdir $(*D)) BUILD_DIR=build/$(*D) STAGE=$(notdir $*) NETLIST=$@ \
+	DESIGN=$(module_$(notdir $(*D))) LEVEL_NAME=$(notdir $(*D)) BUILD_DIR=build/$(*D) STAGE=$(notdir $*) NETLIST=$@ \
 	  $(PLACE_ROUTE) flow/netlist.tcl > $(@D)/netlist.log 2>&1
 
 # $(call scan_run,LEVEL,NETLISTS,CHAIN ARGUMENTS,LOG)
@@ -388,7 +458,7 @@ xcheck-bad: $(DFT_DIR)/bad/apb_regs.sv
 # the tile's own netlist and parasitics instead of its timing view. The
 # inputs are those of the last whole sign-off run of each level. The slow
 # corner reads the maximum RC extraction and the fast corner the minimum.
-FLAT_DIR      := build/flat
+FLAT_DIR      := $(GRADE_BUILD)/flat
 FLAT_TOP_RUN  ?= $(CI_OUT)/$(TOP)
 FLAT_TILE_RUN ?= $(CI_OUT)/$(TILE)
 FLAT_MODES    := func shift
@@ -405,7 +475,7 @@ flat_corner = $(word 2,$(subst _, ,$(1)))
 
 # FLAT_TOP_NETLIST, FLAT_TILE_NETLIST, FLAT_TOP_SPEF and FLAT_TILE_SPEF
 # replace one input of every run, for scratch copies.
-flat_env = RUN=$(1) DESIGN=$(TOP) TILE=$(TILE) REPORT=$(FLAT_DIR)/$(1).rpt \
+flat_env = RUN=$(1) DESIGN=$(TOP_MODULE) TILE=$(TILE_MODULE) REPORT=$(FLAT_DIR)/$(1).rpt \
   LIBERTY="$(flat_liberty_$(call flat_corner,$(1)))" \
   TOP_NETLIST=$(or $(FLAT_TOP_NETLIST),$(FLAT_TOP_RUN)/layout/final.v) \
   TILE_NETLIST=$(or $(FLAT_TILE_NETLIST),$(FLAT_TILE_RUN)/layout/final.v) \
@@ -437,9 +507,11 @@ flat-timing-bad: $(FLAT_BAD_SPEF)
 	$(MAKE) --no-print-directory flat-func_slow FLAT_DIR=$(FLAT_DIR)/bad FLAT_TILE_SPEF=$<
 
 # SIGN-OFF
-# make signoff rebuilds both levels, runs the sign-off command on the tile
-# and then on the top (the top's levels check reads the tile's run), and
-# then the project's own checks. After the build every step runs even where
+# make signoff signs off every grade in GRADES, one after the other, and
+# fails if any grade fails; make signoff GRADES=160 signs off one grade. For
+# each grade, signoff-grade rebuilds both levels, runs the sign-off command on
+# the tile and then on the top (the top's levels check reads the tile's run),
+# and then the project's own checks. After the build every step runs even where
 # an earlier one failed. Its exit status and verdict go to $(VERDICTS), the
 # sign-off command's verdict as it printed it. The target fails if any step
 # exited non-zero or if either level's verdict is other than SIGNOFF PASS,
@@ -453,13 +525,18 @@ check_step = ( $(2) ) > $(CHECK_LOGS)/$(1).log 2>&1; status=$$?; \
   [ -n "$$verdict" ] || verdict=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
   printf '%-16s exit %-3s %s\n' $(1) $$status "$$verdict" | tee -a $(VERDICTS)
 
-.PHONY: signoff project-checks
+.PHONY: signoff signoff-grade project-checks
 
 # SIGNOFF_FLAGS goes to both sign-off runs: --release for a release, or
 # --record after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
 signoff:
+	@status=0; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
+	done; exit $$status
+
+signoff-grade:
 	$(MAKE) all
 	@mkdir -p $(CHECK_LOGS)
 	@rm -f $(VERDICTS)
@@ -467,7 +544,7 @@ signoff:
 	@$(call check_step,signoff-top,$(SIGNOFF) signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS))
 	@$(MAKE) --no-print-directory project-checks KEEP_VERDICTS=1; status=$$?; \
 	  if [ $$(grep -cE '^signoff-(tile|top) +exit 0 +SIGNOFF PASS ' $(VERDICTS)) -ne 2 ]; then \
-	    echo "signoff: not every level gives SIGNOFF PASS"; exit 1; \
+	    echo "signoff: not every level of the $(GRADE) MHz grade gives SIGNOFF PASS"; exit 1; \
 	  fi; exit $$status
 
 # EXTRA DRC RULES
@@ -493,8 +570,8 @@ project-checks:
 	@$(if $(KEEP_VERDICTS),,rm -f $(VERDICTS))
 	@$(call check_step,flat-timing,$(MAKE) --no-print-directory -k flat-timing)
 	@$(call check_step,dft-checks,$(MAKE) --no-print-directory dft-checks)
-	@$(call check_step,floorplan-tile,python3 scripts/check_floorplan.py $(TILE) $(TILE_DIR)/$(PLACED).def flow/common.tcl)
-	@$(call check_step,floorplan-top,python3 scripts/check_floorplan.py $(TOP) $(TOP_DIR)/final.def flow/common.tcl)
+	@$(call check_step,floorplan-tile,python3 scripts/check_floorplan.py $(TILE_MODULE) $(TILE_DIR)/$(PLACED).def flow/common.tcl)
+	@$(call check_step,floorplan-top,python3 scripts/check_floorplan.py $(TOP_MODULE) $(TOP_DIR)/final.def flow/common.tcl)
 	@$(call check_step,fanout-tile,python3 scripts/check_fanout.py $(TILE_DIR)/final.def)
 	@$(call check_step,fanout-top,python3 scripts/check_fanout.py $(TOP_DIR)/final.def --lef $(SRAM_LEF) --lef $(TILE_LEF))
 	@$(call check_step,ir-sum,python3 scripts/check_ir_sum.py $(CI_OUT)/$(TILE)/report.json $(CI_OUT)/$(TOP)/report.json)
@@ -504,6 +581,8 @@ project-checks:
 	@$(call check_step,reset-race,$(MAKE) --no-print-directory -k reset-race)
 	@$(call check_step,proofs,$(MAKE) --no-print-directory proofs check-feeder_start)
 	@$(call check_step,lef-pins,$(MAKE) --no-print-directory lef-pins)
+	@$(call check_step,grade-designs,$(MAKE) --no-print-directory grade-designs)
+	@$(if $(SUFFIX),,$(call check_step,release-defs,$(MAKE) --no-print-directory release-defs))
 	@! grep -qv ' exit 0 ' $(VERDICTS)
 
 # WORST PATHS
@@ -511,7 +590,7 @@ project-checks:
 # run, for the run records. The bad input is a copy of the tile's run with
 # the slack line of the first slow func setup path taken out, on which the
 # script must stop.
-WORST_DIR := build/worst
+WORST_DIR := $(GRADE_BUILD)/worst
 
 .PHONY: worst-paths worst-paths-bad
 worst-paths:

@@ -12,7 +12,7 @@ CLOCK_AIM_CORNER ?= slow
 # alone, on the top alone with the tile's timing view, and across the
 # hierarchy with the tile's netlist and parasitics in every instance, as the
 # flat timing check reads them. Each corner is one session.
-CLOCK_DIR         ?= build/clock
+CLOCK_DIR         ?= $(GRADE_BUILD)/clock
 CLOCK_TOP_RUN     ?= $(FLAT_TOP_RUN)
 CLOCK_TILE_RUN    ?= $(FLAT_TILE_RUN)
 CLOCK_CORNERS     := slow fast
@@ -24,8 +24,8 @@ CLOCK_REPORT       = $(CLOCK_DIR)/report.txt
 
 # CLOCK_TOP_SPEF and CLOCK_TILE_SPEF replace the parasitics of both
 # corners, for scratch copies.
-clock_env = CORNER=$(1) DESIGN=$(TOP) TILE=$(TILE) REPORT=$(CLOCK_DIR)/$(1).rpt \
-  LIBERTY="$(flat_liberty_$(1))" TILE_LIBERTY=$(ABSTRACT)/$(TILE)_$(1).lib \
+clock_env = CORNER=$(1) DESIGN=$(TOP_MODULE) TILE=$(TILE_MODULE) REPORT=$(CLOCK_DIR)/$(1).rpt \
+  LIBERTY="$(flat_liberty_$(1))" TILE_LIBERTY=$(ABSTRACT)/$(TILE_MODULE)_$(1).lib \
   TOP_NETLIST=$(CLOCK_TOP_RUN)/layout/final.v TILE_NETLIST=$(CLOCK_TILE_RUN)/layout/final.v \
   TOP_SPEF=$(or $(CLOCK_TOP_SPEF),$(CLOCK_TOP_RUN)/parasitics/$(flat_extraction_$(1)).spef) \
   TILE_SPEF=$(or $(CLOCK_TILE_SPEF),$(CLOCK_TILE_RUN)/parasitics/$(flat_extraction_$(1)).spef) \

@@ -3,18 +3,18 @@
 # the tile's final database. The parasitics come from the last sign-off run
 # of each level where that run read the same layout, and from an extraction
 # of the project's own otherwise.
-HANDOFF          := build/handoff
+HANDOFF          := $(GRADE_BUILD)/handoff
 HANDOFF_CORNERS  := slow typ fast
 HANDOFF_MODES    := func shift
 HANDOFF_RUN      ?= $(CI_OUT)/$(TOP)
 HANDOFF_TILE_RUN ?= $(CI_OUT)/$(TILE)
 
-HANDOFF_LEF      := $(HANDOFF)/$(TOP).lef
-HANDOFF_GDS      := $(HANDOFF)/$(TOP).gds
-HANDOFF_NETLISTS := $(foreach level,$(TOP) $(TILE),$(HANDOFF)/$(level).v $(HANDOFF)/$(level).pg.v)
-HANDOFF_LIBS     := $(foreach level,$(TOP) $(TILE),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib))
-HANDOFF_SPEFS    := $(foreach level,$(TOP) $(TILE),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
-HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP).$(mode).sdc)
+HANDOFF_LEF      := $(HANDOFF)/$(TOP_MODULE).lef
+HANDOFF_GDS      := $(HANDOFF)/$(TOP_MODULE).gds
+HANDOFF_NETLISTS := $(foreach level,$(TOP_MODULE) $(TILE_MODULE),$(HANDOFF)/$(level).v $(HANDOFF)/$(level).pg.v)
+HANDOFF_LIBS     := $(foreach level,$(TOP_MODULE) $(TILE_MODULE),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib))
+HANDOFF_SPEFS    := $(foreach level,$(TOP_MODULE) $(TILE_MODULE),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
+HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP_MODULE).$(mode).sdc)
 HANDOFF_VIEWS    := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
 HANDOFF_SCRIPTS  := flow/handoff/write.tcl flow/common.tcl
@@ -42,10 +42,10 @@ handoff_run_files = $(call handoff_input,$(wildcard $(1)/report.json $(1)/layout
 # The top's timing views are written with tile views made here in the same
 # way, without derates. The tile's abstract carries the derates in its
 # input checks, which put the top's scan inputs 90 ps off flat timing.
-HANDOFF_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) HANDOFF_DIR=$(HANDOFF) SIGNOFF_RUN=$(HANDOFF_RUN) \
-  SDC_FILE=$(TOP_SDC) MACRO_LIBS="$(SRAM_LIB) $(HANDOFF)/$(TILE)_slow.lib" \
-  MACRO_LIBS_TYP="$(SRAM_LIB_TYP) $(HANDOFF)/$(TILE)_typ.lib" \
-  MACRO_LIBS_FAST="$(SRAM_LIB_FAST) $(HANDOFF)/$(TILE)_fast.lib"
+HANDOFF_ENV = DESIGN=$(TOP_MODULE) BUILD_DIR=$(TOP_DIR) HANDOFF_DIR=$(HANDOFF) SIGNOFF_RUN=$(HANDOFF_RUN) \
+  SDC_FILE=$(TOP_SDC) MACRO_LIBS="$(SRAM_LIB) $(HANDOFF)/$(TILE_MODULE)_slow.lib" \
+  MACRO_LIBS_TYP="$(SRAM_LIB_TYP) $(HANDOFF)/$(TILE_MODULE)_typ.lib" \
+  MACRO_LIBS_FAST="$(SRAM_LIB_FAST) $(HANDOFF)/$(TILE_MODULE)_fast.lib"
 
 # The top's final GDS already holds the tiles' layout and the SRAM cells.
 $(HANDOFF_GDS): $(call handoff_input,$(TOP_DIR)/final.gds)
@@ -54,7 +54,7 @@ $(HANDOFF_GDS): $(call handoff_input,$(TOP_DIR)/final.gds)
 
 $(HANDOFF_LEF): $(TOP_INPUTS) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF)/logs
-	DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) HANDOFF_DIR=$(HANDOFF) VIEW=lef \
+	DESIGN=$(TOP_MODULE) BUILD_DIR=$(TOP_DIR) HANDOFF_DIR=$(HANDOFF) VIEW=lef \
 	  $(PLACE_ROUTE) flow/handoff/write.tcl > $(HANDOFF)/logs/lef.log 2>&1
 
 # $(call handoff_netlists,LEVEL,BUILD FOLDER,INPUTS)
@@ -65,23 +65,23 @@ $(HANDOFF)/$(1).v $(HANDOFF)/$(1).pg.v &: $(3) $(HANDOFF_SCRIPTS)
 	  NETLIST=$(HANDOFF)/$(1).v NETLIST_SUPPLY=$(HANDOFF)/$(1).pg.v \
 	  $$(PLACE_ROUTE) flow/handoff/write.tcl > $(HANDOFF)/logs/netlist_$(1).log 2>&1
 endef
-$(eval $(call handoff_netlists,$(TOP),$(TOP_DIR),$(TOP_INPUTS)))
-$(eval $(call handoff_netlists,$(TILE),$(TILE_DIR),$(TILE_INPUTS)))
+$(eval $(call handoff_netlists,$(TOP_MODULE),$(TOP_DIR),$(TOP_INPUTS)))
+$(eval $(call handoff_netlists,$(TILE_MODULE),$(TILE_DIR),$(TILE_INPUTS)))
 
 # Each corner's timing view of each level is written in a session of its
 # own, together with the parasitics that it was timed with.
-$(HANDOFF)/$(TILE)_%.lib $(HANDOFF)/$(TILE)_%.spef: $(TILE_INPUTS) $(TILE_SDCS) \
+$(HANDOFF)/$(TILE_MODULE)_%.lib $(HANDOFF)/$(TILE_MODULE)_%.spef: $(TILE_INPUTS) $(TILE_SDCS) \
     $(call handoff_run_files,$(HANDOFF_TILE_RUN)) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF)/logs
-	DESIGN=$(TILE) BUILD_DIR=$(TILE_DIR) HANDOFF_DIR=$(HANDOFF) SIGNOFF_RUN=$(HANDOFF_TILE_RUN) \
-	  SDC_FILE=$(TILE_SDC) VIEW=$* $(PLACE_ROUTE) flow/handoff/write.tcl > $(HANDOFF)/logs/timing_$(TILE)_$*.log 2>&1
+	DESIGN=$(TILE_MODULE) BUILD_DIR=$(TILE_DIR) HANDOFF_DIR=$(HANDOFF) SIGNOFF_RUN=$(HANDOFF_TILE_RUN) \
+	  SDC_FILE=$(TILE_SDC) VIEW=$* $(PLACE_ROUTE) flow/handoff/write.tcl > $(HANDOFF)/logs/timing_$(TILE_MODULE)_$*.log 2>&1
 
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(TOP_INPUTS) $(TOP_SDCS) $(HANDOFF)/$(TILE)_%.lib \
+$(HANDOFF)/$(TOP_MODULE)_%.lib $(HANDOFF)/$(TOP_MODULE)_%.spef: $(TOP_INPUTS) $(TOP_SDCS) $(HANDOFF)/$(TILE_MODULE)_%.lib \
     $(call handoff_run_files,$(HANDOFF_RUN)) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF)/logs
-	$(HANDOFF_ENV) VIEW=$* $(PLACE_ROUTE) flow/handoff/write.tcl > $(HANDOFF)/logs/timing_$(TOP)_$*.log 2>&1
+	$(HANDOFF_ENV) VIEW=$* $(PLACE_ROUTE) flow/handoff/write.tcl > $(HANDOFF)/logs/timing_$(TOP_MODULE)_$*.log 2>&1
 
-$(HANDOFF)/$(TOP).%.sdc: $(TOP_INPUTS) $(TOP_SDCS) $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TILE)_slow.lib \
+$(HANDOFF)/$(TOP_MODULE).%.sdc: $(TOP_INPUTS) $(TOP_SDCS) $(HANDOFF)/$(TOP_MODULE)_slow.spef $(HANDOFF)/$(TILE_MODULE)_slow.lib \
     $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF)/logs
 	$(HANDOFF_ENV) SDC_FILE=constraints/$(TOP).$*.sdc SDC_OUT=$@ VIEW=sdc \
@@ -103,14 +103,14 @@ handoff_liberty_slow := $(STDCELL_LIB) $(SRAM_LIB)
 handoff_liberty_typ  := $(STDCELL_LIB_TYP) $(SRAM_LIB_TYP)
 handoff_liberty_fast := $(STDCELL_LIB_FAST) $(SRAM_LIB_FAST)
 
-HANDOFF_CHECK_ENV = DESIGN=$(TOP) TILE=$(TILE) INTERFACE=$(HANDOFF_INTERFACE) TECH_LEF=$(TECH_LEF)
+HANDOFF_CHECK_ENV = DESIGN=$(TOP_MODULE) TILE=$(TILE_MODULE) INTERFACE=$(HANDOFF_INTERFACE) TECH_LEF=$(TECH_LEF)
 
-$(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TILE).v $(HANDOFF)/$(TOP)_%.spef \
-    $(HANDOFF)/$(TILE)_%.spef $(TOP_SDCS) scripts/check_views.tcl $(HANDOFF_INTERFACE)
+$(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF)/$(TOP_MODULE).v $(HANDOFF)/$(TILE_MODULE).v $(HANDOFF)/$(TOP_MODULE)_%.spef \
+    $(HANDOFF)/$(TILE_MODULE)_%.spef $(TOP_SDCS) scripts/check_views.tcl $(HANDOFF_INTERFACE)
 	@mkdir -p $(@D)
 	@$(HANDOFF_CHECK_ENV) PART=flat CORNER=$* FLAT_TABLE=$@ LIBERTY="$(handoff_liberty_$*)" SDC_FILE=$(TOP_SDC) \
-	  TOP_NETLIST=$(HANDOFF)/$(TOP).v TILE_NETLIST=$(HANDOFF)/$(TILE).v \
-	  TOP_SPEF=$(HANDOFF)/$(TOP)_$*.spef TILE_SPEF=$(HANDOFF)/$(TILE)_$*.spef \
+	  TOP_NETLIST=$(HANDOFF)/$(TOP_MODULE).v TILE_NETLIST=$(HANDOFF)/$(TILE_MODULE).v \
+	  TOP_SPEF=$(HANDOFF)/$(TOP_MODULE)_$*.spef TILE_SPEF=$(HANDOFF)/$(TILE_MODULE)_$*.spef \
 	  $(PLACE_ROUTE) scripts/check_views.tcl > $(@D)/flat_$*.log 2>&1 \
 	  || { grep -E '^FAIL ' $(@D)/flat_$*.log || tail -n 5 $(@D)/flat_$*.log; exit 1; }
 
@@ -152,20 +152,20 @@ $(HANDOFF_CHECK)/bad/pins.lef: $(HANDOFF_LEF)
 lef-pins-bad: $(HANDOFF_START_LEF) $(HANDOFF_CHECK)/bad/pins.lef
 	@python3 scripts/compare_lef_pins.py $^
 
-$(HANDOFF_CHECKS): handoff-check-%: $(HANDOFF_CHECK)/flat_%.txt $(HANDOFF_LEF) $(HANDOFF)/$(TOP)_%.lib
-	@$(call handoff_views_run,$*,$(HANDOFF_LEF),$(HANDOFF)/$(TOP)_$*.lib,$(HANDOFF_CHECK))
+$(HANDOFF_CHECKS): handoff-check-%: $(HANDOFF_CHECK)/flat_%.txt $(HANDOFF_LEF) $(HANDOFF)/$(TOP_MODULE)_%.lib
+	@$(call handoff_views_run,$*,$(HANDOFF_LEF),$(HANDOFF)/$(TOP_MODULE)_$*.lib,$(HANDOFF_CHECK))
 
 # Bad views, on which the check must fail: the LEF with rec_valid moved
 # from the west edge to the east edge, and the slow timing view with the
 # clock-to-output delays of rec_ready 5% longer.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 
-$(HANDOFF_BAD)/$(TOP).lef: $(HANDOFF_LEF)
+$(HANDOFF_BAD)/$(TOP_MODULE).lef: $(HANDOFF_LEF)
 	@mkdir -p $(@D)
 	awk '/^  SIZE / {width = $$2} /^  PIN rec_valid$$/ {pin = 1} /^  END rec_valid$$/ {pin = 0} \
 	  pin && /^ *RECT / {$$0 = sprintf("        RECT  %g %s %g %s ;", width - ($$4 - $$2), $$3, width, $$5)} {print}' $< > $@
 
-$(HANDOFF_BAD)/$(TOP)_slow.lib: $(HANDOFF)/$(TOP)_slow.lib
+$(HANDOFF_BAD)/$(TOP_MODULE)_slow.lib: $(HANDOFF)/$(TOP_MODULE)_slow.lib
 	@mkdir -p $(@D)
 	awk '/^    pin\("rec_ready"\)/ {pin = 1} pin && /^    }$$/ {pin = 0} pin && /cell_(rise|fall)\(/ {table = 1} \
 	  table && /[0-9]\.[0-9]/ {line = $$0; $$0 = ""; \
@@ -175,8 +175,8 @@ $(HANDOFF_BAD)/$(TOP)_slow.lib: $(HANDOFF)/$(TOP)_slow.lib
 	    $$0 = $$0 line} \
 	  table && /\);/ {table = 0} {print}' $< > $@
 
-handoff-check-bad: $(HANDOFF_CHECK)/flat_slow.txt $(HANDOFF_BAD)/$(TOP).lef $(HANDOFF_BAD)/$(TOP)_slow.lib
-	@$(call handoff_views_run,slow,$(HANDOFF_BAD)/$(TOP).lef,$(HANDOFF_BAD)/$(TOP)_slow.lib,$(HANDOFF_BAD))
+handoff-check-bad: $(HANDOFF_CHECK)/flat_slow.txt $(HANDOFF_BAD)/$(TOP_MODULE).lef $(HANDOFF_BAD)/$(TOP_MODULE)_slow.lib
+	@$(call handoff_views_run,slow,$(HANDOFF_BAD)/$(TOP_MODULE).lef,$(HANDOFF_BAD)/$(TOP_MODULE)_slow.lib,$(HANDOFF_BAD))
 
 # CLONE RECORD
 # The routed slack of every row-setup candidate, from the final netlist and
@@ -193,7 +193,7 @@ clone_record_env_$(TOP) = NETLIST=$(HANDOFF_RUN)/layout/final.v \
   LIBERTY="$(STDCELL_LIB) $(SRAM_LIB) $(firstword $(TILE_LIBS))"
 
 # $(call clone_record_run,LEVEL,RUN NAME,RECORD,EXTRA ENVIRONMENT)
-clone_record_run = env DESIGN=$(1) RUN="$(2)" RECORD=$(3) $(clone_record_env_$(1)) $(4) \
+clone_record_run = env DESIGN=$(module_$(1)) LEVEL_NAME=$(1) RUN="$(2)" RECORD=$(3) $(clone_record_env_$(1)) $(4) \
     $(PLACE_ROUTE) scripts/clone_record.tcl > $(HANDOFF)/logs/clone_record_$(1)$(5).log 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL) clone-record/' $(HANDOFF)/logs/clone_record_$(1)$(5).log \
     || echo "FAIL clone-record/$(1): no verdict in $(HANDOFF)/logs/clone_record_$(1)$(5).log"; \
@@ -220,7 +220,7 @@ PORT_PATH_DIR := $(HANDOFF)/path
 port-path:
 	@mkdir -p $(PORT_PATH_DIR)
 	@for part in views flat; do \
-	  PART=$$part HANDOFF_DIR=$(HANDOFF) CORNER=$(CORNER) PORT='$(PORT)' DESIGN=$(TOP) TILE=$(TILE) \
+	  PART=$$part HANDOFF_DIR=$(HANDOFF) CORNER=$(CORNER) PORT='$(PORT)' DESIGN=$(TOP_MODULE) TILE=$(TILE_MODULE) \
 	    LIBERTY="$(handoff_liberty_$(CORNER))" SDC_FILE=$(TOP_SDC) \
 	    $(PLACE_ROUTE) scripts/port_path.tcl > $(PORT_PATH_DIR)/$$part.log 2>&1 \
 	    || { tail -n 5 $(PORT_PATH_DIR)/$$part.log; exit 1; }; \

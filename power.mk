@@ -6,7 +6,7 @@
 # pin activity of the level's last whole sign-off run, with the typical
 # Liberty that the sign-off power check reads, and counts each tile of the
 # top at the power of the tile's run. OpenROAD times it (tools/README.rst).
-POWER_DIR      ?= build/power
+POWER_DIR      ?= $(GRADE_BUILD)/power
 POWER_TIMER    := openroad -no_init -no_splash -exit -threads $(THREADS)
 POWER_LIB      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_TOP_RUN  ?= $(CI_OUT)/$(TOP)
@@ -21,12 +21,12 @@ POWER_TOP_ACTIVITY  ?= $(POWER_TOP_RUN)/activity/activity.tcl
 run_power = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
               $(1)/report.json 2>/dev/null)
 
-power_tile_env = DESIGN=$(TILE) LIBERTY="$(POWER_LIB)" MACRO_LEFS= \
+power_tile_env = DESIGN=$(TILE_MODULE) LIBERTY="$(POWER_LIB)" MACRO_LEFS= \
   SDC_FILE=constraints/$(TILE).func.sdc HOLD_PATTERN='$(HOLD_PATTERN)'
 
-power_top_env = DESIGN=$(TOP) LIBERTY="$(POWER_LIB) $(SRAM_LIB_TYP) $(word 2,$(TILE_LIBS))" \
+power_top_env = DESIGN=$(TOP_MODULE) LIBERTY="$(POWER_LIB) $(SRAM_LIB_TYP) $(word 2,$(TILE_LIBS))" \
   MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" SDC_FILE=constraints/$(TOP).func.sdc HOLD_PATTERN='$(HOLD_PATTERN)' \
-  TILE=$(TILE) TILE_POWER_MW=$(or $(call run_power,$(POWER_TILE_RUN)),missing)
+  TILE=$(TILE_MODULE) TILE_POWER_MW=$(or $(call run_power,$(POWER_TILE_RUN)),missing)
 
 # $(call power_run,LEVEL,ENVIRONMENT,LABEL)
 power_run = @mkdir -p $(POWER_DIR); \

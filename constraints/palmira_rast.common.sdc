@@ -36,8 +36,9 @@ set apb_scan_out [get_ports {scan_out[32]}]
 # APB_CLK TO CLK
 # Every crossing path is held to one clk period from its source register,
 # so that a value settles within one destination cycle. No hold check
-# applies, because the clocks have no fixed phase.
-set crossing_bound 7.142
+# applies, because the clocks have no fixed phase. The period is the
+# functional one of the grade, in shift mode too.
+set crossing_bound $compute_period
 
 # CTRL.ENABLE is a level into the two-stage synchronizer in apb_bridge.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_regs.ctrl_enable*] -to [get_clocks clk]

@@ -1,11 +1,6 @@
+# SPEED GRADE
+# The 140 MHz grade runs clk at 7.142 ns; raster_tile_160.func.sdc gives the
+# 160 MHz grade's 6.25 ns. The functional mode's constraints are shared.
 set clock_period 7.142
 
-# MODE
-# Scan enable is 0 in functional operation, so every flop loads its data input
-# and the clock gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
-# Test mode is 0 in functional operation, so the reset reaches the flops only
-# through the tile's own reset synchronizer.
-set_case_analysis 0 [get_ports test_mode]
-
-source [file join [file dirname [info script]] raster_tile.common.sdc]
+source [file join [file dirname [info script]] raster_tile.func_mode.sdc]

@@ -1,4 +1,7 @@
 set design  $::env(DESIGN)
+# The level names the build's settings: the module's name in the 140 MHz
+# grade, the module's name with _160 in the 160 MHz grade.
+set level   [expr {[info exists ::env(LEVEL_NAME)] ? $::env(LEVEL_NAME) : $design}]
 set build   $::env(BUILD_DIR)
 set stage   [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ""}]
 set started [clock milliseconds]

@@ -1,9 +1,10 @@
 set build   $::env(BUILD_DIR)
 set design  $::env(DESIGN)
+set level   [expr {[info exists ::env(LEVEL_NAME)] ? $::env(LEVEL_NAME) : $design}]
 set stage   [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_place_detail"}]
 set image   $::env(IMAGE)
 set routed  [expr {[info exists ::env(VIEW)] && $::env(VIEW) eq "routed"}]
-source flow/settings/$design/picture.tcl
+source flow/settings/$level/picture.tcl
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(STDCELL_LEF)

@@ -8,20 +8,22 @@
 # constraint that matches nothing, an unannotated loaded net or a candidate
 # without a timed path stops the script with status 1.
 #
-# Environment: DESIGN, NETLIST, SPEF, SDC_FILE, LIBERTY (list), RUN (name of
+# Environment: DESIGN, LEVEL_NAME (the settings' folder, DESIGN if unset),
+# NETLIST, SPEF, SDC_FILE, LIBERTY (list), RUN (name of
 # the run, for the record's text), RECORD (the .rst to write).
 
 set design $::env(DESIGN)
+set level  [expr {[info exists ::env(LEVEL_NAME)] ? $::env(LEVEL_NAME) : $design}]
 set record $::env(RECORD)
 
 proc stop {text} {
-  puts "FAIL clone-record/$::design: $text"
+  puts "FAIL clone-record/$::level: $text"
   exit 1
 }
 
 set missing {}
 foreach file [concat $::env(LIBERTY) $::env(NETLIST) $::env(SPEF) $::env(SDC_FILE) \
-                flow/settings/$design/clone.tcl] {
+                flow/settings/$level/clone.tcl] {
   if {![file readable $file]} {
     lappend missing $file
   }
@@ -29,7 +31,7 @@ foreach file [concat $::env(LIBERTY) $::env(NETLIST) $::env(SPEF) $::env(SDC_FIL
 if {[llength $missing] > 0} {
   stop "missing [join $missing {, }]"
 }
-source flow/settings/$design/clone.tcl
+source flow/settings/$level/clone.tcl
 
 foreach lib $::env(LIBERTY) {
   if {[catch {read_liberty $lib} message]} {
@@ -127,7 +129,7 @@ foreach row $rows {
 # RECORD
 set width [tcl::mathfunc::max {*}[lmap row $rows {string length "``[lindex $row 0]``"}]]
 set rule "[string repeat = $width]  ==========="
-set title "Routed slack of the row-setup candidates of $design"
+set title "Routed slack of the row-setup candidates of $level"
 set out [open $record w]
 puts $out $title
 puts $out [string repeat = [string length $title]]
@@ -150,4 +152,4 @@ foreach row $rows {
 puts $out $rule
 close $out
 puts [format "PASS clone-record/%s: %d candidates, least routed slack %+.3f ns, %d under %.2f ns" \
-  $design [llength $rows] $least $under $clone_slack]
+  $level [llength $rows] $least $under $clone_slack]

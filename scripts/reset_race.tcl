@@ -46,7 +46,7 @@ if {[catch {read_spef $::env(SPEF)} message]} {
 # Only the clocks, uncertainty, derates, input drive and mode are taken from
 # the constraints. Their exceptions and port budgets would cut or bound the
 # very paths from rst_n that are measured here.
-set taken {^(set (clk|apb)_period|create_clock|set_clock_uncertainty|set_timing_derate|set_driving_cell|set_case_analysis) }
+set taken {^(set (compute|clk|apb)_period|create_clock|set_clock_uncertainty|set_timing_derate|set_driving_cell|set_case_analysis) }
 foreach file $::env(SDC_FILES) {
   set in [open $file]
   set lines [split [read $in] \n]

@@ -1,15 +1,7 @@
-include = "signoff/palmira_rast.limits.toml"
+# The top's settings that both speed grades share. Each grade's file gives
+# its limits, design, files, modes and tile.
 # The flat top holds about 190,000 cells with its tiles.
 patience = 3
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/palmira_rast.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/palmira_rast.shift.sdc"]
 
 # PORT BUDGETS
 # The chains carry nothing in func, and their ports keep the shift budget's
@@ -26,12 +18,6 @@ output_pct = [0.0, 30.0]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
-
-[[macro]]
-name = "raster_tile"
-lef = "build/raster_tile/abstract/raster_tile.lef"
-gds = "build/raster_tile/final.gds"
-lib = { slow = "build/raster_tile/abstract/raster_tile_slow.lib", typical = "build/raster_tile/abstract/raster_tile_typ.lib", fast = "build/raster_tile/abstract/raster_tile_fast.lib" }
 
 # SCAN
 [[inserted]]

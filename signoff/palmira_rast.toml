@@ -1,12 +1,28 @@
-# The top as laid out from the RTL in rtl/. The settings that any layout of
-# the top shares stand in the common file.
-include = "signoff/palmira_rast.common.toml"
+# The top of the 140 MHz grade, laid out from the RTL in rtl/, with the tiles of
+# the same grade. The settings that both grades share stand in the common file.
+include = ["signoff/palmira_rast.limits.toml", "signoff/palmira_rast.common.toml"]
 design = "designs/palmira_rast.json"
 
 [files]
 synth = "build/palmira_rast/1_synth.v"
 def = "build/palmira_rast/final.def"
 gds = "build/palmira_rast/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/palmira_rast.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/palmira_rast.shift.sdc"]
+
+# TILE
+[[macro]]
+name = "raster_tile"
+lef = "build/raster_tile/abstract/raster_tile.lef"
+gds = "build/raster_tile/final.gds"
+lib = { slow = "build/raster_tile/abstract/raster_tile_slow.lib", typical = "build/raster_tile/abstract/raster_tile_typ.lib", fast = "build/raster_tile/abstract/raster_tile_fast.lib" }
 
 # The top's extra rules run on one core for over an hour at this size; a
 # release of over 10,000 cells leaves them out in the same way. They run

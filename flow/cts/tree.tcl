@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/cts/feed.tcl
-source flow/settings/$design/cts.tcl
+source flow/settings/$level/cts.tcl
 
 open_stage 9_spares {slow fast}
 estimate_parasitics -placement

@@ -19,7 +19,7 @@ proc snap {value step} {
 # Records enter a west region, the four tiles stand in one column, and an
 # east column holds one SRAM pair for each tile. The outline follows from the
 # tile's abstract, the SRAM and the widths of the west region and the strip.
-source flow/settings/$design/floorplan.tcl
+source flow/settings/$level/floorplan.tcl
 set db [ord::get_db]
 set tile_master [$db findMaster raster_tile]
 set sram_master [$db findMaster $::env(SRAM_MASTER)]

@@ -9,7 +9,7 @@ check_constraints
 # OUTLINE
 # The dose pins face the merge channel between the two SRAMs of the tile's
 # pair at the top, so the SRAM's own height sets where that channel lies.
-source flow/settings/$design/floorplan.tcl
+source flow/settings/$level/floorplan.tcl
 read_lef $::env(SRAM_LEF)
 set sram_master   [[ord::get_db] findMaster $::env(SRAM_MASTER)]
 set sram_height   [microns [$sram_master getHeight]]

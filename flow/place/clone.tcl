@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/$design/clone.tcl
+source flow/settings/$level/clone.tcl
 
 open_stage 7_place_detail
 estimate_parasitics -placement
@@ -155,8 +155,8 @@ proc cell {value} {
   return "     - $value"
 }
 
-set record [open runs/$design-row-clones.rst w]
-set title "Row-setup clones of $design"
+set record [open runs/$level-row-clones.rst w]
+set title "Row-setup clones of $level"
 puts $record $title
 puts $record [string repeat = [string length $title]]
 puts $record ""

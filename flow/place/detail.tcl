@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/$design/place_detail.tcl
+source flow/settings/$level/place_detail.tcl
 
 open_stage 6_scan_stitch
 

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/$design/place_global.tcl
+source flow/settings/$level/place_global.tcl
 
 open_stage 4_grid
 

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/cts/feed.tcl
 source flow/route/feed_trim.tcl
-source flow/settings/$design/route.tcl
+source flow/settings/$level/route.tcl
 
 set ::clock_tree_built 1
 open_stage 12_route_detail {slow fast}

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/$design/route.tcl
+source flow/settings/$level/route.tcl
 
 set ::clock_tree_built 1
 open_stage 10_cts {slow fast}

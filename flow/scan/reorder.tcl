@@ -1,4 +1,4 @@
-source flow/settings/$design/scan.tcl
+source flow/settings/$level/scan.tcl
 
 # SCAN ORDER BY CLOCK LEAF
 # The chains were stitched by place before the tree existed, so neighbours

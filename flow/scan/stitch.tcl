@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/$design/scan.tcl
+source flow/settings/$level/scan.tcl
 
 open_stage 5_place_global
 

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/$design/spares.tcl
+source flow/settings/$level/spares.tcl
 
 open_stage 8_row_clones
 set db [ord::get_db]

@@ -7,7 +7,7 @@
 # find snapshot inputs that still follow the counts in reset. The gating
 # input is the first one named in a report of the check on the good
 # netlist. Reports and logs are kept in build/reset_race.
-RACE_DIR      := build/reset_race
+RACE_DIR      := $(GRADE_BUILD)/reset_race
 RACE_TOP_RUN  ?= $(CI_OUT)/$(TOP)
 RACE_CORNERS  := slow fast
 RACE_NETLIST   = $(RACE_TOP_RUN)/layout/final.v
@@ -15,10 +15,10 @@ RACE_BAD_DIR   = $(RACE_DIR)/bad
 RACE_BAD       = $(RACE_BAD_DIR)/final.v
 
 # $(call race_env,CORNER,REPORT,NETLIST)
-race_env = RUN=$(1) DESIGN=$(TOP) REPORT=$(2) NETLIST=$(3) \
-  LIBERTY="$(flat_liberty_$(1)) $(ABSTRACT)/$(TILE)_$(1).lib" \
+race_env = RUN=$(1) DESIGN=$(TOP_MODULE) REPORT=$(2) NETLIST=$(3) \
+  LIBERTY="$(flat_liberty_$(1)) $(ABSTRACT)/$(TILE_MODULE)_$(1).lib" \
   SPEF=$(RACE_TOP_RUN)/parasitics/$(flat_extraction_$(1)).spef \
-  SDC_FILES="constraints/$(TOP).func.sdc constraints/$(TOP).common.sdc"
+  SDC_FILES="constraints/$(TOP).func.sdc constraints/$(TOP_MODULE).func_mode.sdc constraints/$(TOP_MODULE).common.sdc"
 
 .PHONY: reset-race reset-race-bad $(addprefix reset-race-,$(RACE_CORNERS))
 

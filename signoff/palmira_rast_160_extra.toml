@@ -1,0 +1,31 @@
+# The top of the 160 MHz grade, laid out from the RTL in rtl/, with the tiles of
+# the same grade. The settings that both grades share stand in the common file.
+include = ["signoff/palmira_rast_160.limits.toml", "signoff/palmira_rast.common.toml"]
+design = "designs/palmira_rast_160.json"
+
+[files]
+synth = "build/palmira_rast_160/1_synth.v"
+def = "build/palmira_rast_160/final.def"
+gds = "build/palmira_rast_160/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/palmira_rast_160.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/palmira_rast_160.shift.sdc"]
+
+# TILE
+[[macro]]
+name = "raster_tile"
+lef = "build/raster_tile_160/abstract/raster_tile.lef"
+gds = "build/raster_tile_160/final.gds"
+lib = { slow = "build/raster_tile_160/abstract/raster_tile_slow.lib", typical = "build/raster_tile_160/abstract/raster_tile_typ.lib", fast = "build/raster_tile_160/abstract/raster_tile_fast.lib" }
+report = "build/signoff/raster_tile_160"
+
+# The top with the kit's extra DRC rules, for a run of the drc check alone
+# with its own output folder (make drc-extra).
+[decks]
+extra_rules = true
