@@ -581,6 +581,7 @@ project-checks:
 	@$(call check_step,reset-race,$(MAKE) --no-print-directory -k reset-race)
 	@$(call check_step,proofs,$(MAKE) --no-print-directory proofs check-feeder_start)
 	@$(call check_step,lef-pins,$(MAKE) --no-print-directory lef-pins)
+	@$(call check_step,tile-lef-pins,$(MAKE) --no-print-directory tile-lef-pins)
 	@$(call check_step,grade-designs,$(MAKE) --no-print-directory grade-designs)
 	@$(if $(SUFFIX),,$(call check_step,release-defs,$(MAKE) --no-print-directory release-defs))
 	@! grep -qv ' exit 0 ' $(VERDICTS)

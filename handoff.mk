@@ -145,6 +145,24 @@ lef-pin-list:
 lef-pins: $(HANDOFF_START_LEF) $(HANDOFF_LEF)
 	@python3 scripts/compare_lef_pins.py $^
 
+# The tile's LEF pins in either grade are those of release 1.6's tile, so
+# that the top's floorplan takes either grade's tile. Its list stands in
+# runs/release-1.6-tile.pins, written by scripts/lef_pin_list.py from that
+# release's tile abstract. The bad input moves one shape of clk.
+TILE_PIN_LIST := runs/release-1.6-tile.pins
+
+.PHONY: tile-lef-pins tile-lef-pins-bad
+tile-lef-pins: $(TILE_PIN_LIST) $(TILE_LEF)
+	@python3 scripts/compare_lef_pins.py $^
+
+$(HANDOFF_CHECK)/bad/tile_pins.lef: $(TILE_LEF)
+	@mkdir -p $(@D)
+	awk '/^ *PIN clk$$/ {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 0.005; done = 1} {print}' $< > $@
+
+tile-lef-pins-bad: $(TILE_PIN_LIST) $(HANDOFF_CHECK)/bad/tile_pins.lef
+	@! python3 scripts/compare_lef_pins.py $^
+	@echo "tile-lef-pins-bad: the moved clk shape failed the check as expected"
+
 $(HANDOFF_CHECK)/bad/pins.lef: $(HANDOFF_LEF)
 	@mkdir -p $(@D)
 	awk '/^ *PIN rec_valid$$/ {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 0.005; done = 1} {print}' $< > $@

@@ -743,8 +743,9 @@ proc check_grid {{floorplan 0}} {
 # Each chain is followed from its input port through buffers, scan inputs
 # and tile chains, and must reach its own output port. The settings' list
 # of chains is read by the scan stages.
-# The loads that a net reaches through buffers and pairs of inverters, which
-# repair may have put on a chain, and the ports on the way.
+# The loads that a net reaches through buffers, delay cells and pairs of
+# inverters, which repair may have put on a chain, and the ports on the way.
+# Repair can take a delay cell as a slew buffer on a flop's output.
 proc reached {net} {
   set loads {}
   set ports {}
@@ -764,7 +765,7 @@ proc reached {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
           lappend next [list [[$inst findITerm X] getNet] $inverted]
         } elseif {[string match sg13g2_inv_* $master]} {
           lappend next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]

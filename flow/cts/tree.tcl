@@ -165,6 +165,30 @@ proc distance {net x y} {
   return $best
 }
 
+# A level whose settings give macro_clock_lift hangs each macro clock pin
+# up to that many buffers above the leaf that it would join, on the
+# highest net on the way that still has room. The macro is then clocked
+# ahead of the registers that take its read data.
+proc lifted_net {net levels} {
+  set best $net
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {[llength [$net getITerms]] <= $::max_leaf_fanout} {
+      set best $net
+    }
+  }
+  return $best
+}
+
 if {[llength $detached] > 0} {
   set leaves [leaf_nets]
   foreach {iterm root} $detached {
@@ -187,6 +211,10 @@ if {[llength $detached] > 0} {
     }
     if {$best eq ""} {
       error "clock: no leaf net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {[info exists macro_clock_lift]} {
+      set best [lifted_net $best $macro_clock_lift]
+      set best_distance [distance $best $x $y]
     }
     $iterm connect $best
     puts [format "clock: %s/%s on %s, %.0f um from its nearest pin" [[$iterm getInst] getName] \

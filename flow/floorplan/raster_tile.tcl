@@ -31,6 +31,12 @@ foreach inst [[block] getInsts] {
 set area  [std_cell_area]
 set width [expr {($area + $scan_growth * $flops) / ($utilization * 3.78 * $rows) + 2 * $margin_x}]
 set width [expr {ceil($width / 0.48) * 0.48}]
+# A grade whose settings give tile_width keeps that outline, so that the
+# chip's floorplan takes either grade; the utilization then follows.
+if {[info exists tile_width]} {
+  puts [format "tile outline: %.2f um wide from the cell area, %.2f um from the settings" $width $tile_width]
+  set width $tile_width
+}
 puts [format "tile outline: cell area %.0f um2, %d flops, %d rows, %.2f x %.2f um, merge channel %.2f um" \
   $area $flops $rows $width $tile_height $merge_channel]
 

@@ -3,6 +3,19 @@ source flow/settings/$level/place_global.tcl
 
 open_stage 4_grid
 
+# TIE CELLS
+# Synthesis ties every unused reset pin to one tie cell, and timing-driven
+# placement then buffers that net as it would a signal. The flow's timer
+# gives a constant net no slew, so nothing mends those buffers, while
+# sign-off times their slew. Where a level's settings ask for it, each tied
+# input gets a tie cell of its own before placement.
+if {[info exists tie_each_input] && $tie_each_input} {
+  foreach {master port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set library [get_name [get_property [lindex [get_lib_cells $master] 0] library]]
+    repair_tie_fanout -separation $tie_separation $library/$master/$port
+  }
+}
+
 # PLACEMENT
 global_placement -density $place_density {*}$place_options
 
@@ -13,6 +26,62 @@ foreach group [[block] getGroups] {
 }
 foreach region [[block] getRegions] {
   odb::dbRegion_destroy $region
+}
+
+# With a tie cell for each input, placement has put each tie beside its
+# pin. The ties are now merged again by place, each one driving a cluster
+# of nearby pins up to the fanout limit, and stand at their cluster's centre.
+if {[info exists tie_each_input] && $tie_each_input} {
+  set tie_cells 0
+  foreach master {sg13g2_tielo sg13g2_tiehi} {
+    set ties {}
+    set pins {}
+    foreach inst [[block] getInsts] {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend ties $inst
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              lappend pins $load
+            }
+          }
+        }
+      }
+    }
+    if {[llength $ties] == 0} {
+      continue
+    }
+    foreach cluster [clusters $pins $tie_fanout $tie_span] {
+      set tie [lindex $ties 0]
+      set ties [lrange $ties 1 end]
+      set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      foreach iterm $cluster {
+        if {[$iterm getNet] ne $net} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      $tie setLocation {*}[centre $cluster]
+      incr tie_cells
+    }
+    foreach tie $ties {
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+          $iterm disconnect
+          if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+          }
+        }
+      }
+      odb::dbInst_destroy $tie
+    }
+  }
+  puts "tie cells: $tie_cells, each for up to $tie_fanout pins within $tie_span um"
 }
 
 # CELLS LEFT ON MACROS

@@ -111,6 +111,22 @@ if {[info exists feed_trim_pins]} {
 # Slews, loads, setup and hold are mended on the extracted wires.
 repair_design_all $case_ports -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+
+# The flow times the functional mode, where test_mode holds the reset
+# synchronizers in the path. In test mode a reset runs from its port within
+# its share of the period. A level whose settings name such ports is
+# repaired once more with their case analysis lifted, which adds those paths.
+if {[info exists lifted_setup_ports]} {
+  foreach port $lifted_setup_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_timing -setup -setup_margin $lifted_setup_margin
+  foreach {port value} $case_ports {
+    if {$port in $lifted_setup_ports} {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Unchanged cells are locked, so that only new and resized cells move.
