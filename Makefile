@@ -586,6 +586,41 @@ project-checks:
 	@$(if $(SUFFIX),,$(call check_step,release-defs,$(MAKE) --no-print-directory release-defs))
 	@! grep -qv ' exit 0 ' $(VERDICTS)
 
+# PATH CLASSES
+# The worst setup path of each pair of start and end unit at the slow corner,
+# with its logic depth, wire share and clock skew: on each level's placed
+# stage with estimated wires, and on its last whole sign-off run with that
+# run's parasitics. The sign-off command's Liberty is read. The bad input is
+# the tile's placed stage with a constraints file that does not exist.
+PATH_DIR      := $(GRADE_BUILD)/paths
+PATH_LIB      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+path_env_tile  = LEFS="$(TECH_LEF) $(STDCELL_LEF)" LIBERTY="$(PATH_LIB)" SDC_FILE=$(TILE_SDC)
+path_env_top   = LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(TILE_LEF)" \
+                 LIBERTY="$(PATH_LIB) $(SRAM_LIB) $(firstword $(TILE_LIBS))" SDC_FILE=$(TOP_SDC)
+path_placed    = DATABASE=$(1)/$(PLACED).def
+path_routed    = DATABASE=$(CI_OUT)/$(2)/layout/final.def SPEF=$(CI_OUT)/$(2)/parasitics/$(flat_extraction_slow).spef
+
+# $(call path_run,LEVEL,VIEW,INPUTS)
+path_run = $(path_env_$(1)) $(3) LABEL=$(1)_$(2) REPORT=$(PATH_DIR)/$(1)_$(2).txt \
+  $(PLACE_ROUTE) scripts/path_classes.tcl > $(PATH_DIR)/$(1)_$(2).log 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL) path-classes/' $(PATH_DIR)/$(1)_$(2).log || echo "FAIL path-classes/$(1)_$(2): no verdict"; \
+  [ $$status -eq 0 ] && cat $(PATH_DIR)/$(1)_$(2).txt
+
+.PHONY: path-classes path-classes-bad
+path-classes:
+	@mkdir -p $(PATH_DIR)
+	@$(call path_run,tile,placed,$(call path_placed,$(TILE_DIR)))
+	@$(call path_run,tile,routed,$(call path_routed,,$(TILE)))
+	@$(call path_run,top,placed,$(call path_placed,$(TOP_DIR)))
+	@$(call path_run,top,routed,$(call path_routed,,$(TOP)))
+
+path-classes-bad:
+	@mkdir -p $(PATH_DIR)/bad
+	@! $(path_env_tile) SDC_FILE=$(PATH_DIR)/bad/missing.sdc DATABASE=$(TILE_DIR)/$(PLACED).def LABEL=bad \
+	  REPORT=$(PATH_DIR)/bad/report.txt $(PLACE_ROUTE) scripts/path_classes.tcl > $(PATH_DIR)/bad/run.log 2>&1
+	@grep -q '^FAIL path-classes/bad: missing' $(PATH_DIR)/bad/run.log
+	@echo "path-classes-bad: the missing constraints stopped the script as expected"
+
 # WORST PATHS
 # The five worst setup and hold paths of each level's last whole sign-off
 # run, for the run records. The bad input is a copy of the tile's run with
