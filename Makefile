@@ -171,6 +171,8 @@ input_13_eco           = 12_route_detail.odb
 # hand-off check compares against too.
 TOP_PIN_LIST := runs/release-1.3.pins
 pins_$(TOP)  := $(TOP_PIN_LIST)
+# The 160 MHz grade's tile places its pins from release 1.6's tile.
+pins_raster_tile_160 := runs/release-1.6-tile.pins
 
 TILE_ENV = DESIGN=$(TILE_MODULE) LEVEL_NAME=$(TILE) BUILD_DIR=$(TILE_DIR) SDC_FILE=$(TILE_SDC) PLACED=$(PLACED) ROUTED=$(ROUTED)
 # The top's clock feed reads the window of the tile's register clock

@@ -739,6 +739,61 @@ proc check_grid {{floorplan 0}} {
   }
 }
 
+# PIN LISTS
+# A committed list of a LEF's pins, as scripts/lef_pin_list.py writes it:
+# the die size and each signal pin's layer and rectangle.
+proc read_pin_list {path} {
+  set pins {}
+  set name ""
+  set use ""
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 0} {
+      continue
+    }
+    switch -- [lindex $words 0] {
+      SIZE {
+        if {$name eq ""} {
+          set size [list [lindex $words 1] [lindex $words 3]]
+        }
+      }
+      PIN {
+        set name [lindex $words 1]
+        set use ""
+        set layer ""
+        set rects {}
+      }
+      USE {
+        set use [lindex $words 1]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        lappend rects [list $layer {*}[lrange $words 1 4]]
+      }
+      END {
+        if {$name ne "" && [lindex $words 1] eq $name} {
+          if {$use eq "SIGNAL"} {
+            if {[llength $rects] != 1} {
+              close $file
+              error "pins: pin list $path: $name has [llength $rects] rectangles, not one"
+            }
+            dict set pins $name [lindex $rects 0]
+          }
+          set name ""
+        }
+      }
+    }
+  }
+  close $file
+  if {![info exists size] || [dict size $pins] == 0} {
+    error "pins: pin list $path: no size or no signal pins read"
+  }
+  return [list $size $pins]
+}
+
 # SCAN CHAINS
 # Each chain is followed from its input port through buffers, scan inputs
 # and tile chains, and must reach its own output port. The settings' list

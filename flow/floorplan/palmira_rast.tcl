@@ -199,60 +199,9 @@ proc port_names {patterns} {
 # The top's pins stay where release 1.3 put them: its hand-off LEF is the
 # one that the parent was laid out to, so every signal pin is placed from
 # the committed list of that LEF's pins (PIN_LIST), on its layer and
-# rectangle. The supply pins come from the grid. A pin that the netlist has
-# and the list lacks, or the reverse, stops the stage.
-proc read_pin_list {path} {
-  set pins {}
-  set name ""
-  set use ""
-  set file [open $path]
-  while {[gets $file line] >= 0} {
-    set words [regexp -all -inline {\S+} $line]
-    if {[llength $words] == 0} {
-      continue
-    }
-    switch -- [lindex $words 0] {
-      SIZE {
-        if {$name eq ""} {
-          set size [list [lindex $words 1] [lindex $words 3]]
-        }
-      }
-      PIN {
-        set name [lindex $words 1]
-        set use ""
-        set layer ""
-        set rects {}
-      }
-      USE {
-        set use [lindex $words 1]
-      }
-      LAYER {
-        set layer [lindex $words 1]
-      }
-      RECT {
-        lappend rects [list $layer {*}[lrange $words 1 4]]
-      }
-      END {
-        if {$name ne "" && [lindex $words 1] eq $name} {
-          if {$use eq "SIGNAL"} {
-            if {[llength $rects] != 1} {
-              close $file
-              error "pins: pin list $path: $name has [llength $rects] rectangles, not one"
-            }
-            dict set pins $name [lindex $rects 0]
-          }
-          set name ""
-        }
-      }
-    }
-  }
-  close $file
-  if {![info exists size] || [dict size $pins] == 0} {
-    error "pins: pin list $path: no size or no signal pins read"
-  }
-  return [list $size $pins]
-}
-
+# rectangle (read_pin_list in flow/common.tcl). The supply pins come from
+# the grid. A pin that the netlist has and the list lacks, or the reverse,
+# stops the stage.
 lassign [read_pin_list $::env(PIN_LIST)] list_size listed_pins
 if {abs([lindex $list_size 0] - $die_width) > 0.001 || abs([lindex $list_size 1] - $die_height) > 0.001} {
   error "pins: pin list $::env(PIN_LIST) is for a die of $list_size um, not $die_width x $die_height"

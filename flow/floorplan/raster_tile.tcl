@@ -47,17 +47,8 @@ source flow/floorplan/tracks.tcl
 set_routing_layers -signal $signal_layers
 
 # PINS
-# Scan chain i enters and leaves at the middle of its eighth of the height,
-# so that chains stitched by location run straight across.
-set pitch 0.42
-for {set chain 0} {$chain < 8} {incr chain} {
-  set y [expr {round(($chain + 0.5) * $tile_height / 8 / $pitch) * $pitch}]
-  place_pin -pin_name scan_in\[$chain\]  -layer Metal3 -location [list 0 $y] \
-    -pin_size {0.72 0.2} -force_to_die_boundary
-  place_pin -pin_name scan_out\[$chain\] -layer Metal3 -location [list $width $y] \
-    -pin_size {0.72 0.2} -force_to_die_boundary
-}
-
+# A grade whose settings give tile_pin_list places every signal pin from
+# that list, so that its tile fits the top's floorplan of the other grade.
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {
@@ -66,23 +57,51 @@ proc port_names {patterns} {
   return $names
 }
 
-# The clock enters at the middle of the north edge, so that the tree reaches
-# both ends of the long tile in equal steps. Metal4 crosses the edge there
-# between two supply stripes.
-set clock_x [expr {round($width / 2 / 0.48) * 0.48}]
-place_pin -pin_name clk -layer Metal4 -location [list $clock_x $tile_height] \
-  -pin_size {0.2 0.72} -force_to_die_boundary
+if {[info exists tile_pin_list]} {
+  lassign [read_pin_list $tile_pin_list] list_size listed_pins
+  if {abs([lindex $list_size 0] - $width) > 0.001 || abs([lindex $list_size 1] - $tile_height) > 0.001} {
+    error "pins: pin list $tile_pin_list is for a die of $list_size um, not $width x $tile_height"
+  }
+  if {[lsort [port_names *]] ne [lsort [dict keys $listed_pins]]} {
+    error "pins: the netlist's ports and the pin list $tile_pin_list differ"
+  }
+  dict for {name rect} $listed_pins {
+    lassign $rect layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  }
+  puts "tile pins: [dict size $listed_pins] placed from $tile_pin_list"
+} else {
+  # Scan chain i enters and leaves at the middle of its eighth of the height,
+  # so that chains stitched by location run straight across.
+  set pitch 0.42
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set y [expr {round(($chain + 0.5) * $tile_height / 8 / $pitch) * $pitch}]
+    place_pin -pin_name scan_in\[$chain\]  -layer Metal3 -location [list 0 $y] \
+      -pin_size {0.72 0.2} -force_to_die_boundary
+    place_pin -pin_name scan_out\[$chain\] -layer Metal3 -location [list $width $y] \
+      -pin_size {0.72 0.2} -force_to_die_boundary
+  }
 
-# Commands come in on the west edge. The doses leave on the east edge beside
-# the merge channel that sits between the tile's two SRAMs at the top.
-set west_pins [port_names {row_* rst_n scan_en test_mode}]
-set east_pins [port_names {dose_*}]
-set channel_low  [expr {$sram_height + 4}]
-set channel_high [expr {$sram_height + $merge_channel - 4}]
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:$channel_low-$channel_high
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 2 \
-  -min_distance 2 -min_distance_in_tracks
+  # The clock enters at the middle of the north edge, so that the tree reaches
+  # both ends of the long tile in equal steps. Metal4 crosses the edge there
+  # between two supply stripes.
+  set clock_x [expr {round($width / 2 / 0.48) * 0.48}]
+  place_pin -pin_name clk -layer Metal4 -location [list $clock_x $tile_height] \
+    -pin_size {0.2 0.72} -force_to_die_boundary
+
+  # Commands come in on the west edge. The doses leave on the east edge beside
+  # the merge channel that sits between the tile's two SRAMs at the top.
+  set west_pins [port_names {row_* rst_n scan_en test_mode}]
+  set east_pins [port_names {dose_*}]
+  set channel_low  [expr {$sram_height + 4}]
+  set channel_high [expr {$sram_height + $merge_channel - 4}]
+  set_io_pin_constraint -pin_names $west_pins -region left:*
+  set_io_pin_constraint -pin_names $east_pins -region right:$channel_low-$channel_high
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 2 \
+    -min_distance 2 -min_distance_in_tracks
+}
 
 # RESET SYNCHRONIZER
 # The synchronizer stands beside rst_n, because in test mode the reset runs
