@@ -110,7 +110,7 @@ if {[info exists feed_trim_pins]} {
 # REPAIR
 # Slews, loads, setup and hold are mended on the extracted wires.
 repair_design_all $case_ports -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
 
 # The flow times the functional mode, where test_mode holds the reset
 # synchronizers in the path. In test mode a reset runs from its port within

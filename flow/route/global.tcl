@@ -74,7 +74,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set reports $build/reports
-global_route -congestion_iterations 100 -congestion_report_file $reports/11_congestion.rpt -verbose
+# A level whose settings give global_route_options adds them to the route.
+set global_options [expr {[info exists global_route_options] ? $global_route_options : {}}]
+global_route -congestion_iterations 100 -congestion_report_file $reports/11_congestion.rpt -verbose {*}$global_options
 
 # REPAIR ON THE ROUTES
 global_route -start_incremental
