@@ -165,30 +165,68 @@ proc distance {net x y} {
   return $best
 }
 
-# A level whose settings give macro_clock_lift hangs each macro clock pin
-# up to that many buffers above the leaf that it would join, on the
-# highest net on the way that still has room. The macro is then clocked
-# ahead of the registers that take its read data.
-proc lifted_net {net levels} {
-  set best $net
-  for {set level 0} {$level < $levels} {incr level} {
+# A level whose settings give macro_clock_lift clocks each macro read port
+# ahead of the registers that take its read data. The pin is driven by a
+# buffer of its own from the net that many stages above those registers'
+# leaf, through buffers and clock gates, so that it adds one input to that
+# net and not the macro's pin and wire. A port whose data reaches no
+# register, or whose walk finds no ungated net with room, keeps the nearest
+# leaf.
+proc capture_leaf {iterm} {
+  set port [string index [[$iterm getMTerm] getName] 0]
+  set counts [dict create]
+  foreach data [[$iterm getInst] getITerms] {
+    if {![string match ${port}_DOUT* [[$data getMTerm] getName]] || [$data getNet] eq "NULL"} {
+      continue
+    }
+    lassign [reached [$data getNet]] loads ports
+    foreach load $loads {
+      set clock [[$load getInst] findITerm CLK]
+      if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[[$load getInst] getMaster] isSequential]} {
+        dict incr counts [[$clock getNet] getName]
+      }
+    }
+  }
+  if {[dict size $counts] == 0} {
+    return ""
+  }
+  set name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  return [[block] findNet $name]
+}
+
+proc lifted_net {net levels source} {
+  set best ""
+  for {set level 0} {$level < $levels + 4} {incr level} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
       break
     }
-    set net [[$driver findITerm A] getNet]
-    if {[llength [$net getITerms]] <= $::max_leaf_fanout} {
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+    # A net behind a clock gate pulses only while the gate is open, so the
+    # macro may hang only where the walk has left every gate behind.
+    if {[llength [$net getITerms]] <= $::max_leaf_fanout && [tree_root $net] eq $source} {
       set best $net
+      if {$level + 1 >= $levels} {
+        break
+      }
     }
   }
   return $best
 }
 
+set macro_clock_buffers 0
 if {[llength $detached] > 0} {
   set leaves [leaf_nets]
   foreach {iterm root} $detached {
@@ -213,8 +251,30 @@ if {[llength $detached] > 0} {
       error "clock: no leaf net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     if {[info exists macro_clock_lift]} {
-      set best [lifted_net $best $macro_clock_lift]
-      set best_distance [distance $best $x $y]
+      set capture [capture_leaf $iterm]
+      set lifted [expr {$capture eq "" ? "" : [lifted_net $capture $macro_clock_lift $source]}]
+      if {$lifted ne ""} {
+        set name "macro_clock_[incr macro_clock_buffers]"
+        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] $name]
+        set net [odb::dbNet_create [block] ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $lifted
+        [$buffer findITerm X] connect $net
+        # The buffer stands beside the lifted net's driver, so that the net
+        # gains one input and no wire, and the buffer drives the wire to the
+        # macro. Standing at the macro's pin, its input wire of 155 um on a
+        # buf_1's net made the 24 registers behind that net the top's latest
+        # (top160-d: u_bridge at 2.767 ns, skew across the hierarchy
+        # 0.337 ns; beside the driver 2.674 and 0.251 ns, top160-e).
+        set driver [lindex [lmap it [$lifted getITerms] {expr {[$it isOutputSignal] ? [$it getInst] : [continue]}}] 0]
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend ::tree_cells $buffer
+        set best $net
+        set best_distance [distance $lifted $x $y]
+        puts [format "clock: %s/%s takes its data to %s, buffered from %s" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] [$capture getName] [$lifted getName]]
+      }
     }
     $iterm connect $best
     puts [format "clock: %s/%s on %s, %.0f um from its nearest pin" [[$iterm getInst] getName] \
