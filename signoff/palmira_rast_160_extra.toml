@@ -23,7 +23,8 @@ name = "raster_tile"
 lef = "build/raster_tile_160/abstract/raster_tile.lef"
 gds = "build/raster_tile_160/final.gds"
 lib = { slow = "build/raster_tile_160/abstract/raster_tile_slow.lib", typical = "build/raster_tile_160/abstract/raster_tile_typ.lib", fast = "build/raster_tile_160/abstract/raster_tile_fast.lib" }
-report = "build/signoff/raster_tile_160"
+# The tile's run is not under the module's name.
+report = "build/signoff/raster_tile_160/report.json"
 
 # The top with the kit's extra DRC rules, for a run of the drc check alone
 # with its own output folder (make drc-extra).
