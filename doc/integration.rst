@@ -269,7 +269,8 @@ Software
   ``apb_rst_n``. Table writes take effect between two trapezoids.
 - A table access ends with ``apb_pslverr`` while ``STATUS.READY`` is 0.
 - Software that takes differences of ``BMP_STALLS`` must read it at least
-  once every 30 s, because the count wraps after 2^32 cycles of stall
+  once every 25 s, because the count wraps after 2^32 cycles of stall
+  (30.7 s at 140 MHz, 26.8 s at 160 MHz)
   (specification, section *Status snapshot*). A compute reset also sets it
   back to 0, and the count alone does not tell that from a wrap.
   ``STATUS.READY`` reads 0 during the reset and the buffer clear that

@@ -26,7 +26,7 @@ Ports
      - 1
      -
      - west
-     - compute clock, 140 MHz
+     - compute clock, 140 MHz (160 MHz in the 160 MHz grade)
    * - ``rst_n``
      - in
      - 1

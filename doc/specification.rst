@@ -113,7 +113,7 @@ Clocks, resets and modes
      - Contents
    * - ``clk``
      - ``clk``
-     - 7.142 ns (140 MHz)
+     - 7.142 ns (140 MHz), 6.25 ns (160 MHz) in the 160 MHz grade
      - 40 ns
      - data path, tiles, SRAMs
    * - ``apb_clk``
@@ -214,7 +214,7 @@ the path from the acknowledge to its first synchronizer stage is held to one
 most 7.142 + 20 ns after ``rst_n`` falls. The second stage still shows the
 old acknowledge at that edge and the next, and the register block can copy
 at either. The last copy therefore comes at most 7.142 + 2 x 20 = 47.1 ns
-after the fall, about 50 ns with the reset's own path to the acknowledge.
+(46.3 ns in the 160 MHz grade) after the fall, about 50 ns with the reset's own path to the acknowledge.
 That is inside the 80 ns, so the copy is made while the compute side is
 still in reset, and no length changes.
 
@@ -224,9 +224,10 @@ Reset paths in test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 With ``test_mode`` at 1 each reset reaches its flops straight from its port.
-Every such path is held to one ``clk`` period (7.142 ns) from the port to the
-flop, recovery time included. ``apb_rst_n`` stays inside the top. ``rst_n``
-crosses the tile boundary, so its bound is split between the levels:
+Every such path is held to one ``clk`` period (7.142 ns, or 6.25 ns in the
+160 MHz grade) from the port to the flop, recovery time included.
+``apb_rst_n`` stays inside the top. ``rst_n`` crosses the tile boundary, so
+its bound is split between the levels:
 
 .. list-table::
    :header-rows: 1
@@ -761,7 +762,8 @@ Crossings
        raises its acknowledge, and held until it is copied
 
 Every path from a crossing's source register to its first destination
-register is bounded by one ``clk`` period (7.142 ns). The held command and the
+register is bounded by one ``clk`` period (7.142 ns, or 6.25 ns in the 160 MHz
+grade). The held command and the
 held results are captured at least one destination cycle after they settle,
 because their request or acknowledge passes two synchronizer stages.
 
@@ -874,7 +876,8 @@ The compute side keeps the counts in ``clk``: ``RECORD_COUNT``,
 ``STRIPE_COUNT``, the two fields of ``ERROR_COUNT`` and ``BMP_STALLS``. A cycle
 is counted in ``BMP_STALLS`` when the ``clk`` edge that ends it sees
 ``bmp_valid`` at 1 and ``bmp_ready`` at 0, as at the ports, and the count
-wraps to 0 after 2^32 such cycles (about 30.7 s of stall at 140 MHz). A
+wraps to 0 after 2^32 such cycles (about 30.7 s of stall at 140 MHz and
+26.8 s at 160 MHz). A
 four-phase handshake, repeated continuously, copies the counts and
 ``STATUS.ACTIVE`` (113 bits) into the register block:
 
@@ -893,7 +896,7 @@ four-phase handshake, repeated continuously, copies the counts and
 
 Each count read, ``BMP_STALLS`` included, is the compute-side count in a
 ``clk`` cycle that ends at most 12 ``apb_clk`` periods plus 8 ``clk`` periods
-(297 ns at 50 and 140 MHz) before the ``apb_clk`` edge that ends the read's
+(297 ns at 50 and 140 MHz, 290 ns at 50 and 160 MHz) before the ``apb_clk`` edge that ends the read's
 setup phase, when both domains have been out of reset for that whole time.
 The snapshot loaded at ``clk`` edge N holds the counts of the cycle that edge
 N ends, so it includes the stalls seen at edges up to N - 1 and not one seen
@@ -917,7 +920,7 @@ reset, whose minimum length covers it, so the request rises at the next
 edge, and the two crossings that follow take at most 4 ``clk`` periods and 4
 ``apb_clk`` periods. With the compute side out of reset, the first snapshot
 is therefore copied at most 8 ``apb_clk`` periods plus 4 ``clk`` periods
-(189 ns at 50 and 140 MHz) after ``apb_rst_n`` rises, the release of the
+(189 ns at 50 and 140 MHz, 185 ns at 50 and 160 MHz) after ``apb_rst_n`` rises, the release of the
 reset synchronizer included. A read whose setup phase ends at that copy edge
 or earlier reads 0. That first snapshot only fills the copies and sets no
 event bit, so that counts taken before the reset raise no event.
