@@ -623,6 +623,28 @@ path-classes-bad:
 	@grep -q '^FAIL path-classes/bad: missing' $(PATH_DIR)/bad/run.log
 	@echo "path-classes-bad: the missing constraints stopped the script as expected"
 
+# CELL CLASSES
+# Cells by class and their area in both grades' final DEFs, for the 160 MHz
+# grade's comparison with the 140 MHz grade. Both grades must be laid out.
+# The bad input is the tile's DEF with one cell's master renamed to one that
+# no LEF gives, on which the script must stop.
+CELL_DIR     := build/cells
+CELL_LEFS    := --lef $(STDCELL_LEF) --lef $(SRAM_LEF) --lef build/raster_tile/abstract/raster_tile.lef
+CELL_DESIGNS := raster_tile=build/raster_tile/final.def raster_tile_160=build/raster_tile_160/final.def \
+                palmira_rast=build/palmira_rast/final.def palmira_rast_160=build/palmira_rast_160/final.def
+
+.PHONY: cell-classes cell-classes-bad
+cell-classes:
+	@mkdir -p $(CELL_DIR)
+	python3 scripts/cell_classes.py $(CELL_LEFS) $(CELL_DESIGNS) | tee $(CELL_DIR)/cell-classes.txt
+
+cell-classes-bad:
+	@mkdir -p $(CELL_DIR)/bad
+	sed '0,/ sg13g2_o21ai_1 / s// sg13g2_no_such_cell_1 /' build/raster_tile/final.def > $(CELL_DIR)/bad/raster_tile.def
+	@! python3 scripts/cell_classes.py $(CELL_LEFS) bad=$(CELL_DIR)/bad/raster_tile.def > $(CELL_DIR)/bad/run.log
+	@grep -q '^FAIL cell-classes: .*no LEF gives the size of sg13g2_no_such_cell_1' $(CELL_DIR)/bad/run.log
+	@echo "cell-classes-bad: the unknown master stopped the script as expected"
+
 # WORST PATHS
 # The five worst setup and hold paths of each level's last whole sign-off
 # run, for the run records. The bad input is a copy of the tile's run with
