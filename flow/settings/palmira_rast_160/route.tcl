@@ -13,8 +13,8 @@ set eco_setup_margin 0.12   ;# ns
 # u_tile3, where the top's west ports and the feeder's nets to u_tile3's
 # upper west pins pass (2,468 tracks in release 1.6's build of the 140 MHz
 # grade, which detailed routing clears with no violation). This grade's
-# repair on the routes adds some 1,100 buffers where the 140 MHz grade adds
-# 283; rerouted in full, the same corner came to 2,842 tracks and the
+# repair on the routes adds 1,100 to 1,400 buffers where the 140 MHz grade
+# adds 283; rerouted in full, the same corner came to 2,875 tracks and the
 # router stopped (GRT-0232, trial top160-b). The route therefore accepts
 # the overflow, and detailed routing, with the real tracks, clears it: 0
 # violations in trial top160-c.
