@@ -52,6 +52,7 @@ proc read_constraints {} {
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
   reserve_port_hold
+  reserve_input_hold
   reserve_macro_hold
 }
 
@@ -96,6 +97,28 @@ proc reserve_port_hold {} {
     # A minimum output delay below zero asks for hold beyond the clock edge.
     set_output_delay {*}[at_mean_arrival $clock] -min [expr {-$reserve}] $outputs
     puts [format "port hold reserve: %.3f ns on %d outputs of %s" $reserve [llength $outputs] $clock]
+  }
+}
+
+# INPUT HOLD RESERVE
+# The inputs that a stage's setting input_hold_reserve names, as a list of
+# clock, ports and reserve in ns, are repaired to that much more hold than
+# the constraints ask, for a source register that the level above clocks
+# ahead of this level's mean arrival; the sign-off runs read the
+# constraints as they are.
+proc reserve_input_hold {} {
+  if {!$::clock_tree_built || ![info exists ::input_hold_reserve]} {
+    return
+  }
+  source $::env(SDC_READ_DIR)/sdc.tcl
+  foreach {clock patterns reserve} $::input_hold_reserve {
+    set inputs [get_ports -quiet $patterns]
+    if {[llength $inputs] == 0} {
+      error "constraints: no input port for the hold reserve on $clock"
+    }
+    # A minimum input delay below zero has the data change before the edge.
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$reserve}] $inputs
+    puts [format "input hold reserve: %.3f ns on %d inputs of %s" $reserve [llength $inputs] $clock]
   }
 }
 
