@@ -15,6 +15,22 @@ palmira_rast,setup_slack_ns,0.523324
 palmira_rast,synth_cells,28202
 palmira_rast,timed_endpoints,36422
 palmira_rast,wire_length_um,2.52011e+06
+palmira_rast_160,bench_curved_segments_per_cycle,0.9969
+palmira_rast_160,bench_cycles,10203
+palmira_rast_160,bench_segments_per_cycle,0.9874
+palmira_rast_160,cell_area_um2,869450
+palmira_rast_160,core_area_um2,6.81557e+06
+palmira_rast_160,die_area_um2,6.8483e+06
+palmira_rast_160,excepted_endpoints,1922
+palmira_rast_160,exceptions,27
+palmira_rast_160,hold_slack_ns,0.04207
+palmira_rast_160,max_delays_ns,9.45
+palmira_rast_160,period_ns,6.25
+palmira_rast_160,power_mw,146.684
+palmira_rast_160,setup_slack_ns,0.276496
+palmira_rast_160,synth_cells,28963
+palmira_rast_160,timed_endpoints,36422
+palmira_rast_160,wire_length_um,2.65982e+06
 raster_tile,cell_area_um2,576177
 raster_tile,core_area_um2,905150
 raster_tile,die_area_um2,917030
@@ -28,3 +44,16 @@ raster_tile,setup_slack_ns,0.307491
 raster_tile,synth_cells,35911
 raster_tile,timed_endpoints,15896
 raster_tile,wire_length_um,1.45994e+06
+raster_tile_160,cell_area_um2,581082
+raster_tile_160,core_area_um2,905150
+raster_tile_160,die_area_um2,917030
+raster_tile_160,excepted_endpoints,2016
+raster_tile_160,exceptions,6
+raster_tile_160,hold_slack_ns,0.072959
+raster_tile_160,max_delays_ns,3
+raster_tile_160,period_ns,6.25
+raster_tile_160,power_mw,21.8065
+raster_tile_160,setup_slack_ns,0.090473
+raster_tile_160,synth_cells,36068
+raster_tile_160,timed_endpoints,15898
+raster_tile_160,wire_length_um,1.46255e+06
