@@ -783,3 +783,142 @@ hold repair that pads only the ends that miss the margin, the spare clock
 gates and diodes, or the routing priority of the feed, which came after
 these builds. The whole sign-off runs tile-z and top-aq and the project's
 checks on them cover these.
+
+Release 1.7 review
+------------------
+
+The plan of the 160 MHz grade (``doc/speed_grade.rst``, as first committed)
+was read by one reviewer who did not write it, against the requirements,
+with each budget computed again at 6.25 ns from the baseline's reports
+(tile160-base and top160-base, ``runs/speed-grade.rst``): the tile's
+partition budgets at its west and east pins, the port budgets, the APB
+crossings' bound, the merge slice's compare, forward and maximum beside the
+registered SRAM read data, the lane's multiplies, coverage sum and dose
+multiply within 14 cycles, the row-setup fan-out and its clones, the clock
+latency and skew aims, hold at the fast corner, IR drop at the higher
+power, the overflow beside the queue SRAM and the flat path into the
+feeder. The findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan's SRAM read budget (0.16 ns left) counts the macro's clock
+       and its registers' clock as equal. The 5% derate on the parts of
+       the tree that they do not share costs about 0.14 ns more, so the
+       read has nearly nothing left, and the baseline top misses it
+       (-0.077 ns, ``u_merge2`` ``A_DOUT`` to ``g_stored``, 45 endpoints).
+     - Serious
+     - Each read port whose data reach registers is clocked from a buffer
+       of its own on the net three stages above those registers' leaf
+       (``macro_clock_lift``), placed beside that net's driver.
+     - Sign-off timing of top160-r17 (queue SRAM read +0.276 ns, merge slices +0.48 ns and more; ``make path-classes GRADE=160``)
+   * - S2
+     - Clocking a macro earlier takes the same time from its address and
+       write data, whose window at 6.25 ns is about 1.1 ns at the slow
+       corner with the derates, so a lift of more than some three stages
+       would move the miss to the inputs.
+     - Moderate
+     - Only read ports are lifted, by three stages (about 0.5 ns); the
+       write ports keep their leaf.
+     - Sign-off timing of top160-r17 (no SRAM input path under +0.276 ns, ``runs/speed-grade.rst``)
+   * - S3
+     - The test-mode reset's shares (3.2 ns at the top, 3.0 ns in the
+       tile) fill 6.2 of 6.25 ns. The baseline tile misses its share in
+       ``shift`` by 0.091 ns (``rst_n`` to the clock gates' enables), a
+       path that the flow's functional timing does not see, since
+       ``test_mode`` is held at 0 there.
+     - Serious
+     - The tile's ECO repairs setup once more with ``test_mode`` lifted,
+       to 0.30 ns, because the ECO's extraction reads the path faster than
+       sign-off (0.15 ns left -0.003 ns, tile160-b). Flat timing in
+       ``shift`` times the whole 6.25 ns from the port.
+     - Sign-off timing of tile160-r17 (+0.090 ns in ``shift``; flat ``shift`` slow +0.887 ns); ``make flat-timing
+       GRADE=160``
+   * - S4
+     - At 160 MHz ``BMP_STALLS`` wraps after 2^32 cycles of stall in
+       26.8 s, and the integration notes told software to read it every
+       30 s, so a difference could miss a wrap. The snapshot's age bound
+       (297 ns) and the first snapshot (189 ns) were given for 140 MHz
+       only.
+     - Moderate
+     - The interface, specification and integration notes give both
+       grades' figures (26.8 s, 290 ns, 185 ns) and ask for a read every
+       25 s.
+     - ``doc/integration.rst``, *Software*; ``make proof-stalls`` (the
+       wrap, in cycles)
+   * - S5
+     - The placed power estimate (``make power-estimate``) of the
+       baseline tile read 2.11 times release 1.6's power, where equal
+       energy per cycle gives 1.14 times; the sign-off power check of an
+       early tile of the grade (tile160-a) gave 21.30 mW, 1.142 times.
+       The estimate's excess was not explained.
+     - Minor
+     - The power aims are judged on the sign-off power check alone; the
+       estimate's excess stays a listed weakness.
+     - Power check of tile160-r17 and top160-r17 (21.81 and 146.68 mW against aims of 22.4 and 151.5 mW)
+   * - S6
+     - The baseline tile breaks the 1.0 ns slew limit at 17 reset pins
+       (1.33 ns), on the buffer tree that placement built on the one
+       tie-high net of all unused reset pins.
+     - Serious
+     - Each tied input gets a tie cell of its own before placement, and
+       the placed ties are merged by place into clusters of up to 8 pins.
+     - Electrical group of tile160-r17
+   * - S7
+     - Lifting the SRAM clocks changes the tree that the skew aim across
+       the hierarchy (0.256 ns) is measured on, and the plan gave the aim
+       no margin: the baseline's spread is 0.222 ns.
+     - Moderate
+     - Every top trial was judged by ``make clock-report``; the SRAM
+       clock buffers stand beside the lifted net's driver, since at the
+       SRAM pin one of them put 24 registers last (0.337 ns, top160-d).
+     - ``make clock-report GRADE=160`` on top160-r17 (0.200 ns)
+   * - S8
+     - The plan gave release 1.6's IR drop as 0.130% of VDD at the top;
+       that is the sum of the tile's 0.066% and the top's 0.065%, and the
+       limit is 1.5% a level.
+     - Minor
+     - The plan gives each level's figure.
+     - IR check of tile160-r17 and top160-r17; ``ir-sum`` (VDD 0.060% and 0.075%)
+   * - S9
+     - The fanout target does not say how loads are counted: the fanout
+       check counts the pins on a register's output net, a buffer as one,
+       while the clone stage counts the pins reached through buffers.
+     - Minor
+     - The plan names the fanout check's count as the target's; the clone
+       record gives the other.
+     - ``fanout-tile`` of the record run (at most 8 loads);
+       ``runs/raster_tile_160-row-clones.rst``
+   * - S10
+     - The plan's port budgets leave out ``bmp_ready``, an input with the
+       bitmap port's 3.6 ns, which leaves 2.45 ns inside the top; the
+       baseline's path into the stall count had +0.048 ns at route.
+     - Minor
+     - The plan lists ``bmp_ready`` and ``rec_ready``.
+     - Sign-off timing of top160-r17; ``make flat-timing GRADE=160``
+   * - S11
+     - The plan sets no aim for the top's global route beside the queue
+       SRAM, where release 1.6 already ends 2,450 tracks over the reduced
+       capacity, and a faster grade adds repair buffers there.
+     - Moderate
+     - The plan takes detailed routing with no violation as the measure;
+       the grade's route accepts overflow over the reduced capacity after
+       its repair had stopped the router (top160-b).
+     - Routing and DRC checks of top160-r17
+
+The cases that held: the merge slice's compare and forward beside the
+registered read data keep +0.66 ns, the lane's multiplies, coverage sum and
+dose multiply +0.66 ns within the 14 cycles, the APB crossings about
++4.1 ns against their bound of 6.25 ns, the port budgets of the records and
+the bitmap (2.85 and 2.45 ns inside), the clock latency aims (1.453 ns in
+the tile, 2.64 ns to the top's registers), hold at the fast corner
+(+0.07 ns), and the flat path from ``u_fifo`` into the feeder (+0.23 ns in
+the baseline). The review read the baseline and the plan; the measures that
+came after it are covered by the runs named.
