@@ -9,6 +9,61 @@ specification. Figures name the run that made them (``runs/README.rst``):
 tile-z and top-aq, the whole sign-off runs of release 1.6, both levels laid
 out from revision C's RTL.
 
+Speed grades
+------------
+
+Release 1.7 hands off the macro in two speed grades, 140 MHz and 160 MHz
+on ``clk``, laid out from the same RTL. Either grade fits the same place
+on the chip: the outline (3,651.84 x 1,875.30 um), every signal pin's
+name, layer and shape, the supply straps and the tile's LEF pins are the
+same in both, and both LEFs pass ``make lef-pins`` against
+``runs/release-1.3.pins``. The modules keep their names in both grades
+(``palmira_rast``, ``raster_tile``), so a chip takes one grade's set of
+views and never mixes views of the two. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 140 MHz grade
+     - 160 MHz grade
+   * - Views
+     - ``make handoff``: ``build/handoff``
+     - ``make handoff GRADE=160``: ``build/grade_160/handoff``
+   * - SDC, ``func``
+     - ``clk`` at 7.142 ns
+     - ``clk`` at 6.25 ns; the port budgets outside the macro stay 3.2 ns
+       (records), 3.6 ns (bitmap) and 8 ns (APB), so the chip's paths to
+       and from the macro get the same time as in the 140 MHz grade
+   * - SDC, ``shift``
+     - 25 MHz on both clocks; the test-mode reset within one ``clk``
+       period, 7.142 ns
+     - 25 MHz on both clocks; the test-mode reset within 6.25 ns, the
+       shares of 3.2 ns (top) and 3.0 ns (tile) unchanged
+   * - Timing views
+     - release 1.6's arcs
+     - the same arcs with the 160 MHz layout's values; the ``clk``
+       pin's insertion delay, mean over every register, 2.538 ns slow
+       and 1.126 ns fast (section *Clocks* gives the 140 MHz grade's)
+   * - Power, sustained workload, typical corner
+     - 126.3 mW with the four tiles (18.65 mW a tile)
+     - 146.7 mW with the four tiles (21.81 mW a tile), against aims of
+       22.4 and 151.5 mW; static IR drop on VDD 0.060% in the tile and
+       0.075% in the top (tile160-r17, top160-r17)
+   * - Netlists, GDS, parasitics
+     - release 1.6's layout
+     - a layout of its own: other cells, tree and routes inside the same
+       outline
+   * - Scan
+     - 33 chains
+     - 33 chains with the same ports, in another order inside, so test
+       patterns are made for each grade from its own netlist
+
+The chip's tree must be balanced to the views of the grade that it
+places. The crossing bound between ``apb_clk`` and ``clk`` is one ``clk``
+period in each grade (specification, *Crossings*); software sees no
+difference but the wrap time of ``BMP_STALLS`` (section *Software*).
+
 Views
 -----
 
@@ -206,6 +261,10 @@ top's own sign-off run meets them with setup slack +0.523 ns and hold
 slack +0.099 ns at the worst corner (top-aq), and flat timing of both
 levels as one design with setup slack +0.340 ns and hold slack +0.041 ns
 at the worst mode and corner (``make flat-timing`` on tile-z and top-aq).
+The 160 MHz grade meets the same budgets in ns within 6.25 ns: setup slack
++0.277 ns and hold slack +0.042 ns at the top's own worst corner
+(top160-r17), and flat +0.054 ns and +0.016 ns (``make flat-timing
+GRADE=160``).
 
 Resets
 ------
@@ -258,7 +317,11 @@ its four tiles at the typical corner (top-aq; 18.65 mW of it for each tile,
 tile-z), against 138.7 mW in release 1.5. Of the top's own 30.6 mW, the
 clock network takes 19.8 mW, 8.9 mW of it in the registers' clock pins
 (``make power-groups``, ``runs/power-recovery.rst``). Activity comes from a
-simulation without cell delays, so glitch power is left out.
+simulation without cell delays, so glitch power is left out. The 160 MHz
+grade takes 146.7 mW on the same workload (top160-r17; 21.81 mW a tile,
+tile160-r17), 2.9% more energy for the workload than the 140 MHz grade;
+its clock network takes 23.7 mW of the top's own (``make power-groups
+GRADE=160``).
 
 Software
 --------

@@ -683,6 +683,67 @@ Runs
      - 40,341
      - 828,333
      - 40.3 %
+   * - tile160-base
+     - routed ECO
+     - +0.343
+     - 0
+     - +0.049
+     - 1
+     - 0
+     - 17
+     - 40,234
+     - 571,844
+     - 63.2 %
+   * - top160-base
+     - routed ECO
+     - -0.055
+     - -1.055
+     - +0.038
+     - 1,939
+     - 0
+     - 0
+     - 40,998
+     - 835,972
+     - 40.7 %
+   * - tile160-e
+     - routed ECO
+     - +0.350
+     - 0
+     - +0.032
+     - 7
+     - 0
+     - 0
+     - 40,096
+     - 570,021
+     - 63.0 %
+   * - top160-g
+     - routed ECO
+     - +0.094
+     - 0
+     - +0.031
+     - 2,674
+     - 0
+     - 0
+     - 42,182
+     - 853,091
+     - 41.5 %
+
+Tile160-* and top160-* are layouts of the 160 MHz grade, ``raster_tile_160``
+and ``palmira_rast_160`` (``speed-grade.rst``), laid out with ``make all
+GRADE=160 THREADS=14``. Tile160-base and top160-base are the baseline,
+release 1.6's flow with only the period changed (commit ``d1a8490``, with
+the tile's outline held and scan tracing through delay cells added); their
+slew column is the sign-off electrical group's. Tile160-e and top160-g are
+the layouts of release 1.7's 160 MHz grade; the whole sign-off runs of
+release 1.7 on them are tile160-r17 and top160-r17, and on the 140 MHz
+grade's layouts, rebuilt bit for bit as tile-z and top-aq, tile-r17 and
+top-r17 (``release-1.7.rst``). The other runs of the grade, tile160-a to
+tile160-d and top160-a to top160-f with the trials top160-b1 and
+top160-b2, were judged at the stage named in ``speed-grade.rst`` and are
+not kept; tile160-r17a and top160-r17a were whole sign-off runs of
+tile160-c and top160-e. The top's overflow is the global route's before
+its repair, against the reduced capacity; in the 160 MHz grade the route
+accepts it, and the detailed route closed clean.
 
 The tile's die was 2,498.40 x 363.94 um in tile-a, 2,487.36 x 363.94 um
 in tile-b to tile-d, 2,057.28 x 440.00 um in tile-e and 2,084.16 x
@@ -994,6 +1055,15 @@ Records
 - ``release-1.6.rst``: the release runs of release 1.6 from a clean
   checkout (tile-rel16, top-rel16), the extra DRC rules and the hand-off
   read-back.
+- ``speed-grade.rst``: the 160 MHz grade: the baseline path table by
+  class at placement and at route, each measure with its figures before
+  and after, what failed and what was not run (tile160-base to tile160-e,
+  top160-base to top160-g).
+- ``raster_tile_160-row-clones.rst``, ``palmira_rast_160-row-clones.rst``:
+  the clone records of the 160 MHz grade.
+- ``release-1.7.rst``: the release runs of release 1.7 from a clean clone
+  for both grades, the extra DRC rules and the hand-off read-back of both
+  grades.
 
 make signoff
 ------------
