@@ -57,7 +57,7 @@ Figures of the baseline (tile160-base, top160-base):
        (the buffer tree that placement built on the tie-high net)
      - PASS
    * - Skew across the hierarchy, slow
-     - 
+     - the tile alone: 0.080 ns (1.209 to 1.289 ns)
      - 0.222 ns (``u_merge3.lookup_data[0]`` at 2.382 ns to
        ``u_merge1.history1_data[17]`` at 2.605 ns)
    * - Utilization, placed
@@ -177,8 +177,9 @@ grade's final DEFs stay equal to release 1.6's (``make release-defs``).
      - synthesis at 6.25 ns grows the tile, and the top's floorplan needs
        release 1.3's outline
      - 2,087.04 um wide, top floorplan stopped
-     - 2,084.16 um; utilization 61.0 % placed, 63.1 % final (58 % aim of
-       the 140 MHz grade)
+     - 2,084.16 um; utilization 61.0 % placed, 63.1 % final (tile160-c),
+       60.8 % and 63.0 % in tile160-e, against the 140 MHz grade's 58 %
+       aim
    * - A tie cell for each tied input, merged again by place in clusters
        of up to 8 pins (``flow/place/global.tcl``), first within 80 um,
        then within 320 um
@@ -240,8 +241,8 @@ grade's final DEFs stay equal to release 1.6's (``make release-defs``).
        ``u_tile3``'s row registers at -0.033 ns, where the ECO's own
        extraction gave the top no path under +0.03 ns
      - flat ``func`` slow -0.033 ns (top160-a)
-     - flat ``func`` slow +0.054 ns (top160-e); the measure was not run
-       apart from the others
+     - flat ``func`` slow +0.054 ns (top160-e and top160-g); the measure
+       was not run apart from the others
 
 Top trials of the SRAM clock (tile of the same build; sign-off ``timing``
 group, then flat timing and the clock report):
