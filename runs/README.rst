@@ -1060,7 +1060,11 @@ Records
   and after, what failed and what was not run (tile160-base to tile160-e,
   top160-base to top160-g).
 - ``raster_tile_160-row-clones.rst``, ``palmira_rast_160-row-clones.rst``:
-  the clone records of the 160 MHz grade.
+  the clone records of the 160 MHz grade, and
+  ``raster_tile_160-row-clones-routed.rst``,
+  ``palmira_rast_160-row-clones-routed.rst``: every row-setup candidate of
+  the grade with its routed slack (tile160-r17, top160-r17; ``make
+  clone-record GRADE=160``).
 - ``release-1.7.rst``: the release runs of release 1.7 from a clean clone
   for both grades, the extra DRC rules and the hand-off read-back of both
   grades.
