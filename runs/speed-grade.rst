@@ -335,7 +335,10 @@ Not run
   timing and cloned nothing (0 of 194 candidates in the tile, 0 of 704 at
   the top), since no candidate had less than 0.25 ns of slack or more than
   16 loads (``runs/raster_tile_160-row-clones.rst``,
-  ``runs/palmira_rast_160-row-clones.rst``).
+  ``runs/palmira_rast_160-row-clones.rst``). At route none has less than
+  the threshold either: the least routed slack is +0.418 ns in the tile
+  and +1.550 ns at the top (``make clone-record GRADE=160`` on tile160-r17
+  and top160-r17).
 - Sizing and the merge path beyond the flow's own repair: the merge
   slice's compare and forward keep +0.66 ns (review, below), and only the
   SRAM read missed.
