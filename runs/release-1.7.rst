@@ -213,16 +213,28 @@ threads), beside the other runs:
        ``build/signoff/palmira_rast_extra``
      - the wells, front-end and back-end tables (590 rules), then the
        kit's maximal deck with the extra rules
-     - not finished
-     - started at 04:49, still running at 08:25, after 3 h 33 min of run time
+     - PASS, 0 markers (the SRAMs, the kit's cells, as black boxes)
+     - 13,584 s (3 h 46 min), 04:49 to 08:35; the extra rules alone
+       13,381 s
 
 The top's run started at the beginning of the session, at 04:49. Its main
 tables ran in 38 minutes (04:52 to 05:30) and left no marker (their own
 marker files: 0 items in 590 categories). The extra rules run in the
 kit's maximal deck, flat on one core with its log sent to ``/dev/null``,
-so the run tells nothing of how far it has come. At 08:25 the deck had used 3 h 16 min of one core and 16 GB of memory, and had written no result, so the top's extra rules still have none; they stay open. The 140 MHz
-tile's extra rules passed in release 1.6 (862 rules, 1,787 s), and its
-layout is unchanged. The 160 MHz top's extra rules were not run.
+so the run told nothing of how far it had come until it ended. It ended
+at 08:35 after 3 h 46 min, with 862 rules run and 0 markers (``Number of
+DRC errors for maximum rule set: 0`` in its log, no item in its marker
+file of 272 categories), at a peak of 16.9 GB. The drc check passed, with
+the notes that the kit's SRAM cells were black boxes, not checked inside,
+and that density was not checked. The top's extra rules, open since
+release 1.6, therefore pass on release 1.6's top GDS. Release 1.7's
+140 MHz top has the same final DEF, and its GDS equals that one record
+for record but for the time stamps of the library and its cells
+(compared record by record with those stamps left out), so the result
+holds for it. The 140 MHz tile's extra rules passed in release 1.6 (862
+rules, 1,787 s), and its layout is unchanged. The 160 MHz top's extra
+rules were not run: at some 3 h 46 min on one core they would not have
+ended within this session.
 
 Hand-off
 --------
