@@ -269,4 +269,7 @@ the early sign-off runs of all four levels: ``raster_tile`` and
 ``palmira_rast`` on their placed tile and synthesized top, and
 ``raster_tile_160`` and ``palmira_rast_160`` the same way, each grade's
 tile placed with its equivalence proof, scan check, floorplan and fanout
-checks, besides the lock, design, bench, coverage and mutant checks.
+checks, besides the lock, design, bench, coverage and mutant checks. A
+clean clone of commit ``80dc8db``, with this page's records and the
+extra DRC result, passed the same way in 509 s; the commits after it
+change documents only.
