@@ -74,13 +74,35 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# The record queue's SRAM stands in the west region below the register
-# block, its pins facing the decoder and feeder under it.
-set queue_x 20.16
-set queue_y [snap [expr {$die_height - $register_block_depth - $sram_height}] 0.42]
+# The record queue's SRAM stands upright against the west edge, level with
+# the foot of the tile column and pins facing east. Laid flat below the
+# register block it spanned 703 of the region's 780 um, and every net from
+# the feeder to the upper west pins of u_tile3 had to pass the 49 um
+# between its east end and the tile. Upright it leaves the region open
+# from south to north, and only the west pins (clk, rst_n and the record
+# inputs, all high on the edge) must stay clear of it.
+lassign [read_pin_list $::env(PIN_LIST)] list_size listed_pins
+set west_pin_floor $die_height
+dict for {name rect} $listed_pins {
+  lassign $rect layer x1 y1 x2 y2
+  if {$x1 < 1.0} {
+    set west_pin_floor [expr {min($west_pin_floor, $y1)}]
+  }
+}
+set queue_x [snap $edge_margin 0.48]
+set queue_y [tile_row_y 0]
+set queue_top [expr {$queue_y + $sram_width}]
+if {$queue_top + $macro_halo + $queue_pin_clearance > $west_pin_floor} {
+  error [format "queue SRAM: its top at %.2f um comes within %.2f um of the lowest west pin at %.2f um" \
+    $queue_top [expr {$macro_halo + $queue_pin_clearance}] $west_pin_floor]
+}
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getName] eq [$sram_master getName] && [string match u_queue.* [$inst getName]]} {
-    place_macro -macro_name [$inst getName] -location [list $queue_x $queue_y] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $queue_x $queue_y] -orientation R90 -exact
+    set queue_box [$inst getBBox]
+    puts [format "queue SRAM: %s at (%.2f, %.2f) (%.2f, %.2f) um, %s, lowest west pin at %.2f um" \
+      [$inst getName] [microns [$queue_box xMin]] [microns [$queue_box yMin]] \
+      [microns [$queue_box xMax]] [microns [$queue_box yMax]] [$inst getOrient] $west_pin_floor]
   }
 }
 
@@ -128,10 +150,17 @@ foreach row [[block] getRows] {
     }
   }
 }
+# A band that passes the queue SRAM starts east of its halo.
+set queue_low  [expr {[$queue_box yMin] - [dbu $macro_halo]}]
+set queue_high [expr {[$queue_box yMax] + [dbu $macro_halo]}]
 dict for {y row} $band_rows {
   lassign $row site orient
-  odb::dbRow_create [block] channel_row_$y $site [$core xMin] $y $orient HORIZONTAL \
-    [expr {[$core dx] / [$site getWidth]}] [$site getWidth]
+  set x [$core xMin]
+  if {$y + [$site getHeight] > $queue_low && $y < $queue_high} {
+    set x [expr {[$core xMin] + int(ceil(double([$queue_box xMax] + [dbu $macro_halo] - [$core xMin]) / [$site getWidth])) * [$site getWidth]}]
+  }
+  odb::dbRow_create [block] channel_row_$y $site $x $y $orient HORIZONTAL \
+    [expr {([$core xMax] - $x) / [$site getWidth]}] [$site getWidth]
 }
 puts "repeater rows: [dict size $band_rows] across the die"
 
@@ -202,7 +231,6 @@ proc port_names {patterns} {
 # rectangle (read_pin_list in flow/common.tcl). The supply pins come from
 # the grid. A pin that the netlist has and the list lacks, or the reverse,
 # stops the stage.
-lassign [read_pin_list $::env(PIN_LIST)] list_size listed_pins
 if {abs([lindex $list_size 0] - $die_width) > 0.001 || abs([lindex $list_size 1] - $die_height) > 0.001} {
   error "pins: pin list $::env(PIN_LIST) is for a die of $list_size um, not $die_width x $die_height"
 }

@@ -25,11 +25,17 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # SRAMS
 # The SRAM supply pins run upright on Metal4. Metal5 stripes cross them and
 # are joined up to TopMetal1.
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist \
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist -orient {R0 MX} \
   -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 12.0 -offset 3.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# The upright queue SRAM's pins run across on Metal4, under the core grid's
+# TopMetal1 stripes, which join them by stacked vias.
+define_pdn_grid -name sram_upright -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist -orient {R90} \
+  -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_connect -grid sram_upright -layers {Metal4 TopMetal1}
 
 # TILES
 # A tile's supply pins are its Metal5 stripes, fed from TopMetal1 above.

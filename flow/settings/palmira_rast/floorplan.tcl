@@ -14,8 +14,9 @@ set drain_height 200.0   ;# um of the strip that the drain control is held to
 # Keep-out around every macro, which keeps cells off the macro edges and pins.
 set macro_halo   8.0
 
-# Depth of the register block under the APB pins, above the queue SRAM.
-set register_block_depth 160.0
+# The upright queue SRAM keeps this far below the lowest west pin, beyond its halo.
+set queue_pin_clearance 20.0
 
 # Repeater rows between the tile rows stand this close to the macros.
 set row_clearance 2.0
+
