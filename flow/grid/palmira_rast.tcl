@@ -19,7 +19,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -offset 15.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 15.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail joins a stripe by a stack of vias two columns wide. Stacks as
+# wide as the stripe took ten Metal2 and ten Metal4 tracks out of every
+# 30 um under the stripes, and the west region's densest logic overflowed
+# there (trial fp-a).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAMS
