@@ -17,6 +17,13 @@ if {[info exists tie_each_input] && $tie_each_input} {
 }
 
 # PLACEMENT
+# A level's settings may keep free sites beside the cells of a unit, as
+# pattern, left and right sites.
+if {[info exists place_padding]} {
+  foreach {pattern left right} $place_padding {
+    set_placement_padding -instances [get_cells $pattern] -left $left -right $right
+  }
+}
 global_placement -density $place_density {*}$place_options
 
 # Regions from the floorplan only guide this step. Without them the repairs
