@@ -808,7 +808,7 @@ feeder. The findings and their fixes:
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - G1
      - The plan's SRAM read budget (0.16 ns left) counts the macro's clock
        and its registers' clock as equal. The 5% derate on the parts of
        the tree that they do not share costs about 0.14 ns more, so the
@@ -819,7 +819,7 @@ feeder. The findings and their fixes:
        of its own on the net three stages above those registers' leaf
        (``macro_clock_lift``), placed beside that net's driver.
      - Sign-off timing of top160-r17 (queue SRAM read +0.276 ns, merge slices +0.48 ns and more; ``make path-classes GRADE=160``)
-   * - S2
+   * - G2
      - Clocking a macro earlier takes the same time from its address and
        write data, whose window at 6.25 ns is about 1.1 ns at the slow
        corner with the derates, so a lift of more than some three stages
@@ -828,7 +828,7 @@ feeder. The findings and their fixes:
      - Only read ports are lifted, by three stages (about 0.5 ns); the
        write ports keep their leaf.
      - Sign-off timing of top160-r17 (no SRAM input path under +0.276 ns, ``runs/speed-grade.rst``)
-   * - S3
+   * - G3
      - The test-mode reset's shares (3.2 ns at the top, 3.0 ns in the
        tile) fill 6.2 of 6.25 ns. The baseline tile misses its share in
        ``shift`` by 0.091 ns (``rst_n`` to the clock gates' enables), a
@@ -841,7 +841,7 @@ feeder. The findings and their fixes:
        ``shift`` times the whole 6.25 ns from the port.
      - Sign-off timing of tile160-r17 (+0.090 ns in ``shift``; flat ``shift`` slow +0.887 ns); ``make flat-timing
        GRADE=160``
-   * - S4
+   * - G4
      - At 160 MHz ``BMP_STALLS`` wraps after 2^32 cycles of stall in
        26.8 s, and the integration notes told software to read it every
        30 s, so a difference could miss a wrap. The snapshot's age bound
@@ -853,7 +853,7 @@ feeder. The findings and their fixes:
        25 s.
      - ``doc/integration.rst``, *Software*; ``make proof-stalls`` (the
        wrap, in cycles)
-   * - S5
+   * - G5
      - The placed power estimate (``make power-estimate``) of the
        baseline tile read 2.11 times release 1.6's power, where equal
        energy per cycle gives 1.14 times; the sign-off power check of an
@@ -863,7 +863,7 @@ feeder. The findings and their fixes:
      - The power aims are judged on the sign-off power check alone; the
        estimate's excess stays a listed weakness.
      - Power check of tile160-r17 and top160-r17 (21.81 and 146.68 mW against aims of 22.4 and 151.5 mW)
-   * - S6
+   * - G6
      - The baseline tile breaks the 1.0 ns slew limit at 17 reset pins
        (1.33 ns), on the buffer tree that placement built on the one
        tie-high net of all unused reset pins.
@@ -871,7 +871,7 @@ feeder. The findings and their fixes:
      - Each tied input gets a tie cell of its own before placement, and
        the placed ties are merged by place into clusters of up to 8 pins.
      - Electrical group of tile160-r17
-   * - S7
+   * - G7
      - Lifting the SRAM clocks changes the tree that the skew aim across
        the hierarchy (0.256 ns) is measured on, and the plan gave the aim
        no margin: the baseline's spread is 0.222 ns.
@@ -880,14 +880,14 @@ feeder. The findings and their fixes:
        clock buffers stand beside the lifted net's driver, since at the
        SRAM pin one of them put 24 registers last (0.337 ns, top160-d).
      - ``make clock-report GRADE=160`` on top160-r17 (0.200 ns)
-   * - S8
+   * - G8
      - The plan gave release 1.6's IR drop as 0.130% of VDD at the top;
        that is the sum of the tile's 0.066% and the top's 0.065%, and the
        limit is 1.5% a level.
      - Minor
      - The plan gives each level's figure.
      - IR check of tile160-r17 and top160-r17; ``ir-sum`` (VDD 0.060% and 0.075%)
-   * - S9
+   * - G9
      - The fanout target does not say how loads are counted: the fanout
        check counts the pins on a register's output net, a buffer as one,
        while the clone stage counts the pins reached through buffers.
@@ -896,14 +896,14 @@ feeder. The findings and their fixes:
        record gives the other.
      - ``fanout-tile`` of the record run (at most 8 loads);
        ``runs/raster_tile_160-row-clones.rst``
-   * - S10
+   * - G10
      - The plan's port budgets leave out ``bmp_ready``, an input with the
        bitmap port's 3.6 ns, which leaves 2.45 ns inside the top; the
        baseline's path into the stall count had +0.048 ns at route.
      - Minor
      - The plan lists ``bmp_ready`` and ``rec_ready``.
      - Sign-off timing of top160-r17; ``make flat-timing GRADE=160``
-   * - S11
+   * - G11
      - The plan sets no aim for the top's global route beside the queue
        SRAM, where release 1.6 already ends 2,450 tracks over the reduced
        capacity, and a faster grade adds repair buffers there.

@@ -81,7 +81,7 @@ reports).
      - 3.34 ns
      - 2.45 ns
      - period less 3.6 ns and 0.2 ns uncertainty, as the bitmap outputs
-       (review finding S10)
+       (review finding G10)
    * - Register to ``rec_ready``
      - 3.74 ns
      - 2.85 ns
@@ -110,21 +110,21 @@ reports).
 
 The SRAM read is the binding budget. The 0.16 ns left counts the clocks
 as equal; the 5% derate on the parts of the tree that the macro and its
-registers do not share takes about 0.14 ns more (review finding S1), so
+registers do not share takes about 0.14 ns more (review finding G1), so
 the read has next to nothing left. Nothing but a register follows
 ``*_DOUT``, so the read can only gain by clocking the macro ahead of the
 registers that take its data. The macro's input hold (up to 1.0 ns at the
 slow corner) eases by the same amount, and its address and write data,
 which had about 5 ns to spare at 140 MHz, lose it; only the read ports
 whose data reach registers are moved, and by some 0.5 ns, well inside the
-inputs' window (finding S2).
+inputs' window (finding G2).
 
 Power scales with the clock at equal energy per cycle, so the grade's aims
 are release 1.6's energy per cycle plus 5%: 22.4 mW a tile and 151.5 mW for
 the top with its four tiles. Static IR drop rises with the current. In
 release 1.6 it was 0.066% of VDD in the tile and 0.065% at the top; the
 0.130% that the first draft of this plan gave for the top is the sum of
-the two levels (finding S8). At 160 MHz each level should stay under
+the two levels (finding G8). At 160 MHz each level should stay under
 0.08%, against 1.5% a level.
 
 Targets
@@ -135,14 +135,14 @@ The targets of the 160 MHz grade are those of the 140 MHz grade with
 both corners, no tile register driving more than 16 loads after cloning
 (the pins on the register's output net, a buffer counting as one, as
 ``scripts/check_fanout.py`` counts them; the clone record counts the pins
-reached through buffers, finding S9),
+reached through buffers, finding G9),
 static IR drop within 1.5% a level, clock latency at most 1.5 ns in the tile
 and 3.5 ns to any register, skew across the hierarchy at most 0.256 ns, at
 least 0.98 segments a cycle, and the outlines, top pins and tile LEF pins of
 the 140 MHz grade. The top's global route has no aim of its own: release
 1.6's route already ends with some 2,450 tracks over the layer
 adjustments' reduced capacity beside the queue SRAM, and detailed routing
-with no violation is the measure (finding S11).
+with no violation is the measure (finding G11).
 
 The measures taken, with their figures before and after, are in
 ``runs/speed-grade.rst``.
