@@ -1,0 +1,123 @@
+West region floorplan
+=====================
+
+The west region of the top is 780 um wide and holds everything but the
+tiles, the merge slices and the drain: the record queue with its SRAM, the
+decoder, the reciprocal unit, the feeder and the register block under the
+APB pins. Records enter on the west edge (``rec_valid``, ``rec_data`` at
+y = 1,490 to 1,567 um, ``rst_n`` at 1,428 um and ``clk`` at 1,359 um), the
+APB pins and the top's ``scan_in`` pins lie on the north edge over the
+region, and the feeder drives the row pins on the west edge of each tile,
+spread over the tile's height.
+
+Queue SRAM
+----------
+
+The queue's SRAM (702.83 x 136.97 um, every signal pin on one long edge, on
+Metal2) stands upright against the west edge, in orientation R90, with its
+pins facing east into the region:
+
+- x from 20.16 um, the tiles' margin from the die edge, to 157.13 um;
+- y from 20.16 um, the foot of the tile column, to 722.99 um;
+- the halo of 8 um that every macro has, which leaves 20.16 um to the
+  west and south die edges, where no pin lies below y = 1,359 um;
+- its top 636 um below the lowest west pin (``clk``). The floorplan reads
+  that pin from the pin list and stops if the SRAM, its halo and a
+  clearance of 20 um would reach it.
+
+The repeater rows that run across the die below and between the tile rows
+start east of the SRAM's halo. Its Metal4 supply pins run east and west
+in this orientation, so a macro grid of its own joins them to the core
+grid's TopMetal1 stripes by stacked vias, where the flat SRAMs have Metal5
+stripes of their own.
+
+Release 1.7 laid the SRAM flat (R0) at x = 20.16 to 723.0 um, y = 1,578.4
+to 1,715.3 um, between the register block and the decoder. It then spanned
+703 of the region's 780 um, and every net between the north of the region
+and its south had to pass one of its ends.
+
+Channel demand
+--------------
+
+The nets that crossed the SRAM's south edge (y = 1,578.36 um) in the
+routed release 1.7 tops were counted from the routed DEFs
+(``scripts/line_crossings.py``, layouts top-r17 and top160-r17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passage
+     - Width between macros or edge (um)
+     - Nets crossing, 140 MHz
+     - Nets crossing, 160 MHz
+   * - East end to ``u_tile3``
+     - 57.0
+     - 185
+     - 204
+   * - West end to the die edge
+     - 20.2
+     - 48
+     - 65
+
+In the east gap these were the feeder's nets into the upper west pins of
+``u_tile3`` (offsets, slopes, heights and the bank, at 1,753 to 1,847 um,
+level with the register block), their repair buffers, the tile clock feed,
+the top's ``scan_in`` nets from the pins at x = 780 to 795 um with their
+repeaters, and the command nets between the register block and the units
+below the SRAM.
+
+Only Metal2 and Metal4 run north and south. At their pitch of 0.48 um a
+57 um gap holds 118 tracks on each, and after the global route's layer
+adjustments (Metal2 0.65, Metal4 0.15, kept as they are) it offers
+41 + 100 = 141 tracks. Against 185 to 204 nets that is 131 to 145%, and
+global route ended 2,450 (140 MHz) and 2,870 (160 MHz) tracks over
+capacity, most of it at the SRAM's east end and corners. Routing every
+such net at the adjusted capacity would need a gap of at least
+204 / (141 / 57) = 83 um before the cells in the gap take their share of
+Metal2. A flat SRAM at the die edge leaves at most 780 - 20.16 - 702.83 =
+57 um, and the outline and pins are fixed, so the gap cannot be widened.
+
+Upright, the SRAM takes 137 um of the region's width over its height and
+leaves 780 - 157.13 - 8 - 8 = 607 um of rows east of it, 1,264 tracks on
+each vertical layer and 1,517 after the adjustments. North of 731 um the
+whole width is open. No net has to pass an end of the SRAM, and the upper
+west pins of ``u_tile3`` are reached from the feeder across open rows.
+
+Record input
+------------
+
+The record inputs keep 3.2 ns of the period outside the macro, which
+leaves 3.9 ns at 140 MHz and 3.0 ns at 160 MHz from the pins to the
+queue's input register (``input_record``, 64 flops). That register stands
+beside the pins, with ``rec_ready``'s register. The SRAM is written from
+it in the two cycles after a record is taken, so the 900 to 1,600 um from
+the register to the SRAM's data pins take a whole period. The read data
+go from the SRAM's east face to the read register beside it and on to the
+decoder.
+
+Feeder registers and grid
+-------------------------
+
+The feeder's output registers stand beside the row pins of their tile,
+in a strip along the tile column's west edge, where the placement puts
+them. Each drives one pin and loads from the feeder's datapath, so it
+costs the same wire anywhere along its way. Two free sites on each side
+of these registers keep the strip below the density at which its Metal2
+overflowed.
+
+The core grid joins each Metal1 rail to the TopMetal1 stripes above it
+by a stack of vias two cuts wide. A stack as wide as the 5 um stripe
+blocked ten Metal2 and ten Metal4 tracks under every stripe, one in every
+30 um, in the densest logic of the region.
+
+Tile views
+----------
+
+The top times the tiles on their timing views, one for each corner, and
+both its modes read the same view. Each view is written from the routed
+tile in a session of its own from the tile's func constraints, with the
+wires that OpenROAD extracts from the tile's DEF with the kit's rules,
+as sign-off does. The scan flops check ``SCD`` without a condition on
+``SCE``, so every ``scan_in`` bit keeps its setup and hold and every
+``scan_out`` bit its clock-to-output with ``scan_en`` at 0, and the top's
+``shift`` mode times the chains across the tile boundary.
