@@ -242,13 +242,57 @@ DRAW := openroad -no_init -no_splash -exit
 	QT_QPA_PLATFORM=offscreen DESIGN=$(module_$(notdir $*)) LEVEL_NAME=$(notdir $*) BUILD_DIR=$* STAGE=final VIEW=routed IMAGE=$(abspath $@) \
 	  MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" $(DRAW) flow/picture.tcl > $*/logs/picture_routed.log 2>&1
 
-IMAGES := $(foreach level,$(TILE) $(TOP),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
+# CONGESTION MAP
+# The top's gcells over capacity after global route, drawn by KLayout on the
+# die with its macros from the stage's congestion report, log and DEF. BUILD
+# names the folder of the routed levels, so that a map can be drawn from
+# another build without writing into it, and CONGESTION_RUN names the run in
+# the title.
+BUILD          ?= build
+CONGESTION_RUN ?=
+CONGESTION_MAP := klayout -zz -r scripts/congestion_map.py
+CONGESTION_LEF := $(BUILD)/$(TILE)/abstract/$(TILE_MODULE).lef
+CONGESTION_IN  := $(BUILD)/$(TOP)/reports/11_congestion.rpt $(BUILD)/$(TOP)/logs/11_route_global.log \
+                  $(BUILD)/$(TOP)/11_route_global.def
+
+# $(call congestion_map,REPORT,IMAGE)
+congestion_map = $(CONGESTION_MAP) -rd report=$(1) -rd log=$(word 2,$(CONGESTION_IN)) \
+  -rd def_file=$(word 3,$(CONGESTION_IN)) -rd lefs="$(SRAM_LEF) $(CONGESTION_LEF)" \
+  -rd sram=$(SRAM) -rd tile=$(TILE_MODULE) -rd level=$(TOP) -rd run=$(CONGESTION_RUN) -rd image=$(abspath $(2))
+
+# The report, log and DEF come with the stage's database.
+$(CONGESTION_IN): $(BUILD)/$(TOP)/11_route_global.odb ;
+
+$(TOP_DIR)/congestion.png: $(call stamp,$(CONGESTION_IN) $(CONGESTION_LEF) scripts/congestion_map.py tools/route_log.py)
+	$(call congestion_map,$(firstword $(CONGESTION_IN)),$@)
+
+# The bad input is the report with the capacity of its first entry misspelt,
+# on which the map must stop.
+CONGESTION_BAD_DIR := $(GRADE_BUILD)/bad/congestion
+
+.PHONY: congestion-map congestion-map-bad
+congestion-map: $(TOP_DIR)/congestion.png
+
+congestion-map-bad: $(firstword $(CONGESTION_IN))
+	@rm -rf $(CONGESTION_BAD_DIR) && mkdir -p $(CONGESTION_BAD_DIR)
+	sed '3 s/ capacity:/ capacty:/' $< > $(CONGESTION_BAD_DIR)/11_congestion.rpt
+	@! $(call congestion_map,$(CONGESTION_BAD_DIR)/11_congestion.rpt,$(CONGESTION_BAD_DIR)/congestion.png) \
+	  > $(CONGESTION_BAD_DIR)/run.log 2>&1
+	@grep -q '^FAIL congestion-map: .* line 3 not understood' $(CONGESTION_BAD_DIR)/run.log
+	@echo "congestion-map-bad: the misspelt report line stopped the map as expected"
+
+IMAGES := $(foreach level,$(TILE) $(TOP),doc/images/$(level)_placed.png doc/images/$(level)_routed.png) \
+          doc/images/$(TOP)_congestion.png
 
 doc/images/%_placed.png: build/%/placed.png
 	@mkdir -p $(@D)
 	cp $< $@
 
 doc/images/%_routed.png: build/%/routed.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+doc/images/%_congestion.png: build/%/congestion.png
 	@mkdir -p $(@D)
 	cp $< $@
 
