@@ -969,6 +969,12 @@ the build). Each unit's registers have a colour of their own, the
 repairs' buffers are magenta at the top, and the supply grid is hidden.
 ``raster_tile_routed.png`` and ``palmira_rast_routed.png`` show the signal
 and clock wires of tile-j and top-z over the macros, without the cells.
+``palmira_rast_congestion_r17.png`` and
+``palmira_rast_160_congestion_r17.png`` map the top's gcells over capacity
+after global route in top-r17 and top160-r17 (``make congestion-map`` on
+the release 1.7 build). Their reports sum to 2,468 and 3,090 tracks, of
+which 1,008 and 1,141 lie within x 700 to 800 um and y 1,550 to 1,650 um,
+at the east end of the queue SRAM beside ``u_tile3``.
 
 Records
 -------
