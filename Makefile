@@ -229,6 +229,29 @@ $(ABSTRACT)/$(TILE_MODULE)_%.lib: $(ABSTRACT_INPUTS)
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	$(TILE_ENV) VIEW=$* $(PLACE_ROUTE) flow/abstract/write.tcl > $(TILE_DIR)/logs/abstract_$*.log 2>&1
 
+# TILE VIEWS
+# The top times both its modes on these views, so each corner's view must
+# give every scan_in bit of the tile's LEF its setup and hold on clk and
+# every scan_out bit its clock-to-output arc. The bad input is the slow view
+# with the timing groups of the scan pins taken out.
+TILE_VIEWS_BAD := $(GRADE_BUILD)/bad/tile_views
+
+.PHONY: tile-views tile-views-bad
+tile-views: $(TILE_LEF) $(TILE_LIBS)
+	@python3 scripts/check_tile_views.py --lef $(TILE_LEF) $(TILE_LIBS)
+
+$(TILE_VIEWS_BAD)/$(TILE_MODULE)_slow.lib: $(firstword $(TILE_LIBS))
+	@mkdir -p $(@D)
+	awk '/^    pin\("scan_(in|out)\[/ {pin = 1} /^    }$$/ {pin = 0} \
+	  pin && /^      timing\(\) \{/ {skip = 1} skip {if (/^      }$$/) skip = 0; next} {print}' $< > $@
+
+tile-views-bad: $(TILE_LEF) $(TILE_VIEWS_BAD)/$(TILE_MODULE)_slow.lib
+	@! python3 scripts/check_tile_views.py --lef $(TILE_LEF) $(TILE_VIEWS_BAD)/$(TILE_MODULE)_slow.lib \
+	  $(wordlist 2,3,$(TILE_LIBS)) > $(TILE_VIEWS_BAD)/run.log
+	@cat $(TILE_VIEWS_BAD)/run.log
+	@grep -q '^FAIL tile-views: 1 of 3 views lack scan arcs' $(TILE_VIEWS_BAD)/run.log
+	@echo "tile-views-bad: the slow view without scan arcs failed the check as expected"
+
 # PICTURES
 # OpenROAD draws them, since the place-and-route tool writes no image. The
 # copies in doc/images are refreshed by make images.
@@ -372,9 +395,9 @@ ci:
 	@for grade in $(GRADES); do $(MAKE) --no-print-directory ci-layout GRADE=$$grade || exit 1; done
 
 # The layout part of CI for one grade: the placed tile, its equivalence,
-# chains and floorplan, and both levels' early runs. The 160 MHz grade's
-# design files are checked here too, since the RTL checks above read the
-# 140 MHz grade's.
+# chains and floorplan, the scan arcs of its timing views, and both levels'
+# early runs. The 160 MHz grade's design files are checked here too, since
+# the RTL checks above read the 140 MHz grade's.
 .PHONY: ci-layout
 ci-layout:
 	$(if $(SUFFIX),$(SIGNOFF) signoff/$(TILE).toml --only design --out $(CI_OUT)/ci_$(TILE) -j $(THREADS))
@@ -386,6 +409,7 @@ ci-layout:
 	python3 scripts/check_fanout.py $(TILE_DIR)/$(PLACED).def
 	$(SIGNOFF) signoff/$(TILE).toml --early $(TILE_DIR)/$(PLACED).def --out $(CI_OUT)/ci_$(TILE).early -j $(THREADS)
 	$(MAKE) abstract-tile floorplan-top
+	$(MAKE) tile-views
 	$(SIGNOFF) signoff/$(TOP).toml --early $(TOP_DIR)/1_synth.v --out $(CI_OUT)/ci_$(TOP).early -j $(THREADS)
 
 # RELEASE 1.6 DEFS
@@ -628,6 +652,7 @@ project-checks:
 	@$(call check_step,proofs,$(MAKE) --no-print-directory proofs check-feeder_start)
 	@$(call check_step,lef-pins,$(MAKE) --no-print-directory lef-pins)
 	@$(call check_step,tile-lef-pins,$(MAKE) --no-print-directory tile-lef-pins)
+	@$(call check_step,tile-views,$(MAKE) --no-print-directory tile-views)
 	@$(call check_step,grade-designs,$(MAKE) --no-print-directory grade-designs)
 	@$(if $(SUFFIX),,$(call check_step,release-defs,$(MAKE) --no-print-directory release-defs))
 	@! grep -qv ' exit 0 ' $(VERDICTS)
