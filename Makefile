@@ -218,14 +218,21 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_DIR)/final.gds flow/final/merg
 # TILE ABSTRACT
 # The views come from the routed tile with its clock tree. Each corner's
 # timing view is written in a session of its own, so that no corner takes on
-# another's clock-to-output delays.
+# another's clock-to-output delays. OpenROAD extracts their wires, with the
+# kit's rules, from the routed tile's DEF.
 ABSTRACT_INPUTS = $(call stamp,$(TILE_DIR)/$(ROUTED).odb flow/abstract/write.tcl flow/common.tcl $(TILE_SDCS))
+VIEW_WIRES      := $(foreach corner,slow typ fast,$(ABSTRACT)/wires_$(corner).spef)
 
 $(TILE_LEF): $(ABSTRACT_INPUTS)
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	$(TILE_ENV) VIEW=lef $(PLACE_ROUTE) flow/abstract/write.tcl > $(TILE_DIR)/logs/abstract_lef.log 2>&1
 
-$(ABSTRACT)/$(TILE_MODULE)_%.lib: $(ABSTRACT_INPUTS)
+$(VIEW_WIRES) &: $(call stamp,$(TILE_DIR)/$(ROUTED).def flow/abstract/extract.tcl)
+	@mkdir -p $(ABSTRACT) $(TILE_DIR)/logs
+	DEF=$(TILE_DIR)/$(ROUTED).def OUT=$(ABSTRACT) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/abstract/extract.tcl > $(TILE_DIR)/logs/abstract_wires.log 2>&1
+
+$(ABSTRACT)/$(TILE_MODULE)_%.lib: $(ABSTRACT_INPUTS) $(call stamp,$(ABSTRACT)/wires_%.spef)
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	$(TILE_ENV) VIEW=$* $(PLACE_ROUTE) flow/abstract/write.tcl > $(TILE_DIR)/logs/abstract_$*.log 2>&1
 

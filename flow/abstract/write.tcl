@@ -24,6 +24,6 @@ if {$view eq "lef"} {
   rename set_driving_cell_of_sdc set_driving_cell
   set_propagated_clock [all_clocks]
 
-  extract_wires $out/${design}_$view.spef
+  read_spef $out/wires_$view.spef
   write_timing_model -library_name ${design}_$view $out/${design}_$view.lib
 }
