@@ -87,6 +87,13 @@ repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 
+# A level whose settings ask for it routes every net once more on the
+# repaired netlist, where the incremental update left the repair's new
+# nets over capacity.
+if {[info exists reroute_after_repair] && $reroute_after_repair} {
+  global_route -congestion_iterations 100 -congestion_report_file $reports/11_congestion.rpt -verbose {*}$global_options
+}
+
 # ANTENNAS
 with_kept_nets_open {
   repair_antennas $diode_cell -ratio_margin $antenna_margin

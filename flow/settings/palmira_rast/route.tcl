@@ -8,12 +8,22 @@ set layer_adjustments {
   Metal5 0.15
 }
 
+# The repair's buffers took the route from 4 to 16 tracks over capacity in
+# the feeder (trial fp-i), and a whole route of the repaired netlist
+# settles them as the first route does.
+set reroute_after_repair 1
+
 # REPAIR
-# Repair pads hold to 0.03 ns of margin. The SRAM inputs, which need up to
-# 1.0 ns of hold at the slow corner, are padded to 0.1 ns: their clock pins
-# take 0.12 ns of hold uncertainty in place of the constraints' 0.05 ns.
-set setup_margin 0.05
-set hold_margin  0.03
+# Flat timing on the sign-off extraction and the kit's Liberty reads the
+# top's long paths slower and its shortest paths faster than the stage
+# does: 0.2 ns on the repeater chain from u_merge0's table result to the
+# bridge (trial fp-i) and 0.03 ns of hold on a scan path inside u_merge2
+# (trial fp-f), so the repairs on the routes work to wider margins than the
+# tile's. The SRAM inputs, which need up to 1.0 ns of hold at the slow
+# corner, are padded further: their clock pins take 0.12 ns of hold
+# uncertainty in place of the constraints' 0.05 ns.
+set setup_margin 0.2
+set hold_margin  0.07
 set macro_hold_reserve {*u_macro/?_CLK 0.12}
 
 # Outputs on clk are repaired to 0.2 ns more hold than the constraints ask.
