@@ -232,7 +232,7 @@ $(VIEW_WIRES) &: $(call stamp,$(TILE_DIR)/$(ROUTED).def flow/abstract/extract.tc
 	DEF=$(TILE_DIR)/$(ROUTED).def OUT=$(ABSTRACT) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/abstract/extract.tcl > $(TILE_DIR)/logs/abstract_wires.log 2>&1
 
-$(ABSTRACT)/$(TILE_MODULE)_%.lib: $(ABSTRACT_INPUTS) $(call stamp,$(ABSTRACT)/wires_%.spef)
+$(TILE_LIBS): $(ABSTRACT)/$(TILE_MODULE)_%.lib: $(ABSTRACT_INPUTS) $(call stamp,$(ABSTRACT)/wires_%.spef)
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	$(TILE_ENV) VIEW=$* $(PLACE_ROUTE) flow/abstract/write.tcl > $(TILE_DIR)/logs/abstract_$*.log 2>&1
 
@@ -374,6 +374,21 @@ floorplan-pins-bad: $(TOP_DIR)/1_synth.v $(TILE_LEF) $(TILE_LIBS)
 	  $(PLACE_ROUTE) flow/floorplan/$(TOP_MODULE).tcl > $(FLOORPLAN_BAD_DIR)/logs/2_floorplan.log 2>&1
 	@grep -q "pins: the netlist's ports and the pin list" $(FLOORPLAN_BAD_DIR)/logs/2_floorplan.log
 	@echo "floorplan-pins-bad: the list without rec_valid stopped the floorplan as expected"
+
+# The top's floorplan check must fail on a queue macro turned with its pins
+# facing the west edge: the bad input is the final DEF with u_queue's
+# orientation E.
+FLOORPLAN_QUEUE_BAD := $(GRADE_BUILD)/bad/floorplan_queue/final.def
+
+.PHONY: floorplan-queue-bad
+floorplan-queue-bad: $(TOP_DIR)/final.def
+	@mkdir -p $(dir $(FLOORPLAN_QUEUE_BAD))
+	sed -E '/^ *- u_queue\.u_ram\.u_macro /s/\) W ;/) E ;/' $< > $(FLOORPLAN_QUEUE_BAD)
+	@grep -q '^ *- u_queue\.u_ram\.u_macro .*) E ;' $(FLOORPLAN_QUEUE_BAD)
+	@! python3 scripts/check_floorplan.py $(TOP_MODULE) $(FLOORPLAN_QUEUE_BAD) flow/common.tcl \
+	  > $(dir $(FLOORPLAN_QUEUE_BAD))/check.log 2>&1
+	@grep -q '^FAIL macros/u_queue.u_ram.u_macro: orientation E, wanted W' $(dir $(FLOORPLAN_QUEUE_BAD))/check.log
+	@echo "floorplan-queue-bad: the queue macro facing west failed the check as expected"
 
 all: tile top
 

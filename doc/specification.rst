@@ -1020,9 +1020,13 @@ Floorplan
 The top is a rectangle about twice as wide as it is tall. Records enter on the west edge,
 the bitmap leaves on the east edge and APB sits on the north edge.
 
-- West region, about 780 um wide: the record-queue macro beside the record
-  pins, the decoder, reciprocal unit and feeder below it, and the register
-  block in the north-west corner under the APB pins.
+- West region, about 780 um wide: the record-queue macro upright against
+  the west edge at the foot of the region, its pins facing east, the
+  queue's input register beside the record pins, the decoder, reciprocal
+  unit and feeder north-east of the macro, the feeder's output registers
+  along the tile column, and the register block in the north-west corner
+  under the APB pins (release 1.8; the derivation is in the west region
+  floorplan notes).
 - Tile column: four tiles stacked south to north (``u_tile0`` at the bottom),
   each 440 um tall, 25 um apart, all in orientation R0. Each tile takes its
   commands on its west edge and delivers its doses on its east edge. Its
@@ -1041,8 +1045,10 @@ the bitmap leaves on the east edge and APB sits on the north edge.
   word there in a full ``clk`` cycle.
 - Layers: the tiles route signals on Metal1 to Metal4 and build their grid on
   Metal4 and Metal5, with supply pins on Metal5. The top routes signals up to
-  Metal5 and builds its grid on TopMetal1 and TopMetal2. The SRAMs' Metal4
-  supply pins are crossed by Metal5 stripes joined up to TopMetal1.
+  Metal5 and builds its grid on TopMetal1 and TopMetal2. The merge SRAMs'
+  Metal4 supply pins are crossed by Metal5 stripes joined up to TopMetal1,
+  and those of the upright queue macro, which run east and west, by the
+  TopMetal1 stripes through stacked vias.
 - Static IR drop: 1.5% of the supply at each level, so that the two levels
   add to the 3% allowed per rail.
 

@@ -17,10 +17,14 @@ The queue's SRAM (702.83 x 136.97 um, every signal pin on one long edge, on
 Metal2) stands upright against the west edge, in orientation R90, with its
 pins facing east into the region:
 
-- x from 20.16 um, the tiles' margin from the die edge, to 157.13 um;
+- x from 52.32 um to 189.29 um, so that a TopMetal1 VDD stripe of the
+  core grid (centres at 45.96 + 60k um) runs over the middle of the band
+  that every one of its 40 ``VDD!`` ports crosses. Nearer the edge, at
+  20.16 um, 32 of those ports lay beside the stripes and held no via
+  (finding W1);
 - y from 20.16 um, the foot of the tile column, to 722.99 um;
-- the halo of 8 um that every macro has, which leaves 20.16 um to the
-  west and south die edges, where no pin lies below y = 1,359 um;
+- the halo of 8 um that every macro has, with 52 um to the west die edge
+  and 20 um to the south one, where no pin lies below y = 1,359 um;
 - its top 636 um below the lowest west pin (``clk``). The floorplan reads
   that pin from the pin list and stops if the SRAM, its halo and a
   clearance of 20 um would reach it.
@@ -29,7 +33,8 @@ The repeater rows that run across the die below and between the tile rows
 start east of the SRAM's halo. Its Metal4 supply pins run east and west
 in this orientation, so a macro grid of its own joins them to the core
 grid's TopMetal1 stripes by stacked vias, where the flat SRAMs have Metal5
-stripes of their own.
+stripes of their own. The grid stage stops if any supply port of an SRAM
+holds no via of its net.
 
 Release 1.7 laid the SRAM flat (R0) at x = 20.16 to 723.0 um, y = 1,578.4
 to 1,715.3 um, between the register block and the decoder. It then spanned
@@ -62,33 +67,38 @@ routed release 1.7 tops were counted from the routed DEFs
 In the east gap these were the feeder's nets into the upper west pins of
 ``u_tile3`` (offsets, slopes, heights and the bank, at 1,753 to 1,847 um,
 level with the register block), their repair buffers, the tile clock feed,
-the top's ``scan_in`` nets from the pins at x = 780 to 795 um with their
+the top's ``scan_in`` nets from the pins at x = 765 to 795 um with their
 repeaters, and the command nets between the register block and the units
 below the SRAM.
 
 Only Metal2 and Metal4 run north and south. At their pitch of 0.48 um a
-57 um gap holds 118 tracks on each, and after the global route's layer
-adjustments (Metal2 0.65, Metal4 0.15, kept as they are) it offers
-41 + 100 = 141 tracks. Against 185 to 204 nets that is 131 to 145%, and
-global route ended 2,450 (140 MHz) and 2,870 (160 MHz) tracks over
-capacity, most of it at the SRAM's east end and corners. Routing every
-such net at the adjusted capacity would need a gap of at least
-204 / (141 / 57) = 83 um before the cells in the gap take their share of
-Metal2. A flat SRAM at the die edge leaves at most 780 - 20.16 - 702.83 =
-57 um, and the outline and pins are fixed, so the gap cannot be widened.
+57 um gap holds 118 tracks on each. The grid's rail stacks of release 1.7,
+as wide as the two TopMetal1 stripes over the gap, took 20 of them on
+each layer, and after the global route's layer adjustments (Metal2 0.65,
+Metal4 0.15, kept as they are) the gap offered 34 + 83 = 117 tracks.
+Against 185 to 204 nets that is 158 to 174%, and global route ended 2,450 (140 MHz)
+and 2,870 (160 MHz) tracks over capacity, most of it at the SRAM's east
+end and corners. Routing every such net at the adjusted capacity would
+need a gap of at least 204 / (117 / 57) = 99 um before the cells in the
+gap take their share of Metal2. A flat SRAM at the die edge leaves at most
+780 - 20.16 - 702.83 = 57 um, and the outline and pins are fixed, so the
+gap cannot be widened.
 
 Upright, the SRAM takes 137 um of the region's width over its height and
-leaves 780 - 157.13 - 8 - 8 = 607 um of rows east of it, 1,264 tracks on
-each vertical layer and 1,517 after the adjustments. North of 731 um the
-whole width is open. No net has to pass an end of the SRAM, and the upper
-west pins of ``u_tile3`` are reached from the feeder across open rows.
+leaves 780 - 189.29 - 8 - 8 = 575 um of rows east of it, 1,197 tracks on
+each vertical layer. The rail stacks, now two cuts wide, take about two
+tracks a layer under each of the 19 stripes there, which leaves about
+1,390 tracks after the adjustments. North of 731 um the whole width is
+open. No net has to pass an end of the SRAM, and the upper west pins of
+``u_tile3`` are reached from the feeder across open rows.
 
 Record input
 ------------
 
-The record inputs keep 3.2 ns of the period outside the macro, which
-leaves 3.9 ns at 140 MHz and 3.0 ns at 160 MHz from the pins to the
-queue's input register (``input_record``, 64 flops). That register stands
+The record inputs keep 3.2 ns of the period outside the macro. Less the
+0.2 ns of clock uncertainty and the register's setup of 0.35 ns at the
+slow corner, that leaves 3.39 ns at 140 MHz and 2.50 ns at 160 MHz from
+the pins to the queue's input register (``input_record``, 64 flops). That register stands
 beside the pins, with ``rec_ready``'s register. The SRAM is written from
 it in the two cycles after a record is taken, so the 900 to 1,600 um from
 the register to the SRAM's data pins take a whole period. The read data

@@ -24,6 +24,7 @@ LEVELS = {
         "tiles": ["u_tile0", "u_tile1", "u_tile2", "u_tile3"],
         "channel_um": 25.0,
         "banks": {"0": "FS", "1": "N"},
+        "queue": "W",  # upright, pins facing east
         "top_layer": "Metal5",
         "chains": 33,
         "lefs": [KIT_SRAM_LEF, Path("build/raster_tile/abstract/raster_tile.lef")],
@@ -143,6 +144,17 @@ def check_banks(report, design, orientations):
         above = None not in (upper["y"], lower["y"]) and upper["y"] > lower["y"]
         report.result(above, f"macros/pair{slice_index}", "bank 1 above bank 0" if above
                       else "bank 1 is not placed above bank 0")
+
+
+def check_queue(report, design, orientation):
+    found = [(name, entry) for name, entry in design.instances.items()
+             if entry["master"] == SRAM_MASTER and re.match(r"u_queue\W", name)]
+    if len(found) != 1:
+        report.result(False, "macros/queue", f"{len(found)} record-queue macros found, 1 expected")
+        return
+    name, entry = found[0]
+    report.result(entry["orient"] == orientation and entry["status"] in ("PLACED", "FIXED"),
+                  f"macros/{name}", f"orientation {entry['orient']}, wanted {orientation}")
 
 
 def settings_top_layer(paths, level):
@@ -302,6 +314,8 @@ def main():
             check_tiles(report, design, library, targets["tiles"], targets["channel_um"])
         if "banks" in targets:
             check_banks(report, design, targets["banks"])
+        if "queue" in targets:
+            check_queue(report, design, targets["queue"])
         check_layers(report, design, library, arguments.settings, arguments.level, targets["top_layer"])
         check_scan(report, design, library, registers, targets["chains"])
     except (InputError, OSError, ValueError, IndexError, KeyError, TypeError) as error:

@@ -74,10 +74,10 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# The record queue's SRAM stands upright against the west edge, level with
+# The record queue's SRAM stands upright near the west edge, level with
 # the foot of the tile column and pins facing east. Laid flat below the
 # register block it spanned 703 of the region's 780 um, and every net from
-# the feeder to the upper west pins of u_tile3 had to pass the 49 um
+# the feeder to the upper west pins of u_tile3 had to pass the 57 um
 # between its east end and the tile. Upright it leaves the region open
 # from south to north, and only the west pins (clk, rst_n and the record
 # inputs, all high on the edge) must stay clear of it.
@@ -89,7 +89,21 @@ dict for {name rect} $listed_pins {
     set west_pin_floor [expr {min($west_pin_floor, $y1)}]
   }
 }
-set queue_x [snap $edge_margin 0.48]
+# Its VDD! ports all cross a band along the pin edge, and no stripe of
+# the grid of its own crosses them in this orientation, so the SRAM stands
+# where a TopMetal1 VDD stripe of the core grid runs over the middle of
+# that band, as near the edge as that allows.
+set band_low  0.0
+set band_high $sram_height
+foreach mpin [[$sram_master findMTerm VDD!] getMPins] {
+  foreach box [$mpin getGeometry] {
+    set band_low  [expr {max($band_low, [microns [$box yMin]])}]
+    set band_high [expr {min($band_high, [microns [$box yMax]])}]
+  }
+}
+set band_centre [expr {$sram_height - ($band_low + $band_high) / 2}]
+set stripe [expr {int(ceil(($edge_margin + $band_centre - 0.96 - $vdd_stripe_offset) / $vdd_stripe_pitch))}]
+set queue_x [snap [expr {0.96 + $vdd_stripe_offset + $stripe * $vdd_stripe_pitch - $band_centre}] 0.48]
 set queue_y [tile_row_y 0]
 set queue_top [expr {$queue_y + $sram_width}]
 if {$queue_top + $macro_halo + $queue_pin_clearance > $west_pin_floor} {

@@ -50,5 +50,63 @@ pdngen
 check_supply_pins
 check_grid 1
 
+# MACRO SUPPLY PORTS
+# Each supply port of an SRAM must hold a via of the grid. The grid does not
+# reach a port that no stripe crosses, such as one beside a stripe of the
+# other net, and the checks above pass such a port, since the macro joins
+# its ports inside.
+set port_vias {}
+foreach net [[block] getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
+      if {[[$via getBottomLayer] getName] eq "Metal4"} {
+        set via_box [$sbox getBox]
+        dict lappend port_vias [$net getName] [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+      }
+    }
+  }
+}
+set bare {}
+set ports 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set vias [expr {[dict exists $port_vias [$net getName]] ? [dict get $port_vias [$net getName]] : {}}]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      incr ports
+      set joined 0
+      foreach via $vias {
+        lassign $via x0 y0 x1 y1
+        if {$x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1} {
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend bare [format "%s/%s (%.2f %.2f)" [$inst getName] [[$iterm getMTerm] getName] \
+          [microns [$box xMin]] [microns [$box yMin]]]
+      }
+    }
+  }
+}
+if {[llength $bare] > 0} {
+  error "grid: [llength $bare] of $ports SRAM supply ports hold no via: [lrange $bare 0 9]"
+}
+puts "grid: every one of $ports SRAM supply ports holds a via"
+
 report_stage
 save_stage

@@ -17,6 +17,11 @@ set macro_halo   8.0
 # The upright queue SRAM keeps this far below the lowest west pin, beyond its halo.
 set queue_pin_clearance 20.0
 
+# The core grid's TopMetal1 VDD stripes (flow/grid/palmira_rast.tcl): their
+# pitch, and the first one's centre from the core's west edge.
+set vdd_stripe_pitch  60.0
+set vdd_stripe_offset 45.0
+
 # Repeater rows between the tile rows stand this close to the macros.
 set row_clearance 2.0
 

@@ -61,14 +61,13 @@ set feed_trim_clock    clk
 set feed_trim_buffers  {sg13g2_buf_16 sg13g2_buf_8}
 set feed_trim_limit    4               ;# buffers a pin at most
 
-# The feed to u_tile3 climbs beside the queue SRAM, through a gap of 49 um
-# that the feeder's nets to the tile pins fill. In the trial top-ap6 the
-# router took its last leg round the SRAM's west end, 1.5 mm out of its way
-# (0.33 ns at the slow corner), and the tile came 0.09 ns behind its aim.
-# The feed's nets therefore route first, within a quarter of their
-# shortest length and 30 um. So do the nets of the scan outputs' own
-# buffers, which repair may not touch: in top-aq the one beside the queue
-# SRAM went round it too and reached 1.03 ns of slew at sign-off.
+# The tile feeds and the nets of the scan outputs' own buffers, which
+# repair may not touch, route first, within a quarter of their shortest
+# length and 30 um. Where the flat queue SRAM of releases up to 1.7 left
+# 57 um to u_tile3, the router took the feed's last leg round the SRAM's
+# west end, 1.5 mm out of its way (trial top-ap6, 0.33 ns at the slow
+# corner), and a scan output buffer's net went round it too and reached
+# 1.03 ns of slew at sign-off (top-aq).
 set priority_nets    {tile_feed_*}
 set priority_drivers {scan_out_buffer_*}
 set priority_length  {1.25 30.0}

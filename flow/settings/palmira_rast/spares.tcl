@@ -47,8 +47,10 @@ set spare_grid_pitch  {720.0 232.47}   ;# um
 set spare_grid_flops  {clk 2}          ;# flops of a grid cluster, by the clock they are meant for
 
 # A grid point whose nearest free site is farther than this gets no
-# cluster. The reach takes the point inside the queue SRAM down to the
-# rows below it, 65 um away.
+# cluster. The reach was set for the point inside the flat queue SRAM of
+# release 1.7, 65 um above the rows below it. That point now has rows of
+# its own, and every other point keeps its cluster, 1,264 spare cells in
+# all (trial fp-j).
 set spare_reach 110.0   ;# um
 
 # Clusters keep out of the floorplan's macro halo.
