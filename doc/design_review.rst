@@ -922,3 +922,166 @@ the tile, 2.64 ns to the top's registers), hold at the fast corner
 (+0.07 ns), and the flat path from ``u_fifo`` into the feeder (+0.23 ns in
 the baseline). The review read the baseline and the plan; the measures that
 came after it are covered by the runs named.
+
+Release 1.8 review of the west region
+-------------------------------------
+
+The west region plan of release 1.8 (*West region floorplan*, as first
+committed) was reviewed before any layout run against the requirements,
+the specification's *Floorplan* and *Budgets*, the integration notes, the
+top's floorplan, grid and route scripts, release 1.3's pin list, the tile's
+pins, the SRAM's LEF and the routed DEFs of top-r17 and top160-r17. Every
+figure of the plan was computed again. Timing figures marked as placement
+estimates were read from top160-r17's final DEF at the slow corner with
+wires estimated from the placement, not from the sign-off extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 34 12
+
+   * - Finding
+     - Failing case
+     - Fix
+     - Run
+   * - W1, serious: periphery supply of the upright queue SRAM
+     - The LEF's 32 short ``VDD!`` ports (4.42 um wide, y = 0 to 47.045 um
+       in the macro, the periphery of each bit column) land in R90 at
+       x = 110.09 to 157.13 um, spread over y = 26.3 to 716.8 um. Over the
+       SRAM the core grid's ``VDD`` stripes on TopMetal1 lie at x = 43.46
+       to 48.46 and 103.46 to 108.46 um (top-r17), and only the ``VSS``
+       stripe at 133.46 to 138.46 um crosses those ports. The upright grid
+       joins Metal4 to TopMetal1 only where a port and a stripe of its own
+       net overlap, so 32 of the 40 ``VDD!`` ports stay unjoined. Every
+       write driver and sense amplifier is then fed through the macro's own
+       wiring from the eight full-height ``VDD!`` ports at y = 336.7 to
+       406.5 um, a path inside the macro that the IR analysis does not
+       model. The grid stage's checks cannot see it, because the pin is on
+       its net and the grid is one piece through those eight ports. Laid
+       flat, the Metal5 stripes at a 12 um pitch cross every port.
+     - Place the SRAM at x = 40.32 um. The ``VDD`` stripes at 43.46,
+       103.46 and 163.46 um then cross ``VDDARRAY!`` and both kinds of
+       ``VDD!`` port, and the ``VSS`` stripes at 73.46 and 133.46 um cross
+       every ``VSS!`` port. Otherwise the upright grid needs ``VDD``
+       stripes of its own on TopMetal1 over x = 110 to 157 um. The grid
+       stage stops when a supply port of a macro carries no via of its net,
+       and is seen to stop on the present place.
+     - open
+   * - W2, serious at 160 MHz: record registers not held at the pins
+     - The plan puts ``input_record`` and the register of ``rec_ready``
+       beside the record pins, but no guide holds them there, and the
+       top's global placement is not timing driven. An ``input_record``
+       flop has the same wire length anywhere between its ``rec_data`` pin
+       (y = 1,490 to 1,567 um) and its ``A_DIN`` pin, which moves to
+       y = 32 to 711 um. In top160-r17 ``rec_valid`` to
+       ``input_record[52]`` has +0.399 ns (path classes, routed) with the
+       flops at x = 1 to 100 um. The register of ``rec_ready`` already
+       stood at (351.8, 1,478.0) um there, 400 um from its pin, beside the
+       ``used`` count. Upright, ``read_high``, ``stored`` and ``reserved``
+       follow the B port's pins to y = 353 to 356 um, and ``used`` and
+       ``rec_ready`` take ``read_high``, so both are pulled some 1,100 um
+       south. The repeated ``scan_in`` nets of top160-r17 take 0.65 to
+       0.71 ns a millimetre (placement estimate), so 570 um of drift uses
+       up the +0.399 ns.
+     - The floorplan guides ``u_queue.input_record*``,
+       ``u_queue.rec_ready*`` and ``u_queue.used*`` to a box beside the
+       record pins (x = 0.96 to 150 um, y = 1,420 to 1,600 um), and the
+       floorplan check holds them there. The long way to the SRAM then
+       lies on the write path, which has a whole period (``A_DIN[5]``
+       +3.42 ns at 6.25 ns, placement estimate on top160-r17).
+     - open
+   * - W3, moderate: queue SRAM not held by the floorplan check
+     - ``scripts/check_floorplan.py`` holds only the eight stripe-buffer
+       macros to N and FS. A floorplan with ``u_queue.u_ram.u_macro`` in
+       R270 (DEF ``E``) passes it. That orientation turns all 372 signal
+       pins toward the west die edge 20.16 um away and matches neither
+       macro grid (R0 and MX for the flat SRAMs, R90 for the upright one),
+       so the SRAM gets no supply at all. Its clearance below the lowest
+       west pin is checked only while the floorplan stage runs.
+     - The check holds ``u_queue.u_ram.u_macro`` to DEF orientation ``W``
+       (R90) and to its box, (20.16, 20.16) to (157.13, 722.99) um or the
+       box of W1's fix, with its halo and 20 um below the lowest west pin.
+       It is seen to fail on a DEF with the SRAM at ``E``.
+     - open
+   * - W4, minor: record input budget
+     - The plan gives 3.9 ns (140 MHz) and 3.0 ns (160 MHz) from the pins
+       to ``input_record``. That leaves out the 0.2 ns setup uncertainty
+       and the flop's setup (0.348 ns on ``input_record[52]``, slow
+       corner), which the specification's *Budgets* counts:
+       7.142 - 3.2 - 0.2 - 0.35 = 3.39 ns and 6.25 - 3.2 - 0.2 - 0.35 =
+       2.50 ns. At 160 MHz the plan overstates the path's room by 0.55 ns,
+       more than the +0.399 ns that top160-r17 keeps.
+     - The plan gives 3.39 and 2.50 ns, counted from the mean clock
+       arrival as the port budgets are.
+     - open
+   * - W5, minor: channel figures without the grid
+     - Two TopMetal1 stripes stand in the 57 um gap of release 1.7
+       (``VSS`` at x = 735.96 um, ``VDD`` at 765.96 um), and its rail
+       stacks were 12 cuts wide (4.7 um), about ten Metal2 and ten Metal4
+       tracks under each, as the plan itself says. The gap therefore
+       offered 98 tracks a layer, 34 + 83 = 117 after the adjustments
+       rather than 141, and 204 nets needed about 99 um rather than 83.
+       East of the upright SRAM the 21 stripes between x = 165 and 772 um
+       keep about two tracks a layer each with the two-cut stacks, which
+       gives 1,222 and 1,466 tracks rather than 1,264 and 1,517. The
+       ``scan_in`` pins lie at x = 765.5 to 795.3 um, not 780 to 795 um.
+       The conclusion stands.
+     - The plan's table and text take these figures.
+     - open
+   * - W6, minor: the old place in the documents and settings
+     - The specification's *Floorplan* still puts the record-queue macro
+       beside the record pins with the decoder, reciprocal unit and feeder
+       below it, while the plan puts it 636 um below the lowest west pin.
+       The route settings justify the feed's priority by a gap of 49 um
+       beside the SRAM, which no longer exists, the spare settings justify
+       their 110 um reach by a grid point inside the flat SRAM, and the
+       floorplan's comment gives that gap as 49 um where the plan gives
+       57.0 um.
+     - The specification's *Floorplan* states the upright SRAM with its
+       place, orientation, pin face and reason. The settings' comments
+       follow the new place, and the spare reach is derived again from the
+       grid points that remain.
+     - open
+
+The other cases held:
+
+- The LEF allows R90 (``SYMMETRY X Y R90``). R90 turns the pin edge of the
+  LEF (all 372 signal pins on Metal2, 0.26 um squares at y = 0) to the
+  east face at x = 156.87 to 157.13 um. The place keeps 635.6 um below
+  ``clk`` at y = 1,358.6 um, and no west pin lies lower.
+- Our count on the final DEFs of top-r17 and top160-r17 gives the plan's
+  185 and 204 nets in the east gap and 48 and 65 at the west end. Most
+  are the feeder's nets towards ``u_tile3`` and their repair buffers.
+- Pin access on the vertical face: Metal3 leaves the face eastwards on
+  1,673 tracks along 702.83 um for 372 pins at least 0.51 um apart. Only
+  the Metal2 track at x = 156.96 um, which runs through every pin, is lost.
+  A via's long Metal2 enclosure now lies along the face, not into the
+  macro as in R0.
+- From ``input_record`` beside the pins to the ``A_DIN`` pins at y = 32.0
+  to 711.1 um is 900 to 1,600 um, as the plan says. That wire also
+  supplies most of the hold that ``A_DIN`` asks (about 1.0 ns at the slow
+  corner), for which top160-r17 put two delay cells (1.13 ns) on
+  ``A_DIN[5]``.
+- The read enables (decoder, ``queue_ready``, ``read_low``, ``B_MEN``)
+  keep +1.201 ns in top160-r17 with the lifted read clock (placement
+  estimate). Upright, ``B_MEN`` moves from (356, 1,578) to (157, 356) um,
+  about 480 um further from the decoder's median place, some 0.35 ns.
+- Each feeder output register drives exactly one tile pin besides its
+  scan successor, directly (571 of 704 in top160-r17) or through one
+  buffer, and the registers lie at x = 656 to 781 um in both tops.
+- The two-cut rail stacks rise from 7.5 to 42 ohm (four via levels at
+  20 ohm a cut and TopVia1 at 4 ohm). The power of top-r17's groups,
+  spread over its DEF by cell class and raised by 16% for 160 MHz, puts
+  about 61 uA on the busiest stack. That is 30 uA a cut against the kit's
+  0.4 mA for Via1 to Via4, and 2.6 mV, 0.24% of 1.08 V, which stays well
+  under the 1.5% of a level together with top160-r17's 0.075%.
+- Every scan flop of the kit (``sg13g2_sdfrbp_1``, ``_2``,
+  ``sg13g2_sdfrbpq_1``, ``_2`` and ``sg13g2_sdfbbp_1``) checks ``SCD``
+  without a ``when`` condition, and release 1.7's fast tile view already
+  has setup and hold on ``scan_in[0]`` and clock-to-output on
+  ``scan_out[0]``. Finding C7's premise therefore did not hold, and the
+  top's ``shift`` mode times the chains across the tile boundary. The
+  views read the same extraction rules file as the flow.
+
+No layout was run for this review. Pin access, the upright grid and the
+overflow of the new place rest on the LEF, the scripts and release 1.7's
+DEFs, and the trials named in the plan's commits were not read.
