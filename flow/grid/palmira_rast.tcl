@@ -19,11 +19,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -offset 15.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 15.0
-# Each rail joins a stripe by a stack of vias two columns wide. Stacks as
+# Each rail joins a stripe by a stack of vias four cuts wide. Stacks as
 # wide as the stripe took ten Metal2 and ten Metal4 tracks out of every
 # 30 um under the stripes, and the west region's densest logic overflowed
-# there (trial fp-a).
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+# there (trial fp-a). Sign-off's drop analysis puts at most 43 uA on one
+# stack at 160 MHz (trial fp-j), 11 uA a cut, within the technology LEF's
+# limit of 0.4 for Via1 to Via4 whether it counts per cut (mA) or per
+# square micron of cut (14 uA a cut).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAMS
