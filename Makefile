@@ -434,23 +434,22 @@ ci-layout:
 	$(MAKE) tile-views
 	$(SIGNOFF) signoff/$(TOP).toml --early $(TOP_DIR)/1_synth.v --out $(CI_OUT)/ci_$(TOP).early -j $(THREADS)
 
-# RELEASE 1.6 DEFS
-# While rtl/ is release 1.6's, the 140 MHz grade's final DEFs must equal
-# release 1.6's bit for bit, since no measure of the 160 MHz grade may reach
-# the 140 MHz grade's layout. The bad input is a copy of the build's DEFs
-# with one character of the tile's changed.
-RELEASE_DEFS := runs/release-1.6.md5
+# RELEASE DEFS
+# While rtl/ is the release's, each grade's final tile DEF must equal
+# release 1.7's bit for bit: release 1.8 lays out the top anew and keeps the
+# tiles. The bad input is a copy of the build's tile DEF with one character
+# changed.
+RELEASE_DEFS := runs/release-1.7-tiles$(SUFFIX).md5
 
 .PHONY: release-defs release-defs-bad
 release-defs:
 	python3 scripts/check_release_defs.py $(RELEASE_DEFS)
 
 release-defs-bad:
-	@rm -rf build/bad/release_defs && mkdir -p build/bad/release_defs/build/raster_tile build/bad/release_defs/build/palmira_rast
-	cp -r rtl build/bad/release_defs/
-	cp $(TOP_DIR)/final.def build/bad/release_defs/build/palmira_rast/
-	sed '1s/^/#/' $(TILE_DIR)/final.def > build/bad/release_defs/build/raster_tile/final.def
-	@! python3 scripts/check_release_defs.py $(RELEASE_DEFS) --root build/bad/release_defs
+	@rm -rf $(GRADE_BUILD)/bad/release_defs && mkdir -p $(GRADE_BUILD)/bad/release_defs/$(TILE_DIR)
+	cp -r rtl $(GRADE_BUILD)/bad/release_defs/
+	sed '1s/^/#/' $(TILE_DIR)/final.def > $(GRADE_BUILD)/bad/release_defs/$(TILE_DIR)/final.def
+	@! python3 scripts/check_release_defs.py $(RELEASE_DEFS) --root $(GRADE_BUILD)/bad/release_defs
 	@echo "release-defs-bad: the changed tile DEF failed the check as expected"
 
 # GRADE DESIGN FILES
@@ -676,7 +675,7 @@ project-checks:
 	@$(call check_step,tile-lef-pins,$(MAKE) --no-print-directory tile-lef-pins)
 	@$(call check_step,tile-views,$(MAKE) --no-print-directory tile-views)
 	@$(call check_step,grade-designs,$(MAKE) --no-print-directory grade-designs)
-	@$(if $(SUFFIX),,$(call check_step,release-defs,$(MAKE) --no-print-directory release-defs))
+	@$(call check_step,release-defs,$(MAKE) --no-print-directory release-defs)
 	@! grep -qv ' exit 0 ' $(VERDICTS)
 
 # PATH CLASSES
