@@ -2,35 +2,35 @@ name,figure,value
 palmira_rast,bench_curved_segments_per_cycle,0.9969
 palmira_rast,bench_cycles,10076
 palmira_rast,bench_segments_per_cycle,0.9874
-palmira_rast,cell_area_um2,844692
+palmira_rast,cell_area_um2,848181
 palmira_rast,core_area_um2,6.81557e+06
 palmira_rast,die_area_um2,6.8483e+06
 palmira_rast,excepted_endpoints,1922
 palmira_rast,exceptions,27
-palmira_rast,hold_slack_ns,0.099125
+palmira_rast,hold_slack_ns,0.09235
 palmira_rast,max_delays_ns,10.342
 palmira_rast,period_ns,7.142
-palmira_rast,power_mw,126.269
-palmira_rast,setup_slack_ns,0.523324
+palmira_rast,power_mw,126.179
+palmira_rast,setup_slack_ns,0.421098
 palmira_rast,synth_cells,28202
 palmira_rast,timed_endpoints,36422
-palmira_rast,wire_length_um,2.52011e+06
+palmira_rast,wire_length_um,2.50277e+06
 palmira_rast_160,bench_curved_segments_per_cycle,0.9969
 palmira_rast_160,bench_cycles,10203
 palmira_rast_160,bench_segments_per_cycle,0.9874
-palmira_rast_160,cell_area_um2,869450
+palmira_rast_160,cell_area_um2,864480
 palmira_rast_160,core_area_um2,6.81557e+06
 palmira_rast_160,die_area_um2,6.8483e+06
 palmira_rast_160,excepted_endpoints,1922
 palmira_rast_160,exceptions,27
-palmira_rast_160,hold_slack_ns,0.04207
+palmira_rast_160,hold_slack_ns,0.066193
 palmira_rast_160,max_delays_ns,9.45
 palmira_rast_160,period_ns,6.25
-palmira_rast_160,power_mw,146.684
-palmira_rast_160,setup_slack_ns,0.276496
+palmira_rast_160,power_mw,145.496
+palmira_rast_160,setup_slack_ns,0.339167
 palmira_rast_160,synth_cells,28963
 palmira_rast_160,timed_endpoints,36422
-palmira_rast_160,wire_length_um,2.65982e+06
+palmira_rast_160,wire_length_um,2.5438e+06
 raster_tile,cell_area_um2,576177
 raster_tile,core_area_um2,905150
 raster_tile,die_area_um2,917030
