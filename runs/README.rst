@@ -727,6 +727,28 @@ Runs
      - 42,182
      - 853,091
      - 41.5 %
+   * - top-ar
+     - routed ECO
+     - +0.517
+     - 0
+     - +0.074
+     - 11
+     - 0
+     - 0
+     - 40,777
+     - 831,823
+     - 40.5 %
+   * - top160-h
+     - routed ECO
+     - +0.252
+     - 0
+     - +0.072
+     - 1
+     - 0
+     - 0
+     - 41,834
+     - 848,121
+     - 41.3 %
 
 Tile160-* and top160-* are layouts of the 160 MHz grade, ``raster_tile_160``
 and ``palmira_rast_160`` (``speed-grade.rst``), laid out with ``make all
@@ -744,6 +766,16 @@ not kept; tile160-r17a and top160-r17a were whole sign-off runs of
 tile160-c and top160-e. The top's overflow is the global route's before
 its repair, against the reduced capacity; in the 160 MHz grade the route
 accepts it, and the detailed route closed clean.
+
+Top-ar and top160-h are the tops of release 1.8, with the queue SRAM
+upright in the west region's south-west corner (``west-region.rst``), on
+the tiles of release 1.7 (tile-z and tile160-e, final DEFs equal by
+digest). Their overflow is the global route's at the end of the stage,
+after the repair and a whole route of the repaired netlist. The trials
+between them and release 1.7, fp-a to fp-k2, were judged at the stage
+named in ``west-region.rst`` and are not kept. The whole sign-off runs of
+release 1.8 on them are top-r18 and top160-r18, with tile-r18 and
+tile160-r18 on the tiles (``release-1.8.rst``).
 
 The tile's die was 2,498.40 x 363.94 um in tile-a, 2,487.36 x 363.94 um
 in tile-b to tile-d, 2,057.28 x 440.00 um in tile-e and 2,084.16 x
@@ -975,6 +1007,11 @@ after global route in top-r17 and top160-r17 (``make congestion-map`` on
 the release 1.7 build). Their reports sum to 2,468 and 3,090 tracks, of
 which 1,008 and 1,141 lie within x 700 to 800 um and y 1,550 to 1,650 um,
 at the east end of the queue SRAM beside ``u_tile3``.
+``palmira_rast_congestion.png`` and ``palmira_rast_160_congestion.png``
+map the same after global route in top-ar and top160-h (top-r18 and
+top160-r18): 11 and 1 tracks, single tracks in the feeder and in the band
+above ``u_tile3``'s west end. The placed and routed pictures of the tops
+show top-ar and top160-h.
 
 Records
 -------
@@ -1074,6 +1111,15 @@ Records
 - ``release-1.7.rst``: the release runs of release 1.7 from a clean clone
   for both grades, the extra DRC rules and the hand-off read-back of both
   grades.
+- ``west-region.rst``: release 1.8's west region: the queue SRAM's wall,
+  each trial with its overflow and outcome, and the figures of both grades
+  before and after (top-r17, top160-r17, top-r18, top160-r18).
+- ``tile-views.rst``: the scan arcs of the tile's timing views (finding
+  C7), their extraction, and the top's scan paths in ``shift`` against
+  flat timing (top-r18, top160-r18).
+- ``release-1.8.rst``: the release runs of release 1.8 from a clean clone
+  for both grades, the extra DRC rules on both tops and the hand-off
+  read-back.
 
 make signoff
 ------------
