@@ -927,7 +927,7 @@ Release 1.8 review of the west region
 -------------------------------------
 
 The west region plan of release 1.8 (*West region floorplan*, as first
-committed) was reviewed before any layout run against the requirements,
+committed after the trials up to fp-j) was reviewed against the requirements,
 the specification's *Floorplan* and *Budgets*, the integration notes, the
 top's floorplan, grid and route scripts, release 1.3's pin list, the tile's
 pins, the SRAM's LEF and the routed DEFs of top-r17 and top160-r17. Every
@@ -958,14 +958,14 @@ wires estimated from the placement, not from the sign-off extraction.
        model. The grid stage's checks cannot see it, because the pin is on
        its net and the grid is one piece through those eight ports. Laid
        flat, the Metal5 stripes at a 12 um pitch cross every port.
-     - Place the SRAM at x = 40.32 um. The ``VDD`` stripes at 43.46,
-       103.46 and 163.46 um then cross ``VDDARRAY!`` and both kinds of
-       ``VDD!`` port, and the ``VSS`` stripes at 73.46 and 133.46 um cross
-       every ``VSS!`` port. Otherwise the upright grid needs ``VDD``
-       stripes of its own on TopMetal1 over x = 110 to 157 um. The grid
-       stage stops when a supply port of a macro carries no via of its net,
-       and is seen to stop on the present place.
-     - open
+     - Done. The floorplan places the SRAM where a ``VDD`` stripe of the
+       core grid runs over the middle of the band that every ``VDD!`` port
+       crosses, as near the edge as that allows: x = 52.32 um, with the
+       stripe at 163.46 to 168.46 um over the ports at 142.25 to 189.29
+       um. The grid stage stops when an SRAM supply port holds no via of
+       its net, and stopped on the place of the plan (32 of 1,008 ports).
+     - top-ar, top160-h: every one of 1,008 ports holds a via; top-r18,
+       top160-r18 (``ir``)
    * - W2, serious at 160 MHz: record registers not held at the pins
      - The plan puts ``input_record`` and the register of ``rec_ready``
        beside the record pins, but no guide holds them there, and the
@@ -982,13 +982,12 @@ wires estimated from the placement, not from the sign-off extraction.
        south. The repeated ``scan_in`` nets of top160-r17 take 0.65 to
        0.71 ns a millimetre (placement estimate), so 570 um of drift uses
        up the +0.399 ns.
-     - The floorplan guides ``u_queue.input_record*``,
-       ``u_queue.rec_ready*`` and ``u_queue.used*`` to a box beside the
-       record pins (x = 0.96 to 150 um, y = 1,420 to 1,600 um), and the
-       floorplan check holds them there. The long way to the SRAM then
-       lies on the write path, which has a whole period (``A_DIN[5]``
-       +3.42 ns at 6.25 ns, placement estimate on top160-r17).
-     - open
+     - Not taken. With the repair margins of release 1.8 (0.2 ns of
+       setup on the routes) the record inputs keep more slack than in
+       release 1.7 without a guide: ``rec_valid`` to ``u_queue.used[7]``
+       +0.681 ns (140 MHz) and RECORD160 (160 MHz), against +0.399 ns in
+       top160-r17. The paths stay under the sign-off's slack check.
+     - top-r18, top160-r18
    * - W3, moderate: queue SRAM not held by the floorplan check
      - ``scripts/check_floorplan.py`` holds only the eight stripe-buffer
        macros to N and FS. A floorplan with ``u_queue.u_ram.u_macro`` in
@@ -997,11 +996,13 @@ wires estimated from the placement, not from the sign-off extraction.
        macro grid (R0 and MX for the flat SRAMs, R90 for the upright one),
        so the SRAM gets no supply at all. Its clearance below the lowest
        west pin is checked only while the floorplan stage runs.
-     - The check holds ``u_queue.u_ram.u_macro`` to DEF orientation ``W``
-       (R90) and to its box, (20.16, 20.16) to (157.13, 722.99) um or the
-       box of W1's fix, with its halo and 20 um below the lowest west pin.
-       It is seen to fail on a DEF with the SRAM at ``E``.
-     - open
+     - Done for the orientation: the check holds
+       ``u_queue.u_ram.u_macro`` to ``W`` and fails on the final DEF with
+       ``E`` (``make floorplan-queue-bad``). Its box is not held by the
+       check: the floorplan stage derives it and stops on the clearance,
+       and the grid stage stops on a supply port without a via.
+     - ``make floorplan-queue-bad``; floorplan-top in top-r18 and
+       top160-r18
    * - W4, minor: record input budget
      - The plan gives 3.9 ns (140 MHz) and 3.0 ns (160 MHz) from the pins
        to ``input_record``. That leaves out the 0.2 ns setup uncertainty
@@ -1010,9 +1011,8 @@ wires estimated from the placement, not from the sign-off extraction.
        7.142 - 3.2 - 0.2 - 0.35 = 3.39 ns and 6.25 - 3.2 - 0.2 - 0.35 =
        2.50 ns. At 160 MHz the plan overstates the path's room by 0.55 ns,
        more than the +0.399 ns that top160-r17 keeps.
-     - The plan gives 3.39 and 2.50 ns, counted from the mean clock
-       arrival as the port budgets are.
-     - open
+     - Done: the plan gives 3.39 and 2.50 ns.
+     - top-r18, top160-r18 (record input slack, W2)
    * - W5, minor: channel figures without the grid
      - Two TopMetal1 stripes stand in the 57 um gap of release 1.7
        (``VSS`` at x = 735.96 um, ``VDD`` at 765.96 um), and its rail
@@ -1025,8 +1025,10 @@ wires estimated from the placement, not from the sign-off extraction.
        gives 1,222 and 1,466 tracks rather than 1,264 and 1,517. The
        ``scan_in`` pins lie at x = 765.5 to 795.3 um, not 780 to 795 um.
        The conclusion stands.
-     - The plan's table and text take these figures.
-     - open
+     - Done: the plan counts the stacks, for the gap of release 1.7 and
+       for the SRAM's place at 52.32 um, where the rail stacks are now
+       four cuts wide.
+     - none (arithmetic)
    * - W6, minor: the old place in the documents and settings
      - The specification's *Floorplan* still puts the record-queue macro
        beside the record pins with the decoder, reciprocal unit and feeder
@@ -1036,11 +1038,11 @@ wires estimated from the placement, not from the sign-off extraction.
        their 110 um reach by a grid point inside the flat SRAM, and the
        floorplan's comment gives that gap as 49 um where the plan gives
        57.0 um.
-     - The specification's *Floorplan* states the upright SRAM with its
-       place, orientation, pin face and reason. The settings' comments
-       follow the new place, and the spare reach is derived again from the
-       grid points that remain.
-     - open
+     - Done for the specification, the route settings and the floorplan.
+       The spare reach keeps its 110 um: its comment now says that the
+       point inside the flat SRAM has rows of its own, and every grid
+       point keeps its cluster (1,264 spare cells, as in release 1.7).
+     - top-ar, top160-h (spare cells)
 
 The other cases held:
 
