@@ -485,9 +485,18 @@ shows it.
      - A view written in func mode has no scan arcs, so the top's shift
        mode does not time hold at ``scan_in`` of the tiles.
      - Serious
-     - Open in the views. Flat timing times these paths.
-     - Flat timing in shift mode at the fast corner, hold +0.066 ns
-       (top-ao, tile-u; +0.013 ns on top-am, tile-t).
+     - No change was needed. The scan flops check ``SCD`` without a
+       condition on ``SCE``, so every corner's view already has setup and
+       hold on each ``scan_in`` bit and clock-to-output on each
+       ``scan_out`` bit, and the top's ``shift`` mode times these paths.
+       The views now rest on sign-off's extraction of the tile, and
+       ``make tile-views`` fails a view without the arcs.
+     - runs/tile-views.rst. ``make tile-views`` and ``tile-views-bad`` in
+       both grades. The ``shift`` timing of top-r18 and top160-r18 (on
+       tile-r18 and tile160-r18) reads 24 to 70 ps more slack on the
+       scan paths than flat timing. The platform's Liberty gives 27 to
+       64 ps of that, and the rest stays within 24 ps. Least flat hold
+       +0.105 ns (top160-r18, fast corner).
    * - C8
      - The test-mode reset share rests on the tile's setup arc of
        ``rst_n``, which moves with the tile's latency.
