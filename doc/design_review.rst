@@ -994,7 +994,7 @@ wires estimated from the placement, not from the sign-off extraction.
      - Not taken. With the repair margins of release 1.8 (0.2 ns of
        setup on the routes) the record inputs keep more slack than in
        release 1.7 without a guide: ``rec_valid`` to ``u_queue.used[7]``
-       +0.681 ns (140 MHz) and RECORD160 (160 MHz), against +0.399 ns in
+       +0.681 ns (140 MHz) and +0.738 ns (160 MHz), against +0.399 ns in
        top160-r17. The paths stay under the sign-off's slack check.
      - top-r18, top160-r18
    * - W3, moderate: queue SRAM not held by the floorplan check
