@@ -118,3 +118,103 @@ Trials fp-c to fp-h ran on tiles whose route stage had read the SRAM's
 and the 160 MHz tile's views through variables left in the shell, and
 whose route therefore came out with 427 fewer buffers. From fp-i on, the
 tiles are release 1.7's again, their final DEFs equal by digest.
+
+Before and after
+----------------
+
+Release 1.7's record runs (top-r17, top160-r17, on layouts top-aq and
+top160-g) against release 1.8's (top-r18, top160-r18, on top-ar and
+top160-h), with the same tiles. Sign-off figures unless named; flat
+timing and the clock report are the project checks of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 140 MHz, top-r17
+     - 140 MHz, top-r18
+     - 160 MHz, top160-r17
+     - 160 MHz, top160-r18
+   * - Global route overflow, tracks (end of stage)
+     - 2,468
+     - 11
+     - 3,090 (route accepting overflow)
+     - 1
+   * - Tightest area
+     - 142% at (777.6, 1627.2) um
+     - 108% at (460.8, 1224.0) um
+     - 166% at (28.8, 1584.0) um
+     - 108% at (446.4, 1094.4) um
+   * - Global route wire length
+     - 3.381 m
+     - 3.379 m
+     - 3.536 m
+     - 3.426 m
+   * - Routed signal wire (sign-off)
+     - 2.520 m
+     - 2.503 m
+     - 2.660 m
+     - 2.544 m
+   * - Setup, top
+     - +0.523 ns
+     - +0.421 ns
+     - +0.277 ns
+     - +0.339 ns
+   * - Hold, top
+     - +0.099 ns
+     - +0.092 ns
+     - +0.042 ns
+     - +0.066 ns
+   * - Flat setup, flat hold (fast)
+     - +0.340, +0.041 ns
+     - +0.343, +0.070 ns
+     - +0.054, +0.016 ns
+     - +0.180, +0.041 ns
+   * - Skew across the hierarchy (aim 0.256 ns)
+     - 0.233 ns
+     - 0.150 ns
+     - 0.200 ns
+     - 0.223 ns
+   * - Power, top with its tiles (aims 132.0, 151.5 mW)
+     - 126.27 mW
+     - 126.18 mW
+     - 146.68 mW
+     - 145.50 mW
+   * - Static IR drop of the top, VDD and VSS
+     - 0.065%, 0.052%
+     - 0.085%, 0.083%
+     - 0.075%, 0.060%
+     - 0.090%, 0.109%
+   * - Hold buffers of the top
+     - 669
+     - 847
+     - 736
+     - 788
+   * - Cells and area of the top's own
+     - 41,605, 844,692 um2
+     - 42,041, 848,181 um2
+     - 43,446, 869,450 um2
+     - 43,098, 864,480 um2
+
+The top's repair now works to 0.07 ns of hold, where it worked to 0.03 ns,
+so the 140 MHz top carries 178 more hold buffers. The IR drop of the top
+rose with the narrower rail stacks and stays far inside 1.5% a level. In
+the 160 MHz grade the flat hold is now bound by ``bmp_ready`` into the
+drain's ``stripe_drained`` (+0.041 ns flat at the fast corner, +0.096 ns in
+the top's own sign-off), an input whose hold budget counts from the mean
+clock arrival, which flat timing takes over the tiles' registers too. The
+scan path inside ``u_merge2`` that bound release 1.7 keeps +0.066 ns in
+sign-off. The record inputs keep +0.681 and +0.738 ns of setup (release
+1.7: +0.399 ns at 160 MHz), without a guide (review finding W2).
+
+What failed or was not run
+--------------------------
+
+- The global route ends with 11 and 1 tracks over the reduced capacity,
+  not none. The router stops once every gcell edge has a free real track,
+  and the tracks left are single ones spread over the feeder and, in the
+  140 MHz grade, the band above ``u_tile3``'s west end. The project's own
+  row in ``signoff/pending`` keeps it open.
+- Trials fp-b, fp-c, fp-e and fp-g, in the table above.
+- Trials fp-c to fp-h were not repeated on the release 1.7 tiles.
+- The register block was given no guide of its own.
