@@ -9,6 +9,25 @@ specification. Figures name the run that made them (``runs/README.rst``):
 tile-z and top-aq, the whole sign-off runs of release 1.6, both levels laid
 out from revision C's RTL.
 
+Release 1.8
+-----------
+
+Release 1.8 lays out the top of both grades anew with the queue SRAM
+upright in the west region. For the chip this means:
+
+- Every pin of both LEFs keeps its name, direction, layer and shape
+  (``make lef-pins`` against ``runs/release-1.3.pins``), and the outline
+  and supply straps are unchanged, so the chip's floorplan and routing to
+  the macro stay as they are.
+- The GDS, LEF obstructions, netlists, parasitics and timing views of the
+  top change, and must be taken again for either grade. The tiles inside
+  are release 1.7's.
+- The timing views keep every arc with new values. The top's worst setup
+  is +0.421 ns (140 MHz) and +0.339 ns (160 MHz) inside the macro, and
+  ``make handoff-check`` holds every port arc within 30 ps of flat
+  timing at all three corners (worst 4.2 ps at 140 MHz, 6.6 ps at
+  160 MHz).
+
 Speed grades
 ------------
 
