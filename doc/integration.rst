@@ -5,9 +5,13 @@ Palmira-RAST is handed to chip integration as one hard macro per stripe
 channel, four copies on the chip. These notes give what the chip needs to
 place, connect, time and test them. Ports, registers and outcomes are in
 the interface description, and the arithmetic, resets and floorplan in the
-specification. Figures name the run that made them (``runs/README.rst``):
-tile-z and top-aq, the whole sign-off runs of release 1.6, both levels laid
-out from revision C's RTL.
+specification. Figures name the run that made them (``runs/README.rst``).
+Unless a section names older runs, they come from the whole sign-off runs
+of release 1.8: top-r18 and tile-r18 in the 140 MHz grade (layouts top-ar
+and tile-z), top160-r18 and tile160-r18 in the 160 MHz grade (top160-h and
+tile160-e). Both levels are laid out from revision C's RTL, and the tiles
+are release 1.7's, so their figures equal those of tile-r17 and
+tile160-r17.
 
 Release 1.8
 -----------
@@ -23,10 +27,10 @@ upright in the west region. For the chip this means:
   top change, and must be taken again for either grade. The tiles inside
   are release 1.7's.
 - The timing views keep every arc with new values. The top's worst setup
-  is +0.421 ns (140 MHz) and +0.339 ns (160 MHz) inside the macro, and
-  ``make handoff-check`` holds every port arc within 30 ps of flat
-  timing at all three corners (worst 4.2 ps at 140 MHz, 6.6 ps at
-  160 MHz).
+  is +0.421 ns (140 MHz, top-r18) and +0.339 ns (160 MHz, top160-r18)
+  inside the macro, and ``make handoff-check`` holds every port arc within
+  30 ps of flat timing at all three corners (worst 4.2 ps at 140 MHz,
+  6.6 ps at 160 MHz, both at the slow corner).
 
 Speed grades
 ------------
@@ -60,19 +64,20 @@ views and never mixes views of the two. What differs:
      - 25 MHz on both clocks; the test-mode reset within 6.25 ns, the
        shares of 3.2 ns (top) and 3.0 ns (tile) unchanged
    * - Timing views
-     - release 1.6's arcs
+     - the arcs of release 1.8's layout (top-r18)
      - the same arcs with the 160 MHz layout's values; the ``clk``
-       pin's insertion delay, mean over every register, 2.538 ns slow
-       and 1.126 ns fast (section *Clocks* gives the 140 MHz grade's)
+       pin's insertion delay, mean over every register, 2.548 ns slow
+       and 1.125 ns fast (top160-r18; section *Clocks* gives the 140 MHz
+       grade's)
    * - Power, sustained workload, typical corner
-     - 126.3 mW with the four tiles (18.65 mW a tile)
-     - 146.7 mW with the four tiles (21.81 mW a tile), against aims of
+     - 126.2 mW with the four tiles (18.65 mW a tile)
+     - 145.5 mW with the four tiles (21.81 mW a tile), against aims of
        22.4 and 151.5 mW; static IR drop on VDD 0.060% in the tile and
-       0.075% in the top (tile160-r17, top160-r17)
+       0.090% in the top (tile160-r18, top160-r18)
    * - Netlists, GDS, parasitics
-     - release 1.6's layout
-     - a layout of its own: other cells, tree and routes inside the same
-       outline
+     - release 1.8's layout (top-ar, with tile-z inside)
+     - a layout of its own (top160-h, with tile160-e inside): other cells,
+       tree and routes inside the same outline
    * - Scan
      - 33 chains
      - 33 chains with the same ports, in another order inside, so test
@@ -92,10 +97,11 @@ reads them back in fresh sessions (LEF and Liberty together, one instance of
 the macro, 351 signal pins against the port table of the interface
 description, and every port arc of each Liberty view against flat timing
 of the hand-off netlists with their parasitics, within 30 ps). In release
-1.4 every arc passes at all three corners, the worst 6.4 ps from flat
-timing (slow; 9.0 ps in release 1.3). In release 1.1 the four arcs of
-``scan_out[0]`` had missed the tolerance by up to 11 ps
-(``runs/top-scan-out.rst``).
+1.8 every arc passes at all three corners in both grades (section
+*Release 1.8*). In release 1.4 every arc passes at all three corners, the
+worst 6.4 ps from flat timing (slow; 9.0 ps in release 1.3). In release
+1.1 the four arcs of ``scan_out[0]`` had missed the tolerance by up to
+11 ps (``runs/top-scan-out.rst``).
 
 Release 1.6 is a new layout of both levels, so every view changes against
 release 1.5: GDS, LEF obstructions, netlists, timing views, parasitics and
@@ -139,28 +145,28 @@ spare cells.
    * - ``palmira_rast.gds``
      - the top's final GDS, with the tiles' layout merged in and the nine
        SRAMs as the kit's own cells (``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-     - top-aq (tile-z inside)
+     - top-r18 (tile-r18 inside)
    * - ``palmira_rast.lef``
      - abstract of the routed top: outline, signal pins, supply pins,
        obstructions by layer
-     - top-aq
+     - top-r18
    * - ``palmira_rast.v``, ``palmira_rast.pg.v``, ``raster_tile.v``,
        ``raster_tile.pg.v``
      - final netlists of both levels, without and with supply connections;
        the top instantiates ``raster_tile`` four times
-     - top-aq, tile-z
+     - top-r18, tile-r18
    * - ``palmira_rast_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views, each written in a session with that corner alone,
        from constraints without driving cells or derates, with the tiles'
        views written the same way
-     - top-aq, tile-z
+     - top-r18, tile-r18
    * - ``palmira_rast_CORNER.spef``, ``raster_tile_CORNER.spef``
      - the sign-off runs' extractions of each level at each corner
-     - top-aq, tile-z
+     - top-r18, tile-r18
    * - ``palmira_rast.func.sdc``, ``palmira_rast.shift.sdc``
      - the constraints of each mode, with the port budgets written out as
        numbers against the ``clk`` and ``apb_clk`` pins
-     - top-aq
+     - top-r18
    * - Clone record
      - ``runs/raster_tile-row-clones-routed.rst``,
        ``runs/palmira_rast-row-clones-routed.rst`` (every row-setup
@@ -202,8 +208,8 @@ Supply and grid
   macro. The chip may route over the macro only on TopMetal2, level, in
   the 24 um gaps between the straps.
 - Static IR drop inside the macro, on the sustained workload's power, fed
-  from the TopMetal2 straps: VDD 0.066% in the tile and 0.065% in the top,
-  0.130% in all; VSS 0.052% and 0.052%, 0.104% in all (top-aq, tile-z,
+  from the TopMetal2 straps: VDD 0.066% in the tile and 0.085% in the top,
+  0.150% in all; VSS 0.052% and 0.083%, 0.135% in all (top-r18, tile-r18,
   ``scripts/check_ir_sum.py``). The specification gives each level 1.5% of
   the supply and each rail 3% in all, so the chip's grid has 3% less the
   macro's own drop for the path from its supply to the straps.
@@ -214,8 +220,8 @@ Clocks
 - ``clk`` at 140 MHz (7.142 ns) and ``apb_clk`` at 50 MHz are
   asynchronous to each other. Both run at 25 MHz in scan shift.
 - Latency from the macro's ``clk`` pin, the midpoint of early and late
-  arrival, from the final trees (``make clock-report`` on top-aq and
-  tile-z):
+  arrival, from the final trees (``make clock-report`` on top-r18 and
+  tile-r18):
 
   .. list-table::
      :header-rows: 1
@@ -224,17 +230,17 @@ Clocks
        - Slow corner: least, mean, most
        - Fast corner: least, mean, most
      * - ``clk``, every register, tile registers included
-       - 2.326, 2.469, 2.559 ns
-       - 0.990, 1.070, 1.123 ns
+       - 2.346, 2.433, 2.495 ns
+       - 1.017, 1.065, 1.129 ns
      * - ``clk``, the top's own registers
-       - 2.326, 2.432, 2.559 ns
-       - 0.990, 1.045, 1.115 ns
+       - 2.346, 2.417, 2.495 ns
+       - 1.030, 1.066, 1.129 ns
      * - ``clk`` pins of the four tiles
-       - 1.241 to 1.293 ns
-       - 0.536 to 0.566 ns
+       - 1.224 to 1.230 ns
+       - 0.531 to 0.535 ns
      * - ``apb_clk``, every register
-       - 0.433, 0.436, 0.442 ns
-       - 0.188, 0.192, 0.196 ns
+       - 0.441, 0.446, 0.452 ns
+       - 0.194, 0.198, 0.202 ns
 
 - The Liberty views give the ``clk`` and ``apb_clk`` pins their insertion
   delay and every port arc counted from the pin, so the chip's tree takes
@@ -276,14 +282,14 @@ appear as setup, hold and clock-to-output arcs from the clock pin:
      - 12 ns of the 40 ns period
 
 Every input has a hold budget of 0 ns against the same reference. The
-top's own sign-off run meets them with setup slack +0.523 ns and hold
-slack +0.099 ns at the worst corner (top-aq), and flat timing of both
-levels as one design with setup slack +0.340 ns and hold slack +0.041 ns
-at the worst mode and corner (``make flat-timing`` on tile-z and top-aq).
-The 160 MHz grade meets the same budgets in ns within 6.25 ns: setup slack
-+0.277 ns and hold slack +0.042 ns at the top's own worst corner
-(top160-r17), and flat +0.054 ns and +0.016 ns (``make flat-timing
-GRADE=160``).
+top's own sign-off run meets them with setup slack +0.421 ns and hold
+slack +0.092 ns at the worst corner (top-r18), and flat timing of both
+levels as one design with setup slack +0.343 ns and hold slack +0.070 ns
+at the worst mode and corner (``make flat-timing`` on tile-r18 and
+top-r18). The 160 MHz grade meets the same budgets in ns within 6.25 ns:
+setup slack +0.339 ns and hold slack +0.066 ns at the top's own worst
+corner (top160-r18), and flat +0.180 ns and +0.041 ns (``make flat-timing
+GRADE=160`` on tile160-r18 and top160-r18).
 
 Resets
 ------
@@ -314,7 +320,7 @@ Scan
   (``build/palmira_rast/reports/10_cts_chains.txt``), and are checked by
   ``make scan-check``, which shifts a random sequence through every chain
   of the netlist. The chains are ordered anew in every layout, so test
-  patterns must be generated for release 1.6's chains from its own
+  patterns must be generated for release 1.8's chains from its own
   netlist. No spare flop is on a chain.
 - ``scan_en`` selects shift and opens every clock gate through its test
   enable; ``test_mode`` bypasses both reset synchronizers. Both are 0 in functional
@@ -331,15 +337,16 @@ Power
 -----
 
 On the sustained workload (``+test=workload`` of the bench, stripe tiles
-covered once), the sign-off power check gives 126.3 mW for the macro with
-its four tiles at the typical corner (top-aq; 18.65 mW of it for each tile,
-tile-z), against 138.7 mW in release 1.5. Of the top's own 30.6 mW, the
-clock network takes 19.8 mW, 8.9 mW of it in the registers' clock pins
-(``make power-groups``, ``runs/power-recovery.rst``). Activity comes from a
-simulation without cell delays, so glitch power is left out. The 160 MHz
-grade takes 146.7 mW on the same workload (top160-r17; 21.81 mW a tile,
-tile160-r17), 2.9% more energy for the workload than the 140 MHz grade;
-its clock network takes 23.7 mW of the top's own (``make power-groups
+covered once), the sign-off power check gives 126.2 mW for the macro with
+its four tiles at the typical corner (top-r18; 18.65 mW of it for each
+tile, tile-r18), against 126.3 mW in release 1.7 and 138.7 mW in release
+1.5. Of the top's own 30.5 mW, the clock network takes 19.6 mW, 8.9 mW of
+it in the registers' clock pins (``make power-groups``,
+``runs/power-recovery.rst``). Activity comes from a simulation without
+cell delays, so glitch power is left out. The 160 MHz grade takes
+145.5 mW on the same workload (top160-r18; 21.81 mW a tile, tile160-r18),
+2.2% more energy for the workload than the 140 MHz grade; its clock
+network takes 22.4 mW of the top's own (``make power-groups
 GRADE=160``).
 
 Software
@@ -426,9 +433,10 @@ change neither the macro's pins nor its timing views. From release 1.6
 every grid cluster also holds a spare ``sg13g2_slgcp_1`` clock gate and
 every cluster two antenna diodes, all tied low. In release 1.6 the spares
 take 1.22 % of the tile's row area (864 cells, 11,061 um2) and 0.80 % of
-the top's (1,264 cells, 16,359 um2); in the scratch runs tile-sp1 and
-top-sp1 on release 1.3's placement they leaked 0.13 and 0.19 uW at the
-typical corner.
+the top's (1,264 cells, 16,359 um2), and both tops of release 1.8 carry
+the same (top-ar, top160-h). In the scratch runs tile-sp1 and top-sp1 on
+release 1.3's placement they leaked 0.13 and 0.19 uW at the typical
+corner.
 
 A metal-only change takes the cells of the cluster nearest the fault. Each
 input that it uses is taken off its tie net and joined to the design net,
