@@ -172,7 +172,7 @@ spare cells.
        ``runs/palmira_rast-row-clones-routed.rst`` (every row-setup
        candidate with its routed slack), beside the clone stage's own
        records ``runs/*-row-clones.rst``
-     - tile-z, top-aq (``make clone-record``)
+     - tile-r18, top-r18 (``make clone-record``)
 
 Outline and pins
 ----------------

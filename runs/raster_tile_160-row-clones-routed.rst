@@ -3,7 +3,7 @@ Routed slack of the row-setup candidates of raster_tile_160
 
 This record is written by ``scripts/clone_record.tcl`` (``make clone-record``)
 from the final netlist and slow-corner parasitics of the whole sign-off
-run tile160-r17 and top160-r17, in func mode. It lists every register that the row clone
+run top160-r18 and tile160-r18, in func mode. It lists every register that the row clone
 stage looked at (``stage1_*``) with its worst setup
 slack through its output, as the stage reads slack on the placement.
 
