@@ -196,9 +196,10 @@ Supply and grid
 - One supply, ``VDD`` and ``VSS`` at 1.2 V nominal (1.08 V at the slow
   corner). The SRAMs' array supply is joined to ``VDD`` inside the macro.
 - The grid: Metal1 rails, TopMetal1 straps 5 um wide and TopMetal2 straps
-  6 um wide, each net at a 60 um pitch, stacked down between the macros;
-  Metal5 stripes over the SRAMs; the tiles' Metal5 stripes joined from
-  TopMetal1.
+  6 um wide, each net at a 60 um pitch, stacked down between the macros
+  by vias four cuts wide; Metal5 stripes over the flat SRAMs, and stacked
+  vias from TopMetal1 to the upright queue SRAM's Metal4 pins; the tiles'
+  Metal5 stripes joined from TopMetal1.
 - The supply pins are the TopMetal2 straps, level across the whole width,
   ``VDD`` and ``VSS`` alternating every 30 um (for example ``VDD`` at
   y = 1,845.78 to 1,851.78 um and ``VSS`` at 1,815.78 to 1,821.78 um). The
