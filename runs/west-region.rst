@@ -76,7 +76,7 @@ change answers the reports of the trial before it.
        the feeder's output registers, x = 690 to 780 um
    * - fp-e
      - density cap of 60% on that strip (fp-d)
-     - route stopped (GRT-0116)
+     - the route stopped on its congestion
      - not kept: the placer pushed cells over the tiles' west edge and
        nets across the tiles
    * - fp-f
