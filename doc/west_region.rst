@@ -98,8 +98,12 @@ Record input
 The record inputs keep 3.2 ns of the period outside the macro. Less the
 0.2 ns of clock uncertainty and the register's setup of 0.35 ns at the
 slow corner, that leaves 3.39 ns at 140 MHz and 2.50 ns at 160 MHz from
-the pins to the queue's input register (``input_record``, 64 flops). That register stands
-beside the pins, with ``rec_ready``'s register. The SRAM is written from
+the pins to the queue's input register (``input_record``, 64 flops).
+The placement puts that register beside the pins, at x = 0 to 80 um and
+y = 1,400 to 1,590 um in top-ar and top160-h, and ``rec_ready``'s register
+330 to 420 um east of its pin, without a guide; the record inputs keep
++0.681 ns (140 MHz) and +0.738 ns (160 MHz) in top-r18 and top160-r18.
+The SRAM is written from
 it in the two cycles after a record is taken, so the 900 to 1,600 um from
 the register to the SRAM's data pins take a whole period. The read data
 go from the SRAM's east face to the read register beside it and on to the
