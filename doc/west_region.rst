@@ -14,7 +14,7 @@ Queue SRAM
 ----------
 
 The queue's SRAM (702.83 x 136.97 um, every signal pin on one long edge, on
-Metal2) stands upright against the west edge, in orientation R90, with its
+Metal2) stands upright near the west edge, in orientation R90, with its
 pins facing east into the region:
 
 - x from 52.32 um to 189.29 um, so that a TopMetal1 VDD stripe of the
@@ -76,9 +76,9 @@ Only Metal2 and Metal4 run north and south. At their pitch of 0.48 um a
 as wide as the two TopMetal1 stripes over the gap, took 20 of them on
 each layer, and after the global route's layer adjustments (Metal2 0.65,
 Metal4 0.15, kept as they are) the gap offered 34 + 83 = 117 tracks.
-Against 185 to 204 nets that is 158 to 174%, and global route ended 2,450 (140 MHz)
-and 2,870 (160 MHz) tracks over capacity, most of it at the SRAM's east
-end and corners. Routing every such net at the adjusted capacity would
+Against 185 to 204 nets that is 158 to 174%, and global route ended
+2,450 (140 MHz) and 2,870 (160 MHz) tracks over capacity, most of it at
+the SRAM's east end and corners. Routing every such net at the adjusted capacity would
 need a gap of at least 204 / (117 / 57) = 99 um before the cells in the
 gap take their share of Metal2. A flat SRAM at the die edge leaves at most
 780 - 20.16 - 702.83 = 57 um, and the outline and pins are fixed, so the
@@ -86,9 +86,9 @@ gap cannot be widened.
 
 Upright, the SRAM takes 137 um of the region's width over its height and
 leaves 780 - 189.29 - 8 - 8 = 575 um of rows east of it, 1,197 tracks on
-each vertical layer. The rail stacks, now two cuts wide, take about two
+each vertical layer. The rail stacks, now four cuts wide, take about four
 tracks a layer under each of the 19 stripes there, which leaves about
-1,390 tracks after the adjustments. North of 731 um the whole width is
+1,345 tracks after the adjustments. North of 731 um the whole width is
 open. No net has to pass an end of the SRAM, and the upper west pins of
 ``u_tile3`` are reached from the feeder across open rows.
 
@@ -103,9 +103,9 @@ The placement puts that register beside the pins, at x = 0 to 80 um and
 y = 1,400 to 1,590 um in top-ar and top160-h, and ``rec_ready``'s register
 330 to 420 um east of its pin, without a guide; the record inputs keep
 +0.681 ns (140 MHz) and +0.738 ns (160 MHz) in top-r18 and top160-r18.
-The SRAM is written from
-it in the two cycles after a record is taken, so the 900 to 1,600 um from
-the register to the SRAM's data pins take a whole period. The read data
+The SRAM is written from it in the two cycles after a record is taken, so
+the 900 to 1,600 um from the register to the SRAM's data pins take a whole
+period. The read data
 go from the SRAM's east face to the read register beside it and on to the
 decoder.
 
@@ -120,9 +120,13 @@ of these registers keep the strip below the density at which its Metal2
 overflowed.
 
 The core grid joins each Metal1 rail to the TopMetal1 stripes above it
-by a stack of vias two cuts wide. A stack as wide as the 5 um stripe
+by a stack of vias four cuts wide. A stack as wide as the 5 um stripe
 blocked ten Metal2 and ten Metal4 tracks under every stripe, one in every
-30 um, in the densest logic of the region.
+30 um, in the densest logic of the region. The sign-off command's drop
+analysis puts at most 43 uA on one stack (160 MHz), 11 uA a cut, which
+keeps within the technology LEF's limit of 0.4 for Via1 to Via4 read per
+cut in mA as well as per square micron of cut (14 uA a cut). The sign-off
+command does not judge current density itself.
 
 Tile views
 ----------
