@@ -197,4 +197,7 @@ DRCX_RECORD
 CI
 --
 
-CIX_RECORD
+``.ci/run`` on a clean clone of commit ``b233d09`` with an empty ``HOME``
+exited 0 in 633 s, with the early sign-off runs of all four levels and
+the tile views' check of both grades. The commits after it change
+documents only.
