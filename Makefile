@@ -452,6 +452,28 @@ release-defs-bad:
 	@! python3 scripts/check_release_defs.py $(RELEASE_DEFS) --root $(GRADE_BUILD)/bad/release_defs
 	@echo "release-defs-bad: the changed tile DEF failed the check as expected"
 
+# VIA CURRENT
+# The sign-off command's drop analysis writes the current of every via of
+# the top's grid, and judges no current density. The largest current on
+# each cut layer, over the fewest cuts of the grid's vias there, must stay
+# within the technology LEF's limit, read per cut and per square micron of
+# cut. The bad input is the analysis with one Via1 current raised a
+# hundredfold.
+VIA_CURRENTS = $(CI_OUT)/$(TOP)/ir/VDD.current.csv $(CI_OUT)/$(TOP)/ir/VSS.current.csv
+
+.PHONY: via-current via-current-bad
+via-current:
+	python3 scripts/check_via_current.py $(TECH_LEF) $(TOP_DIR)/final.def $(VIA_CURRENTS)
+
+via-current-bad:
+	@mkdir -p $(GRADE_BUILD)/bad/via_current
+	awk -F, 'BEGIN {OFS = ","} NR > 1 && !done && $$1 == "Metal1" && $$4 == "Metal2" {$$7 = $$7 * 100; done = 1} {print}' \
+	  $(firstword $(VIA_CURRENTS)) > $(GRADE_BUILD)/bad/via_current/VDD.current.csv
+	@! python3 scripts/check_via_current.py $(TECH_LEF) $(TOP_DIR)/final.def $(GRADE_BUILD)/bad/via_current/VDD.current.csv \
+	  > $(GRADE_BUILD)/bad/via_current/check.log
+	@grep -q '^FAIL via-current/Via1' $(GRADE_BUILD)/bad/via_current/check.log
+	@echo "via-current-bad: the raised Via1 current failed the check as expected"
+
 # GRADE DESIGN FILES
 # The 160 MHz grade's design files are written by scripts/grade_designs.py
 # from the 140 MHz grade's, and must equal what it writes. The bad input is
@@ -666,6 +688,7 @@ project-checks:
 	@$(call check_step,fanout-tile,python3 scripts/check_fanout.py $(TILE_DIR)/final.def)
 	@$(call check_step,fanout-top,python3 scripts/check_fanout.py $(TOP_DIR)/final.def --lef $(SRAM_LEF) --lef $(TILE_LEF))
 	@$(call check_step,ir-sum,python3 scripts/check_ir_sum.py $(CI_OUT)/$(TILE)/report.json $(CI_OUT)/$(TOP)/report.json)
+	@$(call check_step,via-current,$(MAKE) --no-print-directory via-current)
 	@$(call check_step,clock-report,$(MAKE) --no-print-directory clock-report)
 	@$(call check_step,power-groups,$(MAKE) --no-print-directory power-groups)
 	@$(call check_step,hold-buffers,$(MAKE) --no-print-directory hold-buffers)

@@ -123,10 +123,11 @@ The core grid joins each Metal1 rail to the TopMetal1 stripes above it
 by a stack of vias four cuts wide. A stack as wide as the 5 um stripe
 blocked ten Metal2 and ten Metal4 tracks under every stripe, one in every
 30 um, in the densest logic of the region. The sign-off command's drop
-analysis puts at most 43 uA on one stack (160 MHz), 11 uA a cut, which
-keeps within the technology LEF's limit of 0.4 for Via1 to Via4 read per
-cut in mA as well as per square micron of cut (14 uA a cut). The sign-off
-command does not judge current density itself.
+analysis puts at most 48.5 uA on one via of Via1 to Via4 (160 MHz,
+top160-r18), 12.1 uA a cut, which keeps within the technology LEF's limit
+of 0.4 for these layers read per cut in mA as well as per square micron of
+cut (14.4 uA a cut). The sign-off command does not judge current density,
+so ``make via-current`` reads its drop analysis against that limit.
 
 Tile views
 ----------

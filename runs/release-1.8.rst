@@ -189,6 +189,28 @@ record runs, for each grade::
     PASS handoff/fast: 351 pins on their edges and layers, 1276 arcs within 30 ps of flat timing (worst -2.6 ps)
     PASS lef-pins: every pin as in runs/release-1.3.pins
 
+Via current
+-----------
+
+``make via-current`` was added after the release run. It reads the drop
+analysis of a sign-off run, which judges no current density, and holds the
+largest current on each cut layer, over the fewest cuts of the grid's vias
+there, to the technology LEF's limit read per square micron of cut, the
+stricter reading. On the release runs (equal to the record's)::
+
+    top-rel18
+    PASS via-current/Via1: 44.7 uA in a via of at least 4 cuts, 11.2 uA a cut, limit 14.4 uA
+    PASS via-current/TopVia1: 249.9 uA in a via of at least 4 cuts, 62.5 uA a cut, limit 247.0 uA
+    top160-rel18
+    PASS via-current/Via1: 48.5 uA in a via of at least 4 cuts, 12.1 uA a cut, limit 14.4 uA
+    PASS via-current/TopVia1: 292.2 uA in a via of at least 4 cuts, 73.0 uA a cut, limit 247.0 uA
+
+Via2 to Via4 carry the same currents as Via1 in the rail stacks, and
+TopVia2 keeps 180 and 211 uA a cut against 8.1 mA. ``make
+via-current-bad`` sees the analysis with one Via1 current raised a
+hundredfold fail in both grades. From the next whole run on,
+``make signoff`` runs the check among the project checks.
+
 Extra DRC rules
 ---------------
 
