@@ -219,7 +219,8 @@ DRCX_RECORD
 CI
 --
 
-``.ci/run`` on a clean clone of commit ``b233d09`` with an empty ``HOME``
-exited 0 in 633 s, with the early sign-off runs of all four levels and
+``.ci/run`` on clean clones with an empty ``HOME`` exited 0 on commit
+``b233d09`` in 633 s and on commit ``5a44c85``, which adds the via current
+check, in 635 s, each with the early sign-off runs of all four levels and
 the tile views' check of both grades. The commits after it change
 documents only.
