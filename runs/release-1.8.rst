@@ -214,7 +214,14 @@ hundredfold fail in both grades. From the next whole run on,
 Extra DRC rules
 ---------------
 
-DRCX_RECORD
+The kit's extra rules, which the release runs leave out at this size, were
+started on both grades' final top GDS at 10:25, as soon as the layouts were
+final, each on one core with an output folder of its own (``signoff run
+signoff/palmira_rast_extra.toml --only drc`` and the same for
+``palmira_rast_160``, as ``make drc-extra-top`` runs them), from a copy of
+the checkout and its build. They had not finished when this was written.
+The tiles' results of release 1.7 stand, since their GDS are equal by
+digest (862 rules, 0 markers).
 
 CI
 --
