@@ -214,14 +214,42 @@ hundredfold fail in both grades. From the next whole run on,
 Extra DRC rules
 ---------------
 
-The kit's extra rules, which the release runs leave out at this size, were
-started on both grades' final top GDS at 10:25, as soon as the layouts were
+The kit's extra rules, which the release runs leave out at this size, ran
+on both grades' final top GDS from 10:25, as soon as the layouts were
 final, each on one core with an output folder of its own (``signoff run
 signoff/palmira_rast_extra.toml --only drc`` and the same for
 ``palmira_rast_160``, as ``make drc-extra-top`` runs them), from a copy of
-the checkout and its build. They had not finished when this was written.
-The tiles' results of release 1.7 stand, since their GDS are equal by
-digest (862 rules, 0 markers).
+the checkout and its build, beside the record and release runs. The GDS
+they read equal the record's and the release clone's by
+``scripts/gds_digest.py`` (``f329dc26...`` and ``185e09d3...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Rules
+     - Result
+     - Time
+   * - 140 MHz top (top-ar)
+     - the wells, front-end and back-end tables (590 rules), then the
+       kit's maximal deck with the extra rules (272 rules)
+     - PASS, 0 markers in 862 categories (the SRAMs, the kit's cells, as
+       black boxes)
+     - 17,480 s (4 h 51 min), 10:25 to 15:17; the maximal deck 14,770 s,
+       at a peak of 16.8 GB
+   * - 160 MHz top (top160-h)
+     - the same
+     - PASS, 0 markers in 862 categories
+     - 17,881 s (4 h 58 min), 10:25 to 15:23; the maximal deck
+       15,116 s, at a peak of 16.9 GB
+
+Each drc check passed with the notes that the kit's SRAM cells were black
+boxes, not checked inside, and that density was not checked. The runs took
+a third longer than release 1.7's top (13,584 s), since they shared the
+machine with the record and release runs. The tiles' results of release
+1.7 stand, since their GDS are equal by digest: 862 rules and 0 markers
+on each (1,787 s for the 140 MHz tile in release 1.6, 1,600 s for the
+160 MHz tile in release 1.7).
 
 CI
 --
