@@ -298,9 +298,9 @@ Resets
 - ``rst_n`` (compute) and ``apb_rst_n`` (registers) are asserted
   asynchronously and released through two-stage synchronizers of their own
   domains; the tiles synchronize ``rst_n`` again at their own edge.
-- Each must stay low for at least 4 ``apb_clk`` cycles (80 ns, 12 ``clk``
-  cycles) with both clocks running. They may be asserted at any time, in
-  any order and overlapping in any way.
+- Each must stay low for at least 4 ``apb_clk`` cycles (80 ns) with both
+  clocks running. They may be asserted at any time, in any order and
+  overlapping in any way.
 - After ``rst_n`` the block clears its stripe buffer for 256 ``clk``
   cycles, and ``rec_ready`` stays 0 until that has finished and
   ``CTRL.ENABLE`` is 1.

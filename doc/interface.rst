@@ -111,13 +111,14 @@ accepts or offers a transfer while the logic behind it is in reset.
 Records
 ~~~~~~~
 
-``rec_ready`` is 1 only while ``CTRL.ENABLE`` is 1 (as seen in ``clk``), the
-compute side is out of reset, the buffer clear after reset has finished and
-the queue has a free slot. After each accepted record ``rec_ready`` is 0 for at
-least one cycle, so at most one record is accepted every two cycles. With the
-queue full, ``rec_ready`` stays 0 until a record has been read out. Records
-are processed strictly in the order of acceptance. ``RECORD_COUNT`` counts
-every accepted record, including unknown and malformed ones.
+``rec_ready`` is 1 only while ``CTRL.ENABLE`` is 1 (as seen in ``clk``, at
+most four ``clk`` cycles after the register changes), the compute side is out
+of reset, the buffer clear after reset has finished and the queue has a free
+slot. After each accepted record ``rec_ready`` is 0 for at least one cycle, so
+at most one record is accepted every two cycles. With the queue full,
+``rec_ready`` stays 0 until a record has been read out. Records are processed
+strictly in the order of acceptance. ``RECORD_COUNT`` counts every accepted
+record, including unknown and malformed ones.
 
 Bitmap
 ~~~~~~
@@ -147,16 +148,25 @@ The register block is an APB completer with wait states and error response.
 A register access completes in its first access cycle (``apb_pready`` 1 with
 ``apb_penable``). An access to ``DOSE[i]`` waits for the compute side and
 completes with ``apb_pready`` when the entry has been written or read in every
-tile. ``apb_prdata`` is valid in the completing cycle of a read. An access to
-an address outside the map completes at once with ``apb_pslverr`` and reads 0;
-a write to it changes nothing. The addresses in and outside the map, the
-undecoded address bits and writes to read-only registers are given in the
-specification (section *Register map*).
+tile. A table access completes at most 7 ``apb_clk`` periods plus 28 ``clk``
+periods after its setup phase ends (340 ns at 140 MHz, 315 ns at 160 MHz),
+plus one ``clk`` period for each segment command or empty row that the
+current trapezoid has still to pass (at most 256), unless the feeder waits
+for a free bank. The bound applies the crossing rule of the specification
+(section *Status snapshot*) to the fall of a previous access's acknowledge
+and to the rises of the request and the acknowledge, and adds 20 ``clk``
+cycles from the compute side's take of the request through the feeder, a
+tile and merge slice 0 to the acknowledge. ``apb_prdata`` is valid in the
+completing cycle of a read. An access to an address outside the map
+completes at once with ``apb_pslverr`` and reads 0; a write to it changes
+nothing. The addresses in and outside the map, the undecoded address bits
+and writes to read-only registers are given in the specification (section
+*Register map*).
 
 While ``apb_rst_n`` is low, and until its synchronizer releases the register
-block (two ``apb_clk`` cycles after it rises), ``apb_pready`` is 0 and no
-access completes. An access started in that window waits and then completes
-normally.
+block (at most three ``apb_clk`` periods after it rises), ``apb_pready`` is
+0 and no access completes. An access started in that window waits and then
+completes normally.
 
 Where requests meet
 -------------------
@@ -193,6 +203,12 @@ Where requests meet
    * - ``DOSE[i]`` read while trapezoids are in flight
      - Returns the entry as it stands at the point in the stream where the
        read was inserted; completes after the current trapezoid.
+   * - ``DOSE[i]`` access while the feeder waits for a free bank
+     - The access can wait, and completes after the current trapezoid once
+       a bank is free.
+   * - A write of 1 to an ``EVENTS`` bit at the ``apb_clk`` edge at which a
+       copy sets that bit
+     - The bit stays set.
    * - Table access while ``STATUS.READY`` is 0 (compute reset, buffer clear,
        orphaned access)
      - Completes at once with ``apb_pslverr``; a write changes nothing, a
@@ -229,12 +245,16 @@ Resets and their lengths
      - Back in service
    * - ``rst_n``
      - 80 ns (4 ``apb_clk`` cycles)
-     - ``rec_ready`` can rise 2 + 256 + 2 ``clk`` cycles after ``rst_n``
-       rises; ``STATUS.READY`` is 1 a few ``apb_clk`` cycles later
+     - ``rec_ready`` can be 1 from ``clk`` edge 259 after ``rst_n`` rises,
+       edge 1 being the first edge at which ``rst_n`` meets the recovery
+       time; ``STATUS.READY`` reads 1 in every read whose setup phase ends 4
+       ``apb_clk`` periods or more after that edge
    * - ``apb_rst_n``
      - 80 ns (4 ``apb_clk`` cycles)
-     - the first access completes 2 ``apb_clk`` cycles after ``apb_rst_n``
-       rises; registers read their reset values
+     - an access that waits across the release completes at the second
+       ``apb_clk`` edge after the register block's release, at most 5
+       ``apb_clk`` periods after ``apb_rst_n`` rises; registers read their
+       reset values
 
 Either reset may be asserted at any time, in any cycle of a transfer between
 the clocks, and together with the other. Both clocks must run during a reset.

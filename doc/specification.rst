@@ -127,6 +127,12 @@ The clocks are asynchronous. Setup uncertainty is 0.2 ns and hold uncertainty
 0. In ``shift`` both clocks run at 25 MHz, ``scan_en`` and ``test_mode`` are 1,
 and every chain shifts within one clock domain.
 
+In ``func`` either clock may run at or below its rated frequency while the
+``clk`` period stays shorter than the ``apb_clk`` period. Figures in ns are for
+the rated frequencies. Outside a reset either clock may stop. Work that needs
+it waits until it runs again, and bounds given in its periods stretch by the
+time it stood still.
+
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``apb_rst_n`` for ``apb_clk``. A reset is asserted asynchronously and released
 through a two-stage reset synchronizer in its own domain. Each raster tile
@@ -197,7 +203,7 @@ counted in ``apb_clk`` cycles.
      - Minimum low time
      - What it must cover
    * - ``rst_n``
-     - 4 ``apb_clk`` cycles (80 ns, 12 ``clk`` cycles)
+     - 4 ``apb_clk`` cycles (80 ns)
      - 2 ``clk`` cycles of the reset synchronizer; the two-stage status
        synchronizer in ``apb_clk``, so that a waiting table access sees
        ``READY`` fall; the last copy that the register block can make with
@@ -322,7 +328,7 @@ A record is malformed, dropped and counted when:
 - a ``TRAP_TOP`` is followed by any record other than ``TRAP_BOTTOM`` (the
   ``TRAP_TOP`` is dropped and the following record is decoded normally);
 - a trapezoid's y_bottom is not greater than its y_top (signed compare); it
-  does not become the base;
+  does not become the base, and an absolute one counts once;
 - a ``TRAP_DELTA`` or ``ARRAY`` arrives with no base.
 
 Continuation
@@ -783,9 +789,10 @@ reads 0, ends with ``apb_pslverr`` and changes nothing. Accesses to registers
 and outside the map complete without wait states, and accesses to the table
 window wait for the compute side. A write to a read-only register,
 ``BMP_STALLS`` among them, completes without error and changes nothing, and
-writes to read-only bits are ignored. A register access is taken at the
-``apb_clk`` edge that ends its setup phase, and a read returns the value that
-the register holds in the cycle which that edge ends.
+writes to read-only bits are ignored. Bits not listed read 0 and ignore
+writes. A read returns the value that the register holds in the cycle which
+ends at the ``apb_clk`` edge ending its setup phase. A write takes effect at
+the edge that completes the access.
 
 .. list-table::
    :header-rows: 1
@@ -808,7 +815,10 @@ the register holds in the cycle which that edge ends.
      - RO
      - 0
      - READY: compute side out of reset, clear done, no orphan; ACTIVE:
-       records, trapezoids or banks in flight
+       records queued or being decoded, trapezoids, stripe ends and table
+       accesses in the feeder, tiles and merge slices, and closed banks not
+       yet drained. A ``TRAP_TOP`` that waits for its ``TRAP_BOTTOM`` and a
+       bank without its ``STRIPE_END`` do not count.
    * - 0x008
      - ``EVENTS``
      - [0] UNKNOWN, [1] MALFORMED, [2] STRIPE_DONE
@@ -832,7 +842,7 @@ the register holds in the cycle which that edge ends.
      - [31:0]
      - RO
      - 0
-     - stripe tiles fully drained, wraps
+     - stripe tiles whose word 255 has been taken, wraps
    * - 0x018
      - ``ERROR_COUNT``
      - [7:0] unknown, [15:8] malformed
@@ -900,7 +910,8 @@ Each count read, ``BMP_STALLS`` included, is the compute-side count in a
 setup phase, when both domains have been out of reset for that whole time.
 The snapshot loaded at ``clk`` edge N holds the counts of the cycle that edge
 N ends, so it includes the stalls seen at edges up to N - 1 and not one seen
-at edge N. Each crossing of the handshake takes at most four periods of its
+at edge N. It includes the records accepted and the words 255 taken at edges
+up to N - 2. Each crossing of the handshake takes at most four periods of its
 destination clock: its path is held to one ``clk`` period (section
 *Crossings*), no longer than a period of either clock, so the first edge that
 takes a change comes at most two periods after the source edge, and the
